@@ -287,6 +287,8 @@ def order_case():
                                 (degrees_of_bin(20.3), 3000)], seed=33)
     case.detect([-100], [(degrees_of_bin(-99.8), 4000)], seed=34)
     case.notes.append(("detect", "another three-bin, one-bin pair", 98))
+    case.detect([30, 31], [(degrees_of_bin(30.0), 3000), (degrees_of_bin(31.0), 3000j)], noise=10, seed=35)
+    case.notes.append(("detect", "two equal targets one FFT bin apart, 90 degrees apart at the array centre", 49))
     return case
 
 
