@@ -1,0 +1,113 @@
+// Result buffer and the result stream's output register with a skid buffer.
+// A result's five beats are copied into the buffer in one cycle and then sent in order.
+// The skid register takes the beat in flight when the tracker stalls, so m_axis_tready only
+// drives register enables and never reaches an output through logic.
+module formatter (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        res_valid,
+  input  logic        res_ctx,
+  input  logic [63:0] res_beat0,
+  input  logic [63:0] res_beat1,
+  input  logic [63:0] res_beat2,
+  input  logic [63:0] res_beat3,
+  input  logic [63:0] res_beat4,
+  output logic        res_ready,
+
+  output logic        result_taken,
+  output logic        result_taken_ctx,
+
+  output logic [63:0] m_axis_tdata,
+  output logic        m_axis_tvalid,
+  output logic        m_axis_tlast,
+  input  logic        m_axis_tready
+);
+
+  // result buffer
+  logic [63:0] beat [5];
+  logic buffer_full;
+  logic [2:0] beat_index;
+  logic send_valid;
+  logic send_ready;
+  logic send_last;
+  logic [63:0] send_data;
+
+  assign res_ready = !buffer_full;
+  assign send_valid = buffer_full;
+  assign send_data = beat[beat_index];
+  assign send_last = beat_index == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (res_valid && res_ready) begin
+      beat[0] <= res_beat0;
+      beat[1] <= res_beat1;
+      beat[2] <= res_beat2;
+      beat[3] <= res_beat3;
+      beat[4] <= res_beat4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_full <= 1'b0;
+      beat_index <= 3'd0;
+      result_taken <= 1'b0;
+      result_taken_ctx <= 1'b0;
+    end else begin
+      result_taken <= res_valid && res_ready;
+      result_taken_ctx <= res_ctx;
+      if (res_valid && res_ready) begin
+        buffer_full <= 1'b1;
+        beat_index <= 3'd0;
+      end else if (send_valid && send_ready) begin
+        beat_index <= beat_index + 3'd1;
+        if (send_last) begin
+          buffer_full <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // output register and skid
+  logic skid_valid;
+  logic skid_last;
+  logic [63:0] skid_data;
+  logic output_free;
+
+  assign send_ready = !skid_valid;
+  assign output_free = m_axis_tready || !m_axis_tvalid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tlast <= 1'b0;
+      m_axis_tdata <= 64'd0;
+      skid_valid <= 1'b0;
+      skid_last <= 1'b0;
+    end else if (output_free) begin
+      if (skid_valid) begin
+        m_axis_tvalid <= 1'b1;
+        m_axis_tlast <= skid_last;
+        m_axis_tdata <= skid_data;
+        skid_valid <= 1'b0;
+      end else if (send_valid) begin
+        m_axis_tvalid <= 1'b1;
+        m_axis_tlast <= send_last;
+        m_axis_tdata <= send_data;
+      end else begin
+        m_axis_tvalid <= 1'b0;
+      end
+    end else if (send_valid && send_ready) begin
+      skid_valid <= 1'b1;
+      skid_last <= send_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!output_free && send_valid && send_ready) begin
+      skid_data <= send_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,426 @@
+// Steering lane: 32 channels of the array, one channel per cycle
+//
+// A command names a channel m and a pass. The lane reads the calibration word
+// of the target's interval, interpolates the gain, turns the array phase into
+// cosine and sine, forms the element and the derivative and feeds them, with
+// the snapshot or the stored vectors, to one complex multiply-accumulate. The
+// sum of a product pass leaves 13 cycles after its last command, with the same
+// latency in every lane. AX passes store the target's vectors, and residual
+// passes overwrite the residual quarter of the steering store.
+module lane
+  import aoa_pkg::*;
+#(
+  parameter int LANE_INDEX = 0
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               in_clk,
+  input  logic               scan_en,
+
+  input  logic               cmd_valid,
+  input  logic               cmd_ctx,
+  input  logic [2:0]         cmd_type,
+  input  logic [1:0]         cmd_j,
+  input  logic [1:0]         cmd_k,
+  input  logic [4:0]         cmd_m,
+  input  logic               cmd_slot,
+
+  input  logic               prm_valid,
+  input  logic               prm_ctx,
+  input  logic [1:0]         prm_target,
+  input  logic [15:0]        prm_u,
+  input  logic [16:0]        prm_sin,
+  input  logic [15:0]        prm_cos,
+
+  input  logic               amp_valid,
+  input  logic               amp_ctx,
+  input  logic [1:0]         amp_target,
+  input  logic [13:0]        amp_re,
+  input  logic [13:0]        amp_im,
+  input  logic [5:0]         amp_shift,
+
+  input  logic               cal_valid,
+  input  logic [2:0]         cal_lane,
+  input  logic [1:0]         cal_macro,
+  input  logic [7:0]         cal_addr,
+  input  logic [63:0]        cal_data,
+
+  input  logic               snap_we,
+  input  logic [5:0]         snap_addr,
+  input  logic [31:0]        snap_data,
+
+  output logic               acc_valid,
+  output logic signed [39:0] acc_re,
+  output logic signed [39:0] acc_im,
+  output logic               table_first,
+  output logic               mac_last
+);
+
+  localparam int DEPTH = 14;
+
+  // (2n - 191) of local channel 0
+  localparam logic signed [9:0] OFFSET_BASE = 10'(2 * LANE_INDEX - 191);
+
+  typedef struct packed {
+    logic       valid;
+    logic       ctx;
+    logic [2:0] kind;
+    logic [1:0] j;
+    logic [1:0] k;
+    logic [4:0] m;
+    logic       slot;
+  } channel_t;
+
+  function automatic logic signed [9:0] offset(input logic [4:0] m);
+    return 10'(12 * m) + OFFSET_BASE;
+  endfunction
+
+  // lane clock gate
+  logic gated_clk;
+  logic cal_here;
+  logic busy;
+  logic clock_enable;
+
+  channel_t stage [1:DEPTH];
+
+  assign cal_here = cal_valid && cal_lane == 3'(LANE_INDEX);
+
+  always_comb begin
+    busy = table_first;
+    for (int n = 1; n <= DEPTH; n++) begin
+      busy = busy || stage[n].valid;
+    end
+  end
+
+  // The gate stays open through reset so that every reset flop sees it.
+  assign clock_enable = rst || busy || cmd_valid || prm_valid || amp_valid || cal_here;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // channel pipeline
+  always_ff @(posedge gated_clk) begin
+    stage[1] <= '{valid: cmd_valid, ctx: cmd_ctx, kind: cmd_type, j: cmd_j, k: cmd_k, m: cmd_m, slot: cmd_slot};
+    for (int n = 2; n <= DEPTH; n++) begin
+      stage[n] <= stage[n - 1];
+    end
+    if (rst) begin
+      for (int n = 1; n <= DEPTH; n++) begin
+        stage[n].valid <= 1'b0;
+      end
+    end
+  end
+
+  // parameter banks
+  logic [4:0]         interval;
+  logic signed [16:0] sine_step;
+  logic [10:0]        fraction;
+  logic [12:0]        cosine_step;
+  logic signed [13:0] amplitude_re;
+  logic signed [13:0] amplitude_im;
+  logic [5:0]         amplitude_shift;
+
+  lane_params u_params (
+    .clk              (gated_clk),
+    .prm_valid        (prm_valid),
+    .prm_ctx          (prm_ctx),
+    .prm_target       (prm_target),
+    .prm_u            (prm_u),
+    .prm_sin          (prm_sin),
+    .prm_cos          (prm_cos),
+    .amp_valid        (amp_valid),
+    .amp_ctx          (amp_ctx),
+    .amp_target       (amp_target),
+    .amp_re           (amp_re),
+    .amp_im           (amp_im),
+    .amp_shift        (amp_shift),
+    .table_ctx        (stage[1].ctx),
+    .table_target     (stage[1].k),
+    .interval         (interval),
+    .sine             (sine_step),
+    .fraction_ctx     (stage[4].ctx),
+    .fraction_target  (stage[4].k),
+    .fraction         (fraction),
+    .kappa_ctx        (stage[6].ctx),
+    .kappa_target     (stage[6].k),
+    .cosine           (cosine_step),
+    .amplitude_ctx    (stage[10].ctx),
+    .amplitude_target (stage[10].k),
+    .amplitude_re     (amplitude_re),
+    .amplitude_im     (amplitude_im),
+    .amplitude_shift  (amplitude_shift)
+  );
+
+  // calibration table reads and writes
+  logic        table_read;
+  logic [3:0]  cal_enable;
+  logic [3:0]  cal_write;
+  logic [7:0]  cal_address [4];
+  logic [63:0] cal_read_data [4];
+
+  assign table_read = stage[1].valid && stage[1].kind != PASS_RR;
+
+  // A write and a read never meet, because the table is written only while
+  // no detection is in flight.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      cal_write[b] = cal_here && cal_macro == 2'(b);
+      cal_enable[b] = cal_write[b] || (table_read && stage[1].m[4:3] == 2'(b));
+      cal_address[b] = cal_write[b] ? cal_addr : {stage[1].m[2:0], interval};
+    end
+  end
+
+  cal_table_ram u_cal0 (
+    .clk        (gated_clk),
+    .enable     (cal_enable[0]),
+    .write      (cal_write[0]),
+    .address    (cal_address[0]),
+    .write_data (cal_data),
+    .read_data  (cal_read_data[0])
+  );
+
+  cal_table_ram u_cal1 (
+    .clk        (gated_clk),
+    .enable     (cal_enable[1]),
+    .write      (cal_write[1]),
+    .address    (cal_address[1]),
+    .write_data (cal_data),
+    .read_data  (cal_read_data[1])
+  );
+
+  cal_table_ram u_cal2 (
+    .clk        (gated_clk),
+    .enable     (cal_enable[2]),
+    .write      (cal_write[2]),
+    .address    (cal_address[2]),
+    .write_data (cal_data),
+    .read_data  (cal_read_data[2])
+  );
+
+  cal_table_ram u_cal3 (
+    .clk        (gated_clk),
+    .enable     (cal_enable[3]),
+    .write      (cal_write[3]),
+    .address    (cal_address[3]),
+    .write_data (cal_data),
+    .read_data  (cal_read_data[3])
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      table_first <= 1'b0;
+    end else begin
+      table_first <= table_read && stage[1].m == 5'd0;
+    end
+  end
+
+  // table read registers
+  logic [63:0] cal_word [4];
+  logic [1:0]  cal_select;
+
+  always_ff @(posedge gated_clk) begin
+    for (int b = 0; b < 4; b++) begin
+      cal_word[b] <= cal_read_data[b];
+    end
+    cal_select <= stage[2].m[4:3];
+  end
+
+  // gain interpolation
+  logic [63:0]        word;
+  logic signed [15:0] low_re_a, low_im_a;
+  logic signed [16:0] delta_re_a, delta_im_a;
+  logic signed [15:0] low_re_b, low_im_b;
+  logic signed [16:0] delta_re_b, delta_im_b;
+  logic signed [28:0] step_re_b, step_im_b;
+  logic signed [15:0] gain_re_c, gain_im_c;
+  logic signed [16:0] delta_re_c, delta_im_c;
+  logic signed [15:0] gain_re_d, gain_im_d;
+  logic signed [16:0] delta_re_d, delta_im_d;
+
+  assign word = cal_word[cal_select];
+
+  always_ff @(posedge gated_clk) begin
+    low_re_a <= word[15:0];
+    low_im_a <= word[31:16];
+    delta_re_a <= 17'(signed'(word[47:32])) - 17'(signed'(word[15:0]));
+    delta_im_a <= 17'(signed'(word[63:48])) - 17'(signed'(word[31:16]));
+  end
+
+  always_ff @(posedge gated_clk) begin
+    step_re_b <= signed'({1'b0, fraction}) * delta_re_a;
+    step_im_b <= signed'({1'b0, fraction}) * delta_im_a;
+    low_re_b <= low_re_a;
+    low_im_b <= low_im_a;
+    delta_re_b <= delta_re_a;
+    delta_im_b <= delta_im_a;
+  end
+
+  // The interpolated gain lies between the two table gains, so 16 bits hold it.
+  always_ff @(posedge gated_clk) begin
+    gain_re_c <= low_re_b + 16'(step_re_b >>> 11);
+    gain_im_c <= low_im_b + 16'(step_im_b >>> 11);
+    delta_re_c <= delta_re_b;
+    delta_im_c <= delta_im_b;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    gain_re_d <= gain_re_c;
+    gain_im_d <= gain_im_c;
+    delta_re_d <= delta_re_c;
+    delta_im_d <= delta_im_c;
+  end
+
+  // array phase and its slope
+  logic [17:0]        phase;
+  logic signed [15:0] cosine;
+  logic signed [15:0] sine;
+  logic signed [21:0] kappa;
+
+  logic signed [26:0] phase_product;
+  logic signed [23:0] kappa_product;
+
+  assign phase_product = offset(stage[1].m) * sine_step;
+
+  // the phase wraps at one turn
+  always_ff @(posedge gated_clk) begin
+    phase <= phase_product[17:0];
+  end
+
+  lane_cordic u_cordic (
+    .clk    (gated_clk),
+    .phase  (phase),
+    .cosine (cosine),
+    .sine   (sine)
+  );
+
+  assign kappa_product = offset(stage[6].m) * signed'({1'b0, cosine_step});
+
+  always_ff @(posedge gated_clk) begin
+    kappa <= kappa_product[21:0];
+  end
+
+  // element and derivative
+  logic signed [15:0] element_re, element_im;
+  logic signed [15:0] derivative_re, derivative_im;
+
+  lane_formation u_formation (
+    .clk           (gated_clk),
+    .gain_re       (gain_re_d),
+    .gain_im       (gain_im_d),
+    .delta_re      (delta_re_d),
+    .delta_im      (delta_im_d),
+    .cosine        (cosine),
+    .sine          (sine),
+    .kappa         (kappa),
+    .element_re    (element_re),
+    .element_im    (element_im),
+    .derivative_re (derivative_re),
+    .derivative_im (derivative_im)
+  );
+
+  // snapshot store
+  logic        sample_read;
+  logic [31:0] sample_read_data;
+  logic [31:0] sample;
+
+  assign sample_read = stage[9].valid
+                       && (stage[9].kind == PASS_AX || stage[9].kind == PASS_DX
+                           || (stage[9].kind == PASS_RES && stage[9].k == 2'd0));
+
+  snapshot_ram u_snapshot (
+    .write_clk     (in_clk),
+    .write_enable  (snap_we),
+    .write_address (snap_addr),
+    .write_data    (snap_data),
+    .read_clk      (gated_clk),
+    .read_enable   (sample_read),
+    .read_address  ({stage[9].slot, stage[9].m}),
+    .read_data     (sample_read_data)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    sample <= sample_read_data;
+  end
+
+  // steering store
+  logic        pair_read;
+  logic        residual_read;
+  logic        steering_read;
+  logic [6:0]  steering_read_address;
+  logic [63:0] steering_read_data;
+  logic [63:0] steering;
+  logic        vector_write;
+  logic        residual_valid;
+  logic [31:0] residual;
+  logic        steering_write;
+  logic [6:0]  steering_write_address;
+  logic [63:0] steering_write_data;
+
+  assign pair_read = (stage[9].kind == PASS_AA || stage[9].kind == PASS_DA || stage[9].kind == PASS_DD)
+                     && stage[9].j != stage[9].k;
+  assign residual_read = stage[9].kind == PASS_RR || (stage[9].kind == PASS_RES && stage[9].k != 2'd0);
+  assign steering_read = stage[9].valid && (pair_read || residual_read);
+  assign steering_read_address = {residual_read ? 2'd3 : stage[9].j, stage[9].m};
+
+  // AX passes write three cycles earlier in the pipeline than residual passes.
+  // The two never meet, because a residual pass is followed only by another
+  // residual pass or by the RR pass.
+  assign vector_write = stage[11].valid && stage[11].kind == PASS_AX;
+  assign steering_write = vector_write || residual_valid;
+  assign steering_write_address = residual_valid ? {2'd3, stage[14].m} : {stage[11].k, stage[11].m};
+  assign steering_write_data = residual_valid ? {32'b0, residual}
+                                              : {derivative_im, derivative_re, element_im, element_re};
+
+  steering_ram u_steering (
+    .clk           (gated_clk),
+    .write_enable  (steering_write),
+    .write_address (steering_write_address),
+    .write_data    (steering_write_data),
+    .read_enable   (steering_read),
+    .read_address  (steering_read_address),
+    .read_data     (steering_read_data)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    steering <= steering_read_data;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst) begin
+      assert (!(vector_write && residual_valid));
+    end
+  end
+
+  // multiply-accumulate
+  lane_mac u_mac (
+    .clk             (gated_clk),
+    .rst             (rst),
+    .valid           (stage[10].valid),
+    .kind            (stage[10].kind),
+    .same_target     (stage[10].j == stage[10].k),
+    .first_target    (stage[10].k == 2'd0),
+    .first_channel   (stage[10].m == 5'd0),
+    .last_channel    (stage[10].m == 5'd31),
+    .element_re      (element_re),
+    .element_im      (element_im),
+    .derivative_re   (derivative_re),
+    .derivative_im   (derivative_im),
+    .sample          (sample),
+    .steering        (steering),
+    .amplitude_re    (amplitude_re),
+    .amplitude_im    (amplitude_im),
+    .amplitude_shift (amplitude_shift),
+    .acc_valid       (acc_valid),
+    .acc_re          (acc_re),
+    .acc_im          (acc_im),
+    .residual_valid  (residual_valid),
+    .residual        (residual)
+  );
+
+  assign mac_last = acc_valid;
+
+endmodule

@@ -1,0 +1,196 @@
+// Sum of the six lane accumulators and conversion to float21 with the scale of the pass type.
+// The lane sums are captured on acc_valid, added exactly in two stages and converted in three,
+// so a product leaves six cycles after the lanes present it. Tags of passes in flight wait in
+// a short queue and are matched to products in order.
+module reduction (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic [5:0]  acc_valid,
+  input  logic [39:0] acc_re0,
+  input  logic [39:0] acc_re1,
+  input  logic [39:0] acc_re2,
+  input  logic [39:0] acc_re3,
+  input  logic [39:0] acc_re4,
+  input  logic [39:0] acc_re5,
+  input  logic [39:0] acc_im0,
+  input  logic [39:0] acc_im1,
+  input  logic [39:0] acc_im2,
+  input  logic [39:0] acc_im3,
+  input  logic [39:0] acc_im4,
+  input  logic [39:0] acc_im5,
+  input  logic        tag_valid,
+  input  logic [12:0] tag,
+  output logic        prod_valid,
+  output logic [12:0] prod_tag,
+  output logic [20:0] prod_re,
+  output logic [20:0] prod_im
+);
+
+  import aoa_pkg::*;
+
+  localparam int DEPTH = 4;
+  localparam int STAGES = 5;
+
+  logic gated_clk;
+  logic [STAGES-1:0] stage_valid;
+  logic valid_out;
+
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (rst | tag_valid | acc_valid[0] | (stage_valid != '0) | valid_out),
+    .test_enable(scan_en),
+    .gated_clk  (gated_clk)
+  );
+
+  // tag queue
+  logic [12:0] tag_entry [DEPTH];
+  logic [2:0]  tag_count;
+  logic [1:0]  tag_read;
+  logic [1:0]  tag_write;
+  logic        tag_pop;
+
+  assign tag_pop = acc_valid[0];
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      tag_count <= 3'd0;
+      tag_read <= 2'd0;
+      tag_write <= 2'd0;
+    end else begin
+      if (tag_valid) begin
+        tag_write <= tag_write + 2'd1;
+      end
+      if (tag_pop) begin
+        tag_read <= tag_read + 2'd1;
+      end
+      case ({tag_valid, tag_pop})
+        2'b10: tag_count <= tag_count + 3'd1;
+        2'b01: tag_count <= tag_count - 3'd1;
+        default: tag_count <= tag_count;
+      endcase
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (tag_valid) begin
+      tag_entry[tag_write] <= tag;
+    end
+  end
+
+  tag_queue_no_overflow: assert property (@(posedge gated_clk) disable iff (rst) !(tag_valid && !tag_pop && tag_count == 3'(DEPTH)));
+  tag_queue_no_underflow: assert property (@(posedge gated_clk) disable iff (rst) !(tag_pop && tag_count == 3'd0));
+
+  // spine register
+  logic [39:0] lane_re [6];
+  logic [39:0] lane_im [6];
+  logic [12:0] tag_captured;
+
+  always_ff @(posedge gated_clk) begin
+    if (acc_valid[0]) begin
+      lane_re[0] <= acc_re0;
+      lane_re[1] <= acc_re1;
+      lane_re[2] <= acc_re2;
+      lane_re[3] <= acc_re3;
+      lane_re[4] <= acc_re4;
+      lane_re[5] <= acc_re5;
+      lane_im[0] <= acc_im0;
+      lane_im[1] <= acc_im1;
+      lane_im[2] <= acc_im2;
+      lane_im[3] <= acc_im3;
+      lane_im[4] <= acc_im4;
+      lane_im[5] <= acc_im5;
+      tag_captured <= tag_entry[tag_read];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], acc_valid[0]};
+    end
+  end
+
+  // adder tree: two sums of three, then the total
+  logic [41:0] half_re [2];
+  logic [41:0] half_im [2];
+  logic [12:0] tag_half;
+
+  always_ff @(posedge gated_clk) begin
+    if (stage_valid[0]) begin
+      half_re[0] <= 42'($signed(lane_re[0])) + 42'($signed(lane_re[1])) + 42'($signed(lane_re[2]));
+      half_re[1] <= 42'($signed(lane_re[3])) + 42'($signed(lane_re[4])) + 42'($signed(lane_re[5]));
+      half_im[0] <= 42'($signed(lane_im[0])) + 42'($signed(lane_im[1])) + 42'($signed(lane_im[2]));
+      half_im[1] <= 42'($signed(lane_im[3])) + 42'($signed(lane_im[4])) + 42'($signed(lane_im[5]));
+      tag_half <= tag_captured;
+    end
+  end
+
+  logic [42:0] total_re;
+  logic [42:0] total_im;
+  logic [12:0] tag_total;
+  logic [4:0]  scale;
+
+  always_ff @(posedge gated_clk) begin
+    if (stage_valid[1]) begin
+      total_re <= 43'($signed(half_re[0])) + 43'($signed(half_re[1]));
+      total_im <= 43'($signed(half_im[0])) + 43'($signed(half_im[1]));
+      tag_total <= tag_half;
+    end
+  end
+
+  // scale of each pass type
+  always_comb begin
+    case (tag_total[7:5])
+      PASS_AX: scale = 5'd14;
+      PASS_AA: scale = 5'd28;
+      PASS_DA: scale = 5'd23;
+      PASS_DX: scale = 5'd9;
+      PASS_DD: scale = 5'd18;
+      default: scale = 5'd0;
+    endcase
+  end
+
+  // conversion
+  fixed_to_float u_convert_re (
+    .clk      (gated_clk),
+    .in_valid (stage_valid[2]),
+    .in_value (total_re),
+    .in_scale (scale),
+    .out_float(prod_re)
+  );
+
+  fixed_to_float u_convert_im (
+    .clk      (gated_clk),
+    .in_valid (stage_valid[2]),
+    .in_value (total_im),
+    .in_scale (scale),
+    .out_float(prod_im)
+  );
+
+  logic [12:0] tag_convert [2];
+
+  always_ff @(posedge gated_clk) begin
+    if (stage_valid[2]) begin
+      tag_convert[0] <= tag_total;
+    end
+    if (stage_valid[3]) begin
+      tag_convert[1] <= tag_convert[0];
+    end
+    if (stage_valid[4]) begin
+      prod_tag <= tag_convert[1];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      valid_out <= 1'b0;
+    end else begin
+      valid_out <= stage_valid[4];
+    end
+  end
+
+  assign prod_valid = valid_out;
+
+endmodule
