@@ -4,8 +4,10 @@
 // of the target's interval, interpolates the gain, turns the array phase into
 // cosine and sine, forms the element and the derivative and feeds them, with
 // the snapshot or the stored vectors, to one complex multiply-accumulate. The
-// sum of a product pass leaves 13 cycles after its last command, with the same
-// latency in every lane. AX passes store the target's vectors, and residual
+// sum of a product pass leaves 15 cycles after its last command, with the same
+// latency in every lane. The table is read two cycles after the phase is
+// taken, so that the interpolated gain meets the cosine and sine without
+// further delay. AX passes store the target's vectors, and residual
 // passes overwrite the residual quarter of the steering store.
 module lane
   import aoa_pkg::*;
@@ -56,7 +58,7 @@ module lane
   output logic               mac_last
 );
 
-  localparam int DEPTH = 14;
+  localparam int DEPTH = 15;
 
   // (2n - 191) of local channel 0
   localparam logic signed [9:0] OFFSET_BASE = 10'(2 * LANE_INDEX - 191);
@@ -138,18 +140,20 @@ module lane
     .amp_re           (amp_re),
     .amp_im           (amp_im),
     .amp_shift        (amp_shift),
-    .table_ctx        (stage[1].ctx),
-    .table_target     (stage[1].k),
-    .interval         (interval),
+    .phase_ctx        (stage[1].ctx),
+    .phase_target     (stage[1].k),
     .sine             (sine_step),
-    .fraction_ctx     (stage[4].ctx),
-    .fraction_target  (stage[4].k),
+    .table_ctx        (stage[3].ctx),
+    .table_target     (stage[3].k),
+    .interval         (interval),
+    .fraction_ctx     (stage[5].ctx),
+    .fraction_target  (stage[5].k),
     .fraction         (fraction),
-    .kappa_ctx        (stage[6].ctx),
-    .kappa_target     (stage[6].k),
+    .kappa_ctx        (stage[10].ctx),
+    .kappa_target     (stage[10].k),
     .cosine           (cosine_step),
-    .amplitude_ctx    (stage[10].ctx),
-    .amplitude_target (stage[10].k),
+    .amplitude_ctx    (stage[12].ctx),
+    .amplitude_target (stage[12].k),
     .amplitude_re     (amplitude_re),
     .amplitude_im     (amplitude_im),
     .amplitude_shift  (amplitude_shift)
@@ -162,15 +166,15 @@ module lane
   logic [7:0]  cal_address [4];
   logic [63:0] cal_read_data [4];
 
-  assign table_read = stage[1].valid && stage[1].kind != PASS_RR;
+  assign table_read = stage[3].valid && stage[3].kind != PASS_RR;
 
   // A write and a read never meet, because the table is written only while
   // no detection is in flight.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       cal_write[b] = cal_here && cal_macro == 2'(b);
-      cal_enable[b] = cal_write[b] || (table_read && stage[1].m[4:3] == 2'(b));
-      cal_address[b] = cal_write[b] ? cal_addr : {stage[1].m[2:0], interval};
+      cal_enable[b] = cal_write[b] || (table_read && stage[3].m[4:3] == 2'(b));
+      cal_address[b] = cal_write[b] ? cal_addr : {stage[3].m[2:0], interval};
     end
   end
 
@@ -214,7 +218,7 @@ module lane
     if (rst) begin
       table_first <= 1'b0;
     end else begin
-      table_first <= table_read && stage[1].m == 5'd0;
+      table_first <= table_read && stage[3].m == 5'd0;
     end
   end
 
@@ -226,11 +230,12 @@ module lane
     for (int b = 0; b < 4; b++) begin
       cal_word[b] <= cal_read_data[b];
     end
-    cal_select <= stage[2].m[4:3];
+    cal_select <= stage[4].m[4:3];
   end
 
   // gain interpolation
   logic [63:0]        word;
+  logic [10:0]        fraction_a;
   logic signed [15:0] low_re_a, low_im_a;
   logic signed [16:0] delta_re_a, delta_im_a;
   logic signed [15:0] low_re_b, low_im_b;
@@ -239,11 +244,15 @@ module lane
   logic signed [15:0] gain_re_c, gain_im_c;
   logic signed [16:0] delta_re_c, delta_im_c;
   logic signed [15:0] gain_re_d, gain_im_d;
+  logic signed [16:0] gain_sum_d;
   logic signed [16:0] delta_re_d, delta_im_d;
+  logic signed [17:0] delta_sum_d;
 
   assign word = cal_word[cal_select];
 
+  // The fraction is looked up a cycle ahead to keep the bank off the multiplier path.
   always_ff @(posedge gated_clk) begin
+    fraction_a <= fraction;
     low_re_a <= word[15:0];
     low_im_a <= word[31:16];
     delta_re_a <= 17'(signed'(word[47:32])) - 17'(signed'(word[15:0]));
@@ -251,8 +260,8 @@ module lane
   end
 
   always_ff @(posedge gated_clk) begin
-    step_re_b <= signed'({1'b0, fraction}) * delta_re_a;
-    step_im_b <= signed'({1'b0, fraction}) * delta_im_a;
+    step_re_b <= signed'({1'b0, fraction_a}) * delta_re_a;
+    step_im_b <= signed'({1'b0, fraction_a}) * delta_im_a;
     low_re_b <= low_re_a;
     low_im_b <= low_im_a;
     delta_re_b <= delta_re_a;
@@ -267,17 +276,21 @@ module lane
     delta_im_c <= delta_im_b;
   end
 
+  // sums for the three-multiplier rotations
   always_ff @(posedge gated_clk) begin
     gain_re_d <= gain_re_c;
     gain_im_d <= gain_im_c;
+    gain_sum_d <= 17'(gain_re_c) + 17'(gain_im_c);
     delta_re_d <= delta_re_c;
     delta_im_d <= delta_im_c;
+    delta_sum_d <= 18'(delta_re_c) + 18'(delta_im_c);
   end
 
   // array phase and its slope
   logic [17:0]        phase;
   logic signed [15:0] cosine;
-  logic signed [15:0] sine;
+  logic signed [15:0] cosine_plus_sine;
+  logic signed [15:0] sine_minus_cosine;
   logic signed [21:0] kappa;
 
   logic signed [26:0] phase_product;
@@ -291,13 +304,14 @@ module lane
   end
 
   lane_cordic u_cordic (
-    .clk    (gated_clk),
-    .phase  (phase),
-    .cosine (cosine),
-    .sine   (sine)
+    .clk               (gated_clk),
+    .phase             (phase),
+    .cosine            (cosine),
+    .cosine_plus_sine  (cosine_plus_sine),
+    .sine_minus_cosine (sine_minus_cosine)
   );
 
-  assign kappa_product = offset(stage[6].m) * signed'({1'b0, cosine_step});
+  assign kappa_product = offset(stage[10].m) * signed'({1'b0, cosine_step});
 
   always_ff @(posedge gated_clk) begin
     kappa <= kappa_product[21:0];
@@ -308,18 +322,21 @@ module lane
   logic signed [15:0] derivative_re, derivative_im;
 
   lane_formation u_formation (
-    .clk           (gated_clk),
-    .gain_re       (gain_re_d),
-    .gain_im       (gain_im_d),
-    .delta_re      (delta_re_d),
-    .delta_im      (delta_im_d),
-    .cosine        (cosine),
-    .sine          (sine),
-    .kappa         (kappa),
-    .element_re    (element_re),
-    .element_im    (element_im),
-    .derivative_re (derivative_re),
-    .derivative_im (derivative_im)
+    .clk               (gated_clk),
+    .gain_re           (gain_re_d),
+    .gain_im           (gain_im_d),
+    .gain_sum          (gain_sum_d),
+    .delta_re          (delta_re_d),
+    .delta_im          (delta_im_d),
+    .delta_sum         (delta_sum_d),
+    .cosine            (cosine),
+    .cosine_plus_sine  (cosine_plus_sine),
+    .sine_minus_cosine (sine_minus_cosine),
+    .kappa             (kappa),
+    .element_re        (element_re),
+    .element_im        (element_im),
+    .derivative_re     (derivative_re),
+    .derivative_im     (derivative_im)
   );
 
   // snapshot store
@@ -327,9 +344,9 @@ module lane
   logic [31:0] sample_read_data;
   logic [31:0] sample;
 
-  assign sample_read = stage[9].valid
-                       && (stage[9].kind == PASS_AX || stage[9].kind == PASS_DX
-                           || (stage[9].kind == PASS_RES && stage[9].k == 2'd0));
+  assign sample_read = stage[10].valid
+                       && (stage[10].kind == PASS_AX || stage[10].kind == PASS_DX
+                           || (stage[10].kind == PASS_RES && stage[10].k == 2'd0));
 
   snapshot_ram u_snapshot (
     .write_clk     (in_clk),
@@ -338,7 +355,7 @@ module lane
     .write_data    (snap_data),
     .read_clk      (gated_clk),
     .read_enable   (sample_read),
-    .read_address  ({stage[9].slot, stage[9].m}),
+    .read_address  ({stage[10].slot, stage[10].m}),
     .read_data     (sample_read_data)
   );
 
@@ -360,18 +377,18 @@ module lane
   logic [6:0]  steering_write_address;
   logic [63:0] steering_write_data;
 
-  assign pair_read = (stage[9].kind == PASS_AA || stage[9].kind == PASS_DA || stage[9].kind == PASS_DD)
-                     && stage[9].j != stage[9].k;
-  assign residual_read = stage[9].kind == PASS_RR || (stage[9].kind == PASS_RES && stage[9].k != 2'd0);
-  assign steering_read = stage[9].valid && (pair_read || residual_read);
-  assign steering_read_address = {residual_read ? 2'd3 : stage[9].j, stage[9].m};
+  assign pair_read = (stage[10].kind == PASS_AA || stage[10].kind == PASS_DA || stage[10].kind == PASS_DD)
+                     && stage[10].j != stage[10].k;
+  assign residual_read = stage[10].kind == PASS_RR || (stage[10].kind == PASS_RES && stage[10].k != 2'd0);
+  assign steering_read = stage[10].valid && (pair_read || residual_read);
+  assign steering_read_address = {residual_read ? 2'd3 : stage[10].j, stage[10].m};
 
   // AX passes write three cycles earlier in the pipeline than residual passes.
   // The two never meet, because a residual pass is followed only by another
   // residual pass or by the RR pass.
-  assign vector_write = stage[11].valid && stage[11].kind == PASS_AX;
+  assign vector_write = stage[12].valid && stage[12].kind == PASS_AX;
   assign steering_write = vector_write || residual_valid;
-  assign steering_write_address = residual_valid ? {2'd3, stage[14].m} : {stage[11].k, stage[11].m};
+  assign steering_write_address = residual_valid ? {2'd3, stage[15].m} : {stage[12].k, stage[12].m};
   assign steering_write_data = residual_valid ? {32'b0, residual}
                                               : {derivative_im, derivative_re, element_im, element_re};
 
@@ -399,12 +416,12 @@ module lane
   lane_mac u_mac (
     .clk             (gated_clk),
     .rst             (rst),
-    .valid           (stage[10].valid),
-    .kind            (stage[10].kind),
-    .same_target     (stage[10].j == stage[10].k),
-    .first_target    (stage[10].k == 2'd0),
-    .first_channel   (stage[10].m == 5'd0),
-    .last_channel    (stage[10].m == 5'd31),
+    .valid           (stage[12].valid),
+    .kind            (stage[12].kind),
+    .same_target     (stage[12].j == stage[12].k),
+    .first_target    (stage[12].k == 2'd0),
+    .first_channel   (stage[12].m == 5'd0),
+    .last_channel    (stage[12].m == 5'd31),
     .element_re      (element_re),
     .element_im      (element_im),
     .derivative_re   (derivative_re),

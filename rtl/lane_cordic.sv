@@ -42,11 +42,15 @@ module lane_cordic (
     return r;
   endfunction
 
-  // Register widths come from an exhaustive run over all 2^16 angles: x and y
-  // stay between -3107 and 65536, and the residual angle needs 15, 13, 11, 9,
-  // 7 and 5 bits after 5, 7, 9, 11, 13 and 15 iterations. The narrower
-  // registers are exact.
-  logic signed [17:0] x1, y1, x2, y2, x3, y3, x4, y4, x5, y5, x6, y6;
+  // Register widths come from an exhaustive run over all 2^16 angles. After
+  // 5, 7, 9, 11, 13 and 15 iterations x and y lie within [973, 65486],
+  // [-50, 65533], [206, 65535], [16, 65535], [0, 65536] and [4, 65536], and the
+  // residual angle needs 15, 13, 11, 9, 7 and 5 bits. The narrower registers
+  // are exact.
+  logic [15:0]        x1, y1;
+  logic signed [16:0] x2, y2;
+  logic [15:0]        x3, y3, x4, y4;
+  logic [16:0]        x5, y5, x6, y6;
   logic signed [14:0] z1;
   logic signed [12:0] z2;
   logic signed [10:0] z3;
@@ -61,18 +65,18 @@ module lane_cordic (
   assign after1 = rotate('{x: GAIN, y: '0, z: 21'({phase[15:0], 2'b00})}, 0, 5);
 
   always_ff @(posedge clk) begin
-    x1 <= after1.x[17:0];
-    y1 <= after1.y[17:0];
+    x1 <= after1.x[15:0];
+    y1 <= after1.y[15:0];
     z1 <= after1.z[14:0];
     quadrant1 <= phase[17:16];
   end
 
   // iterations 5 and 6
-  assign after2 = rotate('{x: 19'(x1), y: 19'(y1), z: 21'(z1)}, 5, 7);
+  assign after2 = rotate('{x: 19'({3'b0, x1}), y: 19'({3'b0, y1}), z: 21'(z1)}, 5, 7);
 
   always_ff @(posedge clk) begin
-    x2 <= after2.x[17:0];
-    y2 <= after2.y[17:0];
+    x2 <= after2.x[16:0];
+    y2 <= after2.y[16:0];
     z2 <= after2.z[12:0];
     quadrant2 <= quadrant1;
   end
@@ -81,38 +85,38 @@ module lane_cordic (
   assign after3 = rotate('{x: 19'(x2), y: 19'(y2), z: 21'(z2)}, 7, 9);
 
   always_ff @(posedge clk) begin
-    x3 <= after3.x[17:0];
-    y3 <= after3.y[17:0];
+    x3 <= after3.x[15:0];
+    y3 <= after3.y[15:0];
     z3 <= after3.z[10:0];
     quadrant3 <= quadrant2;
   end
 
   // iterations 9 and 10
-  assign after4 = rotate('{x: 19'(x3), y: 19'(y3), z: 21'(z3)}, 9, 11);
+  assign after4 = rotate('{x: 19'({3'b0, x3}), y: 19'({3'b0, y3}), z: 21'(z3)}, 9, 11);
 
   always_ff @(posedge clk) begin
-    x4 <= after4.x[17:0];
-    y4 <= after4.y[17:0];
+    x4 <= after4.x[15:0];
+    y4 <= after4.y[15:0];
     z4 <= after4.z[8:0];
     quadrant4 <= quadrant3;
   end
 
   // iterations 11 and 12
-  assign after5 = rotate('{x: 19'(x4), y: 19'(y4), z: 21'(z4)}, 11, 13);
+  assign after5 = rotate('{x: 19'({3'b0, x4}), y: 19'({3'b0, y4}), z: 21'(z4)}, 11, 13);
 
   always_ff @(posedge clk) begin
-    x5 <= after5.x[17:0];
-    y5 <= after5.y[17:0];
+    x5 <= after5.x[16:0];
+    y5 <= after5.y[16:0];
     z5 <= after5.z[6:0];
     quadrant5 <= quadrant4;
   end
 
   // iterations 13 and 14
-  assign after6 = rotate('{x: 19'(x5), y: 19'(y5), z: 21'(z5)}, 13, 15);
+  assign after6 = rotate('{x: 19'({2'b0, x5}), y: 19'({2'b0, y5}), z: 21'(z5)}, 13, 15);
 
   always_ff @(posedge clk) begin
-    x6 <= after6.x[17:0];
-    y6 <= after6.y[17:0];
+    x6 <= after6.x[16:0];
+    y6 <= after6.y[16:0];
     z6 <= after6.z[4:0];
     quadrant6 <= quadrant5;
   end
@@ -123,7 +127,7 @@ module lane_cordic (
   logic signed [18:0] cosine_rounded;
   logic signed [18:0] sine_rounded;
 
-  assign after7 = rotate('{x: 19'(x6), y: 19'(y6), z: 21'(z6)}, 15, 16);
+  assign after7 = rotate('{x: 19'({2'b0, x6}), y: 19'({2'b0, y6}), z: 21'(z6)}, 15, 16);
 
   always_comb begin
     case (quadrant6)

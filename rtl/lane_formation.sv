@@ -5,8 +5,10 @@
 // k = c (a.re + a.im), the real part of a (c + js) is k - a.im (c + s) and the
 // imaginary part is k + a.re (s - c). The element e is g rotated and scaled
 // back to Q1.14. The derivative adds the phase slope term, kappa times j e, to
-// four times D rotated, in one multiply-add, and is scaled to Q6.9. The
-// results come four cycles after the inputs.
+// four times D rotated, in one multiply-add, and is scaled to Q6.9. Kappa
+// comes two cycles after the other inputs. The element is registered three
+// cycles after the other inputs, and the derivative is saturated from a
+// register of that cycle.
 module lane_formation (
   input  logic               clk,
   input  logic signed [15:0] gain_re,
@@ -38,7 +40,6 @@ module lane_formation (
   // gain and difference products
   logic signed [32:0] gain_common, gain_cross_re, gain_cross_im;
   logic signed [33:0] delta_common, delta_cross_re, delta_cross_im;
-  logic signed [21:0] kappa_a;
 
   always_ff @(posedge clk) begin
     gain_common <= cosine * gain_sum;
@@ -47,14 +48,12 @@ module lane_formation (
     delta_common <= cosine * delta_sum;
     delta_cross_re <= 34'(delta_im * cosine_plus_sine);
     delta_cross_im <= 34'(delta_re * sine_minus_cosine);
-    kappa_a <= kappa;
   end
 
   // element and rotated difference
   logic signed [33:0] element_sum_re, element_sum_im;
   logic signed [15:0] element_b_re, element_b_im;
   logic signed [34:0] rotated_re, rotated_im;
-  logic signed [21:0] kappa_b;
 
   assign element_sum_re = 34'(gain_common) - 34'(gain_cross_re);
   assign element_sum_im = 34'(gain_common) + 34'(gain_cross_im);
@@ -64,26 +63,22 @@ module lane_formation (
     element_b_im <= saturate(41'(element_sum_im >>> 14));
     rotated_re <= 35'(delta_common) - 35'(delta_cross_re);
     rotated_im <= 35'(delta_common) + 35'(delta_cross_im);
-    kappa_b <= kappa_a;
   end
 
   // phase slope, added to the rotated difference
   logic signed [38:0] derivative_sum_re, derivative_sum_im;
-  logic signed [15:0] element_c_re, element_c_im;
 
   always_ff @(posedge clk) begin
-    derivative_sum_re <= (39'(rotated_re) <<< 2) - kappa_b * element_b_im;
-    derivative_sum_im <= (39'(rotated_im) <<< 2) + kappa_b * element_b_re;
-    element_c_re <= element_b_re;
-    element_c_im <= element_b_im;
+    derivative_sum_re <= (39'(rotated_re) <<< 2) - kappa * element_b_im;
+    derivative_sum_im <= (39'(rotated_im) <<< 2) + kappa * element_b_re;
+    element_re <= element_b_re;
+    element_im <= element_b_im;
   end
 
-  // derivative
-  always_ff @(posedge clk) begin
-    derivative_re <= saturate(41'(derivative_sum_re >>> 21));
-    derivative_im <= saturate(41'(derivative_sum_im >>> 21));
-    element_re <= element_c_re;
-    element_im <= element_c_im;
-  end
+  // The derivative is saturated after the last register, so that the
+  // multiply-accumulate's operand register takes the place of an output
+  // register here.
+  assign derivative_re = saturate(41'(derivative_sum_re >>> 21));
+  assign derivative_im = saturate(41'(derivative_sum_im >>> 21));
 
 endmodule

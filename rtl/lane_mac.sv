@@ -1,12 +1,12 @@
 // Complex multiply-accumulate and residual update of one lane
 //
 // Each channel multiplies conj(A) by B, with the operands picked by the pass
-// type, and adds the result into 40-bit accumulators that close in one cycle.
-// The command and the amplitude arrive one cycle ahead of the data.
-// The sum of a pass leaves on acc_re and acc_im with a one-cycle acc_valid
-// after its last channel. Residual passes use the same multipliers for the
-// amplitude times the element, shift the product back and subtract it from the
-// snapshot or the previous residual.
+// type and registered, and adds the result into 40-bit accumulators that
+// close in one cycle. The sum of a pass leaves on acc_re and acc_im with a
+// one-cycle acc_valid two cycles after the operand register of its last
+// channel. Residual passes use the same multipliers for the amplitude times
+// the element, shift the product back and subtract it from the snapshot or the
+// previous residual, in the same cycle as the accumulation.
 module lane_mac
   import aoa_pkg::*;
 (
@@ -47,33 +47,55 @@ module lane_mac
   assign stored_derivative_re = steering[47:32];
   assign stored_derivative_im = steering[63:48];
 
-  // The operand selects are registered, so that the multipliers see a single
-  // AND-OR level in front of them.
+  // operand selection; conj(A) must be the amplitude, so A carries its conjugate
   logic select_a_element, select_a_derivative, select_a_stored_element;
   logic select_a_stored_derivative, select_a_amplitude;
   logic select_b_sample, select_b_element, select_b_derivative, select_b_stored;
-  logic valid_m, accumulate_m, residual_m, first_target_m, first_channel_m, last_channel_m;
   logic signed [15:0] amplitude_a_re, amplitude_a_im;
+
+  assign select_a_element = kind == PASS_AX || (kind == PASS_AA && same_target);
+  assign select_a_derivative = kind == PASS_DX || ((kind == PASS_DA || kind == PASS_DD) && same_target);
+  assign select_a_stored_element = kind == PASS_RR || (kind == PASS_AA && !same_target);
+  assign select_a_stored_derivative = (kind == PASS_DA || kind == PASS_DD) && !same_target;
+  assign select_a_amplitude = kind == PASS_RES;
+  assign select_b_sample = kind == PASS_AX || kind == PASS_DX;
+  assign select_b_element = kind == PASS_AA || kind == PASS_DA || kind == PASS_RES;
+  assign select_b_derivative = kind == PASS_DD;
+  assign select_b_stored = kind == PASS_RR;
+  assign amplitude_a_re = 16'(amplitude_re);
+  assign amplitude_a_im = -16'(amplitude_im);
+
+  logic signed [15:0] a_re, a_im, b_re, b_im;
+  logic               valid_m, accumulate_m, residual_m, first_m, last_m;
+  logic signed [15:0] base_m_re, base_m_im;
   logic [5:0]         shift_m;
 
   always_ff @(posedge clk) begin
-    select_a_element <= kind == PASS_AX || (kind == PASS_AA && same_target);
-    select_a_derivative <= kind == PASS_DX || ((kind == PASS_DA || kind == PASS_DD) && same_target);
-    select_a_stored_element <= kind == PASS_RR || (kind == PASS_AA && !same_target);
-    select_a_stored_derivative <= (kind == PASS_DA || kind == PASS_DD) && !same_target;
-    select_a_amplitude <= kind == PASS_RES;
-    select_b_sample <= kind == PASS_AX || kind == PASS_DX;
-    select_b_element <= kind == PASS_AA || kind == PASS_DA || kind == PASS_RES;
-    select_b_derivative <= kind == PASS_DD;
-    select_b_stored <= kind == PASS_RR;
+    a_re <= ({16{select_a_element}} & element_re)
+            | ({16{select_a_derivative}} & derivative_re)
+            | ({16{select_a_stored_element}} & stored_element_re)
+            | ({16{select_a_stored_derivative}} & stored_derivative_re)
+            | ({16{select_a_amplitude}} & amplitude_a_re);
+    a_im <= ({16{select_a_element}} & element_im)
+            | ({16{select_a_derivative}} & derivative_im)
+            | ({16{select_a_stored_element}} & stored_element_im)
+            | ({16{select_a_stored_derivative}} & stored_derivative_im)
+            | ({16{select_a_amplitude}} & amplitude_a_im);
+    b_re <= ({16{select_b_sample}} & sample_re)
+            | ({16{select_b_element}} & element_re)
+            | ({16{select_b_derivative}} & derivative_re)
+            | ({16{select_b_stored}} & stored_element_re);
+    b_im <= ({16{select_b_sample}} & sample_im)
+            | ({16{select_b_element}} & element_im)
+            | ({16{select_b_derivative}} & derivative_im)
+            | ({16{select_b_stored}} & stored_element_im);
+    base_m_re <= first_target ? sample_re : stored_element_re;
+    base_m_im <= first_target ? sample_im : stored_element_im;
+    shift_m <= amplitude_shift;
     accumulate_m <= kind != PASS_RES;
     residual_m <= kind == PASS_RES;
-    first_target_m <= first_target;
-    first_channel_m <= first_channel;
-    last_channel_m <= last_channel;
-    amplitude_a_re <= 16'(amplitude_re);
-    amplitude_a_im <= -16'(amplitude_im);
-    shift_m <= amplitude_shift;
+    first_m <= first_channel;
+    last_m <= last_channel;
   end
 
   always_ff @(posedge clk) begin
@@ -84,44 +106,20 @@ module lane_mac
     end
   end
 
-  // operand selection; conj(A) must be the amplitude, so A carries its conjugate
-  logic signed [15:0] a_re, a_im, b_re, b_im;
-
-  assign a_re = ({16{select_a_element}} & element_re)
-                | ({16{select_a_derivative}} & derivative_re)
-                | ({16{select_a_stored_element}} & stored_element_re)
-                | ({16{select_a_stored_derivative}} & stored_derivative_re)
-                | ({16{select_a_amplitude}} & amplitude_a_re);
-  assign a_im = ({16{select_a_element}} & element_im)
-                | ({16{select_a_derivative}} & derivative_im)
-                | ({16{select_a_stored_element}} & stored_element_im)
-                | ({16{select_a_stored_derivative}} & stored_derivative_im)
-                | ({16{select_a_amplitude}} & amplitude_a_im);
-  assign b_re = ({16{select_b_sample}} & sample_re)
-                | ({16{select_b_element}} & element_re)
-                | ({16{select_b_derivative}} & derivative_re)
-                | ({16{select_b_stored}} & stored_element_re);
-  assign b_im = ({16{select_b_sample}} & sample_im)
-                | ({16{select_b_element}} & element_im)
-                | ({16{select_b_derivative}} & derivative_im)
-                | ({16{select_b_stored}} & stored_element_im);
-
-  // products
-  logic signed [31:0] product_rr, product_ii, product_ri, product_ir;
+  // products, each sum of two in one multiplier tree
+  logic signed [32:0] sum_re, sum_im;
   logic               valid_p, accumulate_p, residual_p, first_p, last_p;
   logic signed [15:0] base_re, base_im;
   logic [5:0]         shift_p;
 
   always_ff @(posedge clk) begin
-    product_rr <= a_re * b_re;
-    product_ii <= a_im * b_im;
-    product_ri <= a_re * b_im;
-    product_ir <= a_im * b_re;
-    base_re <= first_target_m ? sample_re : stored_element_re;
-    base_im <= first_target_m ? sample_im : stored_element_im;
+    sum_re <= 33'(a_re * b_re) + 33'(a_im * b_im);
+    sum_im <= 33'(a_re * b_im) - 33'(a_im * b_re);
+    base_re <= base_m_re;
+    base_im <= base_m_im;
     shift_p <= shift_m;
-    first_p <= first_channel_m;
-    last_p <= last_channel_m;
+    first_p <= first_m;
+    last_p <= last_m;
     accumulate_p <= accumulate_m;
     residual_p <= residual_m;
   end
@@ -135,12 +133,9 @@ module lane_mac
   end
 
   // accumulation
-  logic signed [32:0] sum_re, sum_im;
   logic signed [39:0] total_re, total_im;
   logic signed [39:0] running_re, running_im;
 
-  assign sum_re = 33'(product_rr) + 33'(product_ii);
-  assign sum_im = 33'(product_ri) - 33'(product_ir);
   assign total_re = (first_p ? 40'sd0 : running_re) + 40'(sum_re);
   assign total_im = (first_p ? 40'sd0 : running_im) + 40'(sum_im);
 
@@ -163,7 +158,7 @@ module lane_mac
     end
   end
 
-  // residual update, a cycle after the sum
+  // residual update, beside the accumulation
   function automatic logic [15:0] saturate(input logic signed [33:0] value);
     if (value > 34'sd32767) begin
       return 16'h7fff;
@@ -174,30 +169,10 @@ module lane_mac
     end
   endfunction
 
-  logic signed [32:0] product_re, product_im;
-  logic signed [15:0] base_q_re, base_q_im;
-  logic [5:0]         shift_q;
-  logic               residual_q;
   logic signed [33:0] residual_re, residual_im;
 
-  always_ff @(posedge clk) begin
-    product_re <= sum_re;
-    product_im <= sum_im;
-    base_q_re <= base_re;
-    base_q_im <= base_im;
-    shift_q <= shift_p;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      residual_q <= 1'b0;
-    end else begin
-      residual_q <= valid_p && residual_p;
-    end
-  end
-
-  assign residual_re = 34'(base_q_re) - 34'(product_re >>> shift_q);
-  assign residual_im = 34'(base_q_im) - 34'(product_im >>> shift_q);
+  assign residual_re = 34'(base_re) - 34'(sum_re >>> shift_p);
+  assign residual_im = 34'(base_im) - 34'(sum_im >>> shift_p);
 
   always_ff @(posedge clk) begin
     residual <= {saturate(residual_im), saturate(residual_re)};
@@ -207,7 +182,7 @@ module lane_mac
     if (rst) begin
       residual_valid <= 1'b0;
     end else begin
-      residual_valid <= residual_q;
+      residual_valid <= valid_p && residual_p;
     end
   end
 

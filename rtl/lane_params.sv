@@ -16,10 +16,13 @@ module lane_params (
   input  logic [13:0]        amp_im,
   input  logic [5:0]         amp_shift,
 
+  input  logic               phase_ctx,
+  input  logic [1:0]         phase_target,
+  output logic signed [16:0] sine,
+
   input  logic               table_ctx,
   input  logic [1:0]         table_target,
   output logic [4:0]         interval,
-  output logic signed [16:0] sine,
 
   input  logic               fraction_ctx,
   input  logic [1:0]         fraction_target,
@@ -68,7 +71,7 @@ module lane_params (
 
   // lookups
   assign interval = angle[entry(table_ctx, table_target)][15:11];
-  assign sine = sine_bank[entry(table_ctx, table_target)];
+  assign sine = sine_bank[entry(phase_ctx, phase_target)];
   assign fraction = angle[entry(fraction_ctx, fraction_target)][10:0];
   assign cosine = cosine_bank[entry(kappa_ctx, kappa_target)];
   assign amplitude_re = re_bank[entry(amplitude_ctx, amplitude_target)];
