@@ -64,7 +64,7 @@ module angle_update (
   output logic [15:0] u_ctx1_2
 );
 
-  localparam int CORDIC_LATENCY = 9;
+  localparam int CORDIC_LATENCY = 11;
 
   typedef struct packed {
     logic valid;
@@ -147,54 +147,54 @@ module angle_update (
     end
   end
 
-  // target issue: steps first, then start angles
-  logic issue_valid;
-  logic issue_step;
-  logic issue_ctx;
-  logic [1:0] issue_target;
-  logic [1:0] issue_count;
-  logic issue_last;
-  logic issue_write;
-  logic issue_keep;
+  // target launch: steps first, then start angles
+  logic launch_valid;
+  logic launch_step;
+  logic launch_ctx;
+  logic [1:0] launch_target;
+  logic [1:0] launch_count;
+  logic launch_last;
+  logic launch_write;
+  logic launch_keep;
   logic step_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_valid <= 1'b0;
-      issue_step <= 1'b0;
-      issue_ctx <= 1'b0;
-      issue_target <= 2'd0;
-      issue_count <= 2'd1;
-      issue_last <= 1'b0;
-      issue_write <= 1'b0;
-      issue_keep <= 1'b0;
+      launch_valid <= 1'b0;
+      launch_step <= 1'b0;
+      launch_ctx <= 1'b0;
+      launch_target <= 2'd0;
+      launch_count <= 2'd1;
+      launch_last <= 1'b0;
+      launch_write <= 1'b0;
+      launch_keep <= 1'b0;
       step_pending <= 1'b0;
       load_pending <= 2'b00;
     end else begin
-      if (issue_valid && !issue_last) begin
-        issue_target <= issue_target + 2'd1;
-        issue_last <= issue_target + 2'd2 == issue_count;
+      if (launch_valid && !launch_last) begin
+        launch_target <= launch_target + 2'd1;
+        launch_last <= launch_target + 2'd2 == launch_count;
       end else if (step_pending) begin
-        issue_valid <= 1'b1;
-        issue_step <= 1'b1;
-        issue_ctx <= step_held_ctx;
-        issue_target <= 2'd0;
-        issue_count <= step_held_flagged ? 2'd1 : order[step_held_ctx];
-        issue_last <= step_held_flagged || order[step_held_ctx] == 2'd1;
-        issue_write <= !step_held_flagged;
+        launch_valid <= 1'b1;
+        launch_step <= 1'b1;
+        launch_ctx <= step_held_ctx;
+        launch_target <= 2'd0;
+        launch_count <= step_held_flagged ? 2'd1 : order[step_held_ctx];
+        launch_last <= step_held_flagged || order[step_held_ctx] == 2'd1;
+        launch_write <= !step_held_flagged;
         step_pending <= 1'b0;
       end else if (load_pending != 2'b00) begin
-        issue_valid <= 1'b1;
-        issue_step <= 1'b0;
-        issue_ctx <= !load_pending[0];
-        issue_target <= 2'd0;
-        issue_count <= order[!load_pending[0]];
-        issue_last <= order[!load_pending[0]] == 2'd1;
-        issue_write <= 1'b1;
-        issue_keep <= load_keep[!load_pending[0]];
+        launch_valid <= 1'b1;
+        launch_step <= 1'b0;
+        launch_ctx <= !load_pending[0];
+        launch_target <= 2'd0;
+        launch_count <= order[!load_pending[0]];
+        launch_last <= order[!load_pending[0]] == 2'd1;
+        launch_write <= 1'b1;
+        launch_keep <= load_keep[!load_pending[0]];
         load_pending[!load_pending[0]] <= 1'b0;
       end else begin
-        issue_valid <= 1'b0;
+        launch_valid <= 1'b0;
       end
 
       if (step_valid) begin
@@ -211,7 +211,7 @@ module angle_update (
 
   // The held step is read until its last target has been converted, so the solver must not send
   // the next step sooner. Its steps are at least one pass apart.
-  assign step_busy = step_pending || (issue_valid && issue_step);
+  assign step_busy = step_pending || (launch_valid && launch_step);
 
   always_ff @(posedge clk) begin
     if (!rst && step_valid && step_busy) begin
@@ -229,12 +229,12 @@ module angle_update (
   logic [15:0] table_angle;
 
   angle_step_fixed u_step_fixed (
-    .du(step_held[issue_target]),
+    .du(step_held[launch_target]),
     .step(converted_step),
     .magnitude(converted_magnitude)
   );
 
-  assign table_bin = coarse_bins[issue_ctx][8*issue_target +: 8];
+  assign table_bin = coarse_bins[launch_ctx][8*launch_target +: 8];
 
   bin_to_u_rom u_bin_table (
     .bin(table_bin),
@@ -252,27 +252,27 @@ module angle_update (
       convert_tag <= '0;
       convert_first <= 1'b0;
     end else begin
-      convert_tag.valid <= issue_valid;
-      convert_tag.step <= issue_step;
-      convert_tag.ctx <= issue_ctx;
-      convert_tag.target <= issue_target;
-      convert_tag.last <= issue_last;
-      convert_tag.write <= issue_write;
-      convert_tag.flagged <= !issue_write;
+      convert_tag.valid <= launch_valid;
+      convert_tag.step <= launch_step;
+      convert_tag.ctx <= launch_ctx;
+      convert_tag.target <= launch_target;
+      convert_tag.last <= launch_last;
+      convert_tag.write <= launch_write;
+      convert_tag.flagged <= !launch_write;
       convert_tag.converged <= 1'b0;
-      convert_first <= issue_target == 2'd0;
+      convert_first <= launch_target == 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     convert_step <= converted_step;
     convert_magnitude <= converted_magnitude;
-    if (issue_target + 2'd1 == issue_count) begin
+    if (launch_target + 2'd1 == launch_count) begin
       convert_start <= table_angle;
-    end else if (issue_keep) begin
-      convert_start <= angle[issue_ctx][issue_target];
+    end else if (launch_keep) begin
+      convert_start <= angle[launch_ctx][launch_target];
     end else begin
-      convert_start <= start_angle[issue_ctx][issue_target];
+      convert_start <= start_angle[launch_ctx][launch_target];
     end
   end
 
@@ -404,38 +404,38 @@ module angle_update (
     end
   end
 
-  // amplitude issue
-  logic amp_issue_valid;
-  logic amp_issue_ctx;
-  logic [1:0] amp_issue_target;
-  logic [1:0] amp_issue_count;
-  logic amp_issue_last;
-  logic amp_issue_write;
+  // amplitude launch
+  logic amp_launch_valid;
+  logic amp_launch_ctx;
+  logic [1:0] amp_launch_target;
+  logic [1:0] amp_launch_count;
+  logic amp_launch_last;
+  logic amp_launch_write;
   logic amp_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       amp_pending <= 1'b0;
-      amp_issue_valid <= 1'b0;
-      amp_issue_ctx <= 1'b0;
-      amp_issue_target <= 2'd0;
-      amp_issue_count <= 2'd1;
-      amp_issue_last <= 1'b0;
-      amp_issue_write <= 1'b0;
+      amp_launch_valid <= 1'b0;
+      amp_launch_ctx <= 1'b0;
+      amp_launch_target <= 2'd0;
+      amp_launch_count <= 2'd1;
+      amp_launch_last <= 1'b0;
+      amp_launch_write <= 1'b0;
     end else begin
-      if (amp_issue_valid && !amp_issue_last) begin
-        amp_issue_target <= amp_issue_target + 2'd1;
-        amp_issue_last <= amp_issue_target + 2'd2 == amp_issue_count;
+      if (amp_launch_valid && !amp_launch_last) begin
+        amp_launch_target <= amp_launch_target + 2'd1;
+        amp_launch_last <= amp_launch_target + 2'd2 == amp_launch_count;
       end else if (amp_pending) begin
-        amp_issue_valid <= 1'b1;
-        amp_issue_ctx <= amp_held_ctx;
-        amp_issue_target <= 2'd0;
-        amp_issue_count <= amp_held_flagged ? 2'd1 : order[amp_held_ctx];
-        amp_issue_last <= amp_held_flagged || order[amp_held_ctx] == 2'd1;
-        amp_issue_write <= !amp_held_flagged;
+        amp_launch_valid <= 1'b1;
+        amp_launch_ctx <= amp_held_ctx;
+        amp_launch_target <= 2'd0;
+        amp_launch_count <= amp_held_flagged ? 2'd1 : order[amp_held_ctx];
+        amp_launch_last <= amp_held_flagged || order[amp_held_ctx] == 2'd1;
+        amp_launch_write <= !amp_held_flagged;
         amp_pending <= 1'b0;
       end else begin
-        amp_issue_valid <= 1'b0;
+        amp_launch_valid <= 1'b0;
       end
 
       if (amp_out_valid) begin
@@ -444,7 +444,7 @@ module angle_update (
     end
   end
 
-  assign amp_busy = amp_pending || amp_issue_valid;
+  assign amp_busy = amp_pending || amp_launch_valid;
 
   always_ff @(posedge clk) begin
     if (!rst && amp_out_valid && amp_busy) begin
@@ -458,8 +458,8 @@ module angle_update (
   logic [5:0] converted_shift;
 
   angle_amplitude u_amplitude (
-    .amplitude_re(amp_held_re[amp_issue_target]),
-    .amplitude_im(amp_held_im[amp_issue_target]),
+    .amplitude_re(amp_held_re[amp_launch_target]),
+    .amplitude_im(amp_held_im[amp_launch_target]),
     .significand_re(converted_re),
     .significand_im(converted_im),
     .shift(converted_shift)
@@ -482,11 +482,11 @@ module angle_update (
       amp_convert_last <= 1'b0;
       amp_convert_write <= 1'b0;
     end else begin
-      amp_convert_valid <= amp_issue_valid;
-      amp_convert_ctx <= amp_issue_ctx;
-      amp_convert_target <= amp_issue_target;
-      amp_convert_last <= amp_issue_last;
-      amp_convert_write <= amp_issue_write;
+      amp_convert_valid <= amp_launch_valid;
+      amp_convert_ctx <= amp_launch_ctx;
+      amp_convert_target <= amp_launch_target;
+      amp_convert_last <= amp_launch_last;
+      amp_convert_write <= amp_launch_write;
     end
   end
 

@@ -204,7 +204,9 @@ module order_test (
 
   always_ff @(posedge clk) begin
     if (test_valid[PRODUCT_LATENCY] && accept) begin
-      kept_target[decide_ctx] <= candidate[decide_ctx];
+      for (int t = 0; t < 3; t++) begin
+        kept_target[decide_ctx][t] <= candidate[decide_ctx][t];
+      end
     end
   end
 
