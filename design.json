@@ -79,6 +79,7 @@
       "+test=workload",
       "+test=mixed +seed=1",
       "+test=back_to_back +seed=2",
+      "+test=stall +seed=9",
       "+test=edges +seed=3",
       "+test=malformed +seed=4",
       "+test=order +seed=5",
