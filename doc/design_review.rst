@@ -1,0 +1,204 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work, with only the requirements and the plan
+to go on. Each finding is a concrete case worked through the plan to a failure
+and checked against the ASAP7 views, and the plan and the specification now
+carry the fix. The last column names the bench run or the flow step that shows
+the fix holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - The sizing rule fell back to four lanes whenever six lanes synthesized
+       above about 91,000 cells. With four lanes a pass takes 48 cycles, so 209
+       passes take 10,032 cycles against 8,192, and four lanes need 40 macros
+       instead of 36.
+     - high
+     - LANES stays at 6, the only legal value that meets both the rate and the
+       memory list. A cell count far from 80,000 corrects the planned size.
+       Fewer lanes only above the one-level sign-off capacity of about 110,000
+       cells, with the rate then listed as a miss.
+     - cell count of the first synthesis in runs/, workload
+   * - DR-02
+     - The residual passes subtract s·a in the lanes, but the amplitude existed
+       only as a float in the solver. A weak amplitude (near 2^-10) and a strong
+       one (near 2) do not fit one 16-bit fixed format, and a gain of
+       I = Q = 32,767 rotated by 45° overflows a 16-bit element.
+     - medium
+     - Amplitudes go to the lanes with the angles, as a 14-bit significand and a
+       shift per target, and the lane shifts its product back. Gains are Q1.14
+       with a magnitude below 2.
+     - edges (a strong and a weak target, gains at the bound)
+   * - DR-03
+     - Two detections started together finish together, so intervals between
+       results alternate between 128 and about 13,300 cycles. A figure taken from
+       one interval says nothing about the 8,192-cycle goal.
+     - medium
+     - The throughput figure is the mean over at least eight intervals after the
+       first pair, on worst-case detections. The interface specification states
+       that results leave in pairs.
+     - workload
+   * - DR-04
+     - Coarse bins are uniform in sin θ, but u is uniform in θ. A linear map
+       puts bin 64 of a 256-point FFT (30°, u = 24.00) at u = 25.24, which a
+       one-unit step clamp with a cap of 1 cannot recover.
+     - medium
+     - The header carries signed 8-bit bins of a 256-point FFT, and the
+       sequencer looks the start angle up in a table that clamps beyond ±60°.
+     - edges (bins 0, ±64, ±110 and ±127)
+   * - DR-05
+     - D1 fills slot 0 and D2's header follows D1's last beat with no idle
+       cycle. For about six in_clk cycles the release path shows slot 0 as free,
+       a lowest-free choice writes D2 over D1, and D1 is fitted on D2's samples.
+     - high
+     - The ingress claims a slot when it starts writing it and keeps it busy
+       until the core's release has crossed back.
+     - workload, back_to_back (packets with no idle cycle, checked against the
+       model)
+   * - DR-06
+     - A reset of in_clk alone pulled m_axis_tvalid low while the tracker was
+       stalling a result beat. AXI4-Stream forbids withdrawing a valid beat, and
+       nothing behind the result port was in reset.
+     - high
+     - Only core_rst_n pulls m_axis_tvalid low.
+     - in_reset (in_rst_n during a stalled result beat, with the stream
+       protocol assertions)
+   * - DR-07
+     - Holding the slot status in reset during an in_clk reset made both slots
+       read free. The first header after the reset then wrote a new snapshot over
+       a detection that was still iterating.
+     - high
+     - Slot ownership lives in the core, and only core_rst_n clears it. The
+       ingress copy comes out of reset as busy, and s_axis_tready stays low until
+       a fresh status has crossed.
+     - in_reset (in_rst_n in mid-detection, a header in the first cycle after)
+   * - DR-08
+     - With synchronous resets only, a unit whose clock gate closes at the first
+       reset edge (the idle solver) never sees the reset. Its counters stay
+       unknown in a four-state run and keep stale values after a reset in
+       mid-traffic.
+     - high
+     - Every unit gate is held open while its domain is in reset, and a reset
+       lasts at least 16 cycles. Inferred gates get the reset into their enable
+       from the RTL.
+     - four-state reset simulation, core_reset (core reset while the solver gate
+       is closed, then a detection against the model)
+   * - DR-09
+     - Dropping the rest of a cut-off packet after the ingress's own reset needs
+       a flag that survives that reset. Such a flag powers up unknown and can
+       swallow the first detection.
+     - medium
+     - The detector is reset with in_rst_n, so the first beat after an in_clk
+       reset is a header. The drop rule applies only after a core reset, when the
+       ingress keeps its state.
+     - in_reset, core_reset (each reset in mid-packet, a detection in the first
+       cycle after)
+   * - DR-10
+     - The calibration rows leave pin channels of 8 to 10 µm, and rows under
+       14 µm beside a macro get no taps. Any cell placed in a channel fails the
+       tap rule.
+     - medium
+     - The channels are routing-only under a full-height hard blockage, with the
+       registers, write drivers and hold buffers at the channel mouths. The rows
+       need at least 249 µm of core width, and a narrower frozen outline
+       rearranges them.
+     - floorplan check in CI, sign-off placement check (taps) at the first
+       placement
+   * - DR-11
+     - With scan_en held at 1 the timer passes no clock edge through the clock
+       gates, so the flow does not repair shift hold behind the unit gates, which
+       sign-off does time.
+     - high
+     - The flow's constraints leave scan_en free, so shift paths get hold repair.
+       The sign-off modes hold it by case analysis.
+     - sign-off shift hold at the fast corner after the clock tree
+
+Second review
+=============
+
+A second review of the plan gave five more cases. SR-1, SR-2, SR-3 and SR-5 are
+fixed in the plan and the design. SR-4 concerns the first late change and is
+planned for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 12 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - SR-1
+     - D1 has three coarse bins and D2 has one, and both are in flight. D2
+       finishes thousands of cycles before D1. The plan did not say whether its
+       result waits, and results carried no range or Doppler bin, so a tracker
+       that matches results by order places D2's angles at D1's range and
+       Doppler. Identical detections finish in order and do not show it.
+     - high
+     - Results leave in input order, and a finished result waits in its context
+       until the earlier one has left. Each result returns the range and
+       Doppler bins.
+     - order
+     - fixed
+   * - SR-2
+     - The step used a curvature built from whole derivatives, while the
+       gradient, with amplitudes solved again each iteration, sees only the part
+       outside the span of the steering vectors. For two equal targets one bin
+       apart and 90° apart in phase, these energies are 0.083 and 0.033, so each
+       step removes 40% of the angle error and 13% remains after four. A model
+       written from the same formula agrees, so tests pass.
+     - high
+     - The curvature is projected,
+       H_jk = Re(s_j* s_k [D^H D − D^H A (A^H A)^-1 A^H D]_jk), from products
+       that the lanes already deliver. The correction is formed before the last
+       derivative product arrives.
+     - order (two equal targets one bin apart and 90° apart in phase, against
+       the model), model tests
+     - fixed
+   * - SR-3
+     - D1 is in flight, then a short calibration packet C arrives, then D2. With
+       separate FIFOs for descriptors and writes, D2 starts in the second context
+       with the old calibration. Under steady traffic a detection is always in
+       flight and C is never applied. When tolerance, cap and ratio writes take
+       effect was open.
+     - high
+     - One FIFO carries descriptors and writes across the crossing in stream
+       order. A write at its head waits until no detection is in flight, and the
+       descriptors behind it wait for the write. This holds for every register.
+     - calibration
+     - fixed
+   * - SR-4
+     - The first late change was to detect a rising residual from the fitted
+       energy. At high SNR, with the residual at 10^-5 of the signal energy and
+       raised fivefold by an update, the energy changes by 4·10^-5 of its value,
+       below one float step (1.2·10^-4 to 2.4·10^-4). Real rises are missed and
+       rounding causes false retries.
+     - high
+     - The change will compare measured residuals, with K + 1 residual passes in
+       each iteration (245 passes against 256 in the worst case). The base
+       keeps each phase as a pass list to which those passes can be added.
+     - bench run to be added with the change
+     - planned for ECO 1, not built
+   * - SR-5
+     - Three equal, well separated targets of power P with ρ = 0.4 give
+       R1 ≈ 2P, R2 ≈ P and R3 at the noise. Order 2 is rejected. Stopping at the
+       first rejection reports one target and loses two strong ones, and a
+       flagged order 2 raises the same question.
+     - medium
+     - Each valid order is compared with the order kept so far (here R3 against
+       ρ·R1), and testing goes on after a rejected or flagged order. An order
+       after a flagged one starts from the angles that the flagged order started
+       with.
+     - order
+     - fixed

@@ -1,0 +1,883 @@
+========================================
+Angle-of-arrival estimator specification
+========================================
+
+The estimator (top module ``aoa_estimator``) sits in the imaging-radar SoC between
+the range-Doppler detector and the point-cloud tracker. For each detection it
+receives one snapshot of the 192-channel virtual array with up to three coarse
+angle bins from the upstream angle FFT. It fits one, two and three targets to the
+snapshot by Gauss-Newton refinement and sends the angles, amplitudes, residuals
+and iteration counts of the order that a residual-ratio test accepts. The block
+is built in ASAP7 for 1.2 GHz at the slow corner, with about 80,000 cells and 36
+SRAMs.
+
+Six steering lanes do the heavy work. Each lane owns 32 channels, forms the
+calibrated steering element and its derivative for one target per channel cycle,
+and accumulates one inner product per pass in fixed point. A reduction adds the
+six lane sums and converts them to a 21-bit float. The solver turns a full set of
+products into amplitudes and an angle step, and the angle update broadcasts the
+new angles back to the lanes. A sequencer keeps two detections in flight so that
+the lanes stay busy while one detection waits for its solve.
+
+The port-level behaviour (packets, registers, ordering and resets as seen from
+outside) is given in the interface specification. This document covers what is
+inside.
+
+
+Fitting a detection
+===================
+
+Signal model
+------------
+
+We model the snapshot as ``x = A(θ) s + noise``. Column k of A is the calibrated
+steering vector of target k, with element n (0 to 191)
+
+    a_n(θ) = g_n(θ) · exp(jφ_n),   φ_n = π (n − 95.5) sin θ
+
+The gain g is interpolated linearly between two calibration grid angles, on 32
+intervals of 3.75° over ±60°. We keep angles in grid units,
+``u = (θ + 60°) / 3.75°``, so that the interval index i is the integer part of u
+and the interpolation weight f is its fraction::
+
+    g = g0 + f · (g1 − g0)      (g0, g1 at the grid angles i and i + 1)
+
+The derivative of the element with respect to u is
+
+    d_n = ((g1 − g0) + jκ_n g) · exp(jφ_n),   κ_n = (π²/96) (2n − 191) cos θ
+
+where π²/96 is π times the grid step of π/48 rad, halved because the array index
+enters as 2n − 191.
+
+Products
+--------
+
+One iteration at order K needs all the inner products that the amplitude solve and
+the angle step use, evaluated at the current angles.
+
+=====================  ===================  ========
+product                count at order K     at K = 3
+=====================  ===================  ========
+a_k^H x, d_k^H x       2K                   6
+a_j^H a_k, j ≤ k       K(K + 1)/2           6
+d_j^H a_k, all j, k    K²                   9
+d_j^H d_k, j ≤ k       K(K + 1)/2           6
+=====================  ===================  ========
+
+That is 2K² + 3K products, or 5, 14 and 27 for orders 1 to 3. A lane computes one
+product per channel pass, so each product costs one pass of 32 cycles.
+
+Amplitude solve
+---------------
+
+The amplitudes are the solution of ``G s = b`` with ``G = A^H A`` and
+``b = A^H x``. We factor
+the K×K Hermitian matrix G as ``L Δ L^H``, with L unit lower triangular and Δ
+real diagonal, which needs one reciprocal per pivot and no square root. Forward
+substitution, scaling by the reciprocal pivots and back substitution then give s.
+
+A pivot is rejected when ``δ_i ≤ G_ii / 256``. This happens when two steering
+vectors are nearly parallel (two targets on the same angle, or a start angle
+repeated), and then the amplitudes have no meaning. The order is flagged, ends at
+once and cannot be kept.
+
+Angle step
+----------
+
+Because the amplitudes are solved again in each iteration, the residual is a
+function of the angles alone. Its Gauss-Newton curvature uses only the part of
+each derivative that the steering vectors cannot explain. With D the matrix of
+derivative columns d_k,
+
+    C = D^H D − D^H A (A^H A)^-1 A^H D
+
+    H_jk = Re(s_j* s_k C_jk)
+
+    g_k = Re(s_k* d_k^H r),   r = x − A s
+
+The gradient comes from the products as ``d_k^H x − Σ_j s_j d_k^H a_j``. The
+correction term reuses the factor of G, so all of it comes from products
+that the lanes already deliver. The step is ``Δu = H^-1 g``, solved by cofactors
+for K = 3 and directly for K = 1 and 2. A curvature that is not positive
+(``H_00 ≤ 0`` at K = 1, a determinant ``≤ 0`` otherwise) flags the order in the
+same way as a small pivot.
+
+The projection matters for close targets. Take two equal targets one coarse bin
+apart (1/128 in sin θ), 90° apart in phase at the array centre, with flat gain.
+With unit steering vectors and the aperture scaled to 1, each derivative has an
+energy of 0.083, but only 0.033 of it lies outside the span of the two steering
+vectors. The gradient sees 0.033. A curvature built from the whole derivative
+would therefore shorten each step to 40% of the Gauss-Newton step, so 60% of
+the angle error would remain after each iteration and 13% after the cap of four.
+With the projected curvature the step is the full Gauss-Newton step and the error
+falls quadratically near the solution.
+
+Step, clamp and stopping rule
+-----------------------------
+
+The step is turned into u units of 2^-11 grid unit, rounded half to even, and
+clamped to one grid unit (±2048). The new angle is clamped to the grid,
+``0 ≤ u ≤ 65535``. The step is always applied. The order then stops iterating
+when every ``|Δu_k|`` is below STEP_TOL or when the number of updates reaches
+ITER_CAP (1 to 4).
+
+These are two of the three stopping tests of "Accelerating Gauss-Newton Filters
+on FPGAs", section 2.2: the difference between successive estimates against a
+threshold, and a maximum number of iterations. We leave out the third, the
+residual limit, because the order test below compares residuals between orders
+instead. With a tolerance of 0 no order converges early, which gives the worst
+case that
+the throughput is measured on.
+
+Residual
+--------
+
+After the last update an evaluation phase computes a_k^H x and a_j^H a_k once
+more at the final angles, and the amplitude solve gives the reported amplitudes.
+
+We do not take the residual as ``||x||² − Re(s^H A^H x)``, because with a 12-bit
+fraction that difference cancels at high SNR and can come out negative. The
+lanes instead build ``r = x − A s`` in fixed point, one target per pass, in the
+spare quarter of the steering store, and a last pass accumulates
+``R_K = ||r||²``. The solver sends each amplitude to the lanes with a 14-bit
+significand and a shift, and a lane shifts its product back before the
+subtraction. This lets a weak target (amplitude near 2^-10) and a strong one
+(near 2) share the same path.
+
+Order test
+----------
+
+Orders run from 1 up to the number of coarse bins. Order 1 starts from the angle
+of bin 0. Order K + 1 starts from the final angles of order K plus the angle of
+bin K. If order K was flagged, order K + 1 starts from the angles that order K
+started with, plus the angle of bin K, so the angles that a flagged order
+reached are not used.
+
+Orders are tested in turn against the order kept so far. A valid order K is kept
+when nothing is kept yet, or when ``R_K < ρ · R_kept`` (ρ is ORDER_RATIO).
+Testing goes on after an order is rejected or flagged. For example, take three
+equal, well separated targets of power P with ρ = 0.4. Then R1 ≈ 2P, R2 ≈ P and
+R3 is the noise. Order 2 is rejected (P is not below 0.8P) and order 1 stays
+kept, but order 3 is then compared with order 1 and kept, so three targets are
+reported. If all orders are flagged, no order is kept and the result says so.
+
+Start angles
+------------
+
+The coarse bins are signed 8-bit bins of a 256-point FFT (``sin θ = bin/128``),
+uniform in sin θ, while u is uniform in θ. A linear map would start a bin of 64
+(30°) at u = 25.24 instead of 24.00, which a one-unit clamp and a cap of 1 cannot
+recover. The sequencer therefore looks the start angle up in a 256-entry table,
+
+    u0(b) = clamp(round_half_even((asin(b/128) in degrees + 60) / 3.75 · 2048), 0, 65535)
+
+with ``|b/128| > sin 60°`` giving 0 or 65535. The table is generated by
+``model/gen_bin_table.py`` into ``rtl/bin_to_u_rom.sv``.
+
+==========  =======  ======================
+bin         u0       angle
+==========  =======  ======================
+0           32768    0°
+64          49152    30°
+−64         16384    −30°
+110         65124    59.2°
+111 to 127  65535    edge of the grid, 60°
+−111, −128  0        edge of the grid, −60°
+==========  =======  ======================
+
+
+Number formats
+==============
+
+Lane fixed point
+----------------
+
+Lane l (0 to 5) owns the channels ``n = 6m + l``, with local channel m from 0 to
+31. The lane arithmetic is all integer, and ``>>>`` below is an arithmetic shift
+right (floor). ``sat16`` clamps to [−32768, 32767].
+
+==================  ==========================  =======================================
+quantity            format                      note
+==================  ==========================  =======================================
+sample x            16-bit I and Q, integer     scale 1
+gain g0, g1         16-bit I and Q, Q1.14       magnitude below 2
+interval, fraction  i[4:0], f[10:0]             ``u = {i, f}``, unsigned 5.11
+S                   17-bit signed               ``round(sin θ · 2^16)``
+C                   16-bit unsigned             ``round(π²/96 · cos θ · 2^16)``, ≤ 6738
+phase P             18 bits, turns · 2^18
+cos, sin            16-bit signed, Q1.14
+element e           16-bit I and Q, Q1.14       saturated
+derivative d        16-bit I and Q, Q6.9        saturated
+residual r          16-bit I and Q, integer     saturated
+lane amplitude      mr, mi 14-bit signed,       amplitude ``(mr + j·mi) · 2^(14 − sh)``
+                    sh 6-bit unsigned
+accumulator         40-bit signed, I and Q      closes in one cycle
+reduction sum       43-bit signed, I and Q      exact sum of six lanes
+==================  ==========================  =======================================
+
+Forming target k at channel n, from the calibration word of its interval and the
+target parameters:
+
+1. ``D = g1 − g0`` (17 bits) and ``g = g0 + ((f · D) >>> 11)``. The result lies
+   between g0 and g1, so it fits 16 bits.
+2. ``P = ((2n − 191) · S) mod 2^18``. A lane may instead add ``12 · S`` per local
+   channel, because its channels are 6 apart, and gets the same value.
+3. ``(c, s) = cossin18(P)`` by a 16-step CORDIC. With ``q = P[17:16]`` and
+   ``z = {P[15:0], 2'b00}`` (21-bit signed, units of 2^-20 turn), start from
+   ``x = 39797`` (0.60725293500888 · 2^16) and ``y = 0``, 19-bit signed with 16
+   fraction bits. For i from 0 to 15, with ``d = +1`` if ``z ≥ 0`` and −1
+   otherwise, ``(x, y, z) = (x − d·(y >>> i), y + d·(x >>> i), z − d·AT[i])``
+   where ``AT[i] = round(atan(2^-i) / 2π · 2^20)``. The quadrant maps
+   ``(cr, sr) = (x, y)`` to (cr, sr), (−sr, cr), (−cr, −sr) or (sr, −cr) for q = 0
+   to 3. Then ``c = (cq + 2) >>> 2`` and ``s = (sq + 2) >>> 2``, each passed
+   through sat16.
+4. ``e.I = sat16((g.I·c − g.Q·s) >>> 14)`` and ``e.Q = sat16((g.I·s + g.Q·c) >>> 14)``.
+5. ``rd.I = D.I·c − D.Q·s`` and ``rd.Q = D.I·s + D.Q·c`` (scale 2^28).
+6. ``kap = (2n − 191) · C`` (scale 2^16), or ``12 · C`` added per local channel.
+7. ``d.I = sat16((4·rd.I − kap·e.Q) >>> 21)`` and ``d.Q = sat16((4·rd.Q + kap·e.I) >>> 21)``.
+
+A product is ``Σ conj(A) · B`` over the lane's 32 channels, with
+``re = A.I·B.I + A.Q·B.Q`` and ``im = A.I·B.Q − A.Q·B.I``, accumulated exactly.
+The operands and their scales depend on the pass type.
+
+==============  =======================  ========  =========  ================  =========================================
+pass            A (conjugated)           B         product    scale (2^-n)      side effect
+==============  =======================  ========  =========  ================  =========================================
+AX(k)           formed e                 x         a_k^H x    14                steering word k ← {d, e}
+AA(j, k), j≤k   steering e of j [#f]_    formed e  a_j^H a_k  28
+DA(j, k)        steering d of j [#f]_    formed e  d_j^H a_k  23
+DX(k)           formed d                 x         d_k^H x    9
+DD(j, k), j≤k   steering d of j [#f]_    formed d  d_j^H d_k  18
+RES(k)          none                     none      none                         residual word ← sat16(base − p)
+RR              residual word            residual  r^H r      0
+==============  =======================  ========  =========  ================  =========================================
+
+.. [#f] The formed value of target k is used when j = k.
+
+In RES(k) the lane forms ``t.I = mr·e.I − mi·e.Q`` and ``t.Q = mr·e.Q + mi·e.I``
+and subtracts ``p = t >>> sh`` per component from a base, which is the sample x
+for k = 0 and the residual word otherwise. RES passes give no product.
+
+The reduction adds the six 40-bit sums exactly into 43 bits and converts each of
+re and im to the float, with value ``sum · 2^-scale``, rounded to nearest even.
+
+Float format
+------------
+
+Everything after the reduction is in a 21-bit float until the angle step is
+turned back into a u update.
+
+=========  ========  =====================================
+bits       field     rule
+=========  ========  =====================================
+[20]       sign
+[19:12]    exponent  bias 127, 0 means zero
+[11:0]     fraction  hidden one, 13 significant bits
+=========  ========  =====================================
+
+Each operation computes the exact result and rounds it once to 13 significant
+bits, nearest even. An exponent above 255 then saturates to the largest
+magnitude with the sign (exponent 255, fraction FFF, about 6.8·10^38), an
+exponent below 1 flushes to +0, and an exact zero is +0 (``21'h0``). There are no
+infinities or NaNs, and exponent 255 is an ordinary exponent. The operations are
+add, sub, mul, recip (correctly rounded 1/a, with 1/0 giving the largest positive
+value), neg (flips the sign of a nonzero value), compare by value, and
+multiplication by 2^k (an exponent adjustment under the same rules). Examples:
+1.0 is ``21'h07F000``, 0.5 is ``21'h07E000`` and the smallest positive value
+2^-126 is ``21'h001000``.
+
+The precision follows "Accelerating Gauss-Newton Filters on FPGAs", section 3.3.
+That study found a knee in accuracy and in iterations to convergence at a
+mantissa of 7 to 8 bits, added about 4 bits as an order-of-magnitude margin and
+chose 12. It kept the full 8-bit exponent, because a 7-bit exponent overflowed
+and the iteration diverged. The same study needed a fixed-point format of about
+100 integer and 17 fraction bits to cover its whole range, which is why we leave
+fixed point at the reduction. The lane products have a fixed, known scale, and
+everything after them spans a wide dynamic range (a weak target's amplitude
+squared against a strong target's derivative energy).
+
+Solver arithmetic
+-----------------
+
+Products arrive as complex floats: ``bx[k] = a_k^H x``, ``G[j][k] = a_j^H a_k``
+(j ≤ k), ``E[j][k] = d_j^H a_k``, ``dx[k] = d_k^H x``, ``F[j][k] = d_j^H d_k``
+(j ≤ k) and ``rr``. The order of operations is fixed, because each float
+operation rounds. Sums over p run left to right in ascending p from the first
+term shown. With ``cmul``, ``conj``, ``norm`` (``|a|²``), ``cscale`` (real times
+complex) and ``csub`` built from the float operations in the obvious way::
+
+    amplitude solve, i = 0 .. K-1 ascending
+      Dg[i] = G[i][i].re ; for p < i: Dg[i] = sub(Dg[i], mul(Dg[p], norm(L[i][p])))
+      flag the order if Dg[i] <= mul2k(G[i][i].re, -8)
+      Dinv[i] = recip(Dg[i])
+      for r in i+1 .. K-1:
+        t = conj(G[i][r]) ; for p < i: t = csub(t, cscale(Dg[p], cmul(L[r][p], conj(L[i][p]))))
+        L[r][i] = cscale(Dinv[i], t)
+      y[i] = bx[i] ; for p < i: y[i] = csub(y[i], cmul(L[i][p], y[p]))
+      z[i] = cscale(Dinv[i], y[i])
+    s[i], i descending: s[i] = z[i] ; for p > i ascending: s[i] = csub(s[i], cmul(conj(L[p][i]), s[p]))
+
+    curvature and gradient (iteration phases only)
+      W[i][j] = conj(E[j][i]) ; for p < i: W[i][j] = csub(W[i][j], cmul(L[i][p], W[p][j]))
+      M[j][k] = sum over i ascending of cmul(conj(W[i][j]), cscale(Dinv[i], W[i][k]))   (j <= k)
+      H[j][k] = re(cmul(cmul(conj(s[j]), s[k]), csub(F[j][k], M[j][k])))             (symmetric)
+      q[k] = dx[k] ; for j ascending: q[k] = csub(q[k], cmul(E[k][j], s[j]))
+      g[k] = re(cmul(conj(s[k]), q[k]))
+
+    step
+      K = 1: flag if H00 <= 0 ; du0 = mul(g0, recip(H00))
+      K = 2: det = sub(mul(H00,H11), mul(H01,H01)) ; flag if det <= 0 ; inv = recip(det)
+             du0 = mul(sub(mul(H11,g0), mul(H01,g1)), inv) ; du1 = mul(sub(mul(H00,g1), mul(H01,g0)), inv)
+      K = 3: C00 = sub(mul(H11,H22), mul(H12,H12)) ; C01 = sub(mul(H02,H12), mul(H01,H22))
+             C02 = sub(mul(H01,H12), mul(H02,H11)) ; C11 = sub(mul(H00,H22), mul(H02,H02))
+             C12 = sub(mul(H01,H02), mul(H00,H12)) ; C22 = sub(mul(H00,H11), mul(H01,H01))
+             det = add(add(mul(H00,C00), mul(H01,C01)), mul(H02,C02)) ; flag if det <= 0
+             inv = recip(det) ; du_k = mul(add(add(mul(Ck0,g0), mul(Ck1,g1)), mul(Ck2,g2)), inv)
+
+Here ``W = L^-1 A^H D`` and ``M = W^H Δ^-1 W`` is the correction term
+``D^H A G^-1 A^H D``. The reference model (``model/solver.py``) is the
+executable statement of this listing.
+
+Angle update
+------------
+
+``du_fix = round_half_even(du · 2048)``, clamped to [−2048, 2048], and
+``u = clamp(u + du_fix, 0, 65535)``. The order has converged when every
+``|du_fix| < STEP_TOL``.
+
+The lane parameters of u come from a 20-step CORDIC in grid units. Start from
+``z = (u − 32768) << 8`` (units of 2^-19 grid unit), ``x = 2547011``
+(0.60725293500888 · 2^22) and ``y = 0``, with 22 fraction bits. For i from 0 to
+19, with d the sign of z as above,
+``(x, y, z) = (x − d·(y >>> i), y + d·(x >>> i), z − d·AG[i])`` where
+``AG[i] = round(atan(2^-i) · 48/π · 2^19)``. Then ``S = (y + 2^5) >>> 6`` and
+``C = (x · 6738 + 2^21) >>> 22``.
+
+S is then within 0.8 LSB of ``sin θ · 2^16`` and C within 0.9 LSB over the whole
+grid. The precision matters because one u LSB moves S by about 2 LSB. A first
+version with 16 steps and 17 fraction bits left S up to 5 LSB off, so S(u) was a
+staircase that the fit could not follow, and at high SNR the residual kept a
+floor above the noise that let the order test keep a false extra target.
+
+The amplitude sent to the lanes for s = (sr, si) takes Er and Ei, the unbiased
+exponents of the nonzero parts, and ``emax`` as the larger. The significands are
+``Mr = ±(4096 + fraction)`` with value ``Mr · 2^(Er − 12)``. Then
+``mr = Mr >>> (emax − Er)`` (a shift of 21 or more gives 0 or −1), and mi in the
+same way, with ``sh = 26 − emax``. A shift above 63 becomes 63, and when both
+parts are zero, ``mr = mi = 0`` and ``sh = 63``. A negative shift would need an
+amplitude of 2^27 or more, which a 16-bit snapshot cannot produce. The shift is
+then 0, and mr and mi become +8191, −8191 or 0 by the sign they have after the
+shift.
+
+Derived ranges
+--------------
+
+The widths above follow from the input ranges.
+
+* A channel term of a product is at most 2 · 2^15 · 2^15 = 2^31 in magnitude, so
+  a lane's 32 channels reach 2^36. The 40-bit accumulator holds ±2^39, which
+  leaves three bits of margin, and the six-lane sum (below 6 · 2^36 < 2^39) fits
+  the 43-bit adder with room to spare. Converted values span 2^-28 to 2^39, which
+  is far inside the float's exponent range.
+* ``|κ_n| ≤ π²/96 · 191 = 19.64`` per grid unit at broadside. As an integer,
+  ``|kap| ≤ 191 · 6738 = 1,286,958``, below 2^21.
+* ``|d| ≤ |g1 − g0| + |κ| · |g| < 4 + 19.64 · 2 = 43.3``, which fits Q6.9 (±64).
+  The shift of 21 in step 7 brings both terms from scale 2^30 to 2^9.
+* ``|e| = |g| < 2`` fits Q1.14. A gain of I = Q = 32767 has a magnitude of 2.83,
+  and a 45° rotation puts all of it into one component, beyond 16 bits. That is
+  why gains must stay below 2 in magnitude. Larger ones saturate.
+* ``|S| ≤ sin 60° · 2^16 = 56,756`` fits 17 bits signed.
+* The phase CORDIC gives cos and sin within 3.3 LSB of Q1.14.
+* One u LSB is 3.75°/2048 = 0.0018°, and the reset STEP_TOL of 16 LSB is 0.029°.
+* One float step is 2^-12 to 2^-13 of the value (1.2·10^-4 to 2.4·10^-4).
+
+
+Pass schedule
+=============
+
+A detection runs its orders in turn. Each order has up to ITER_CAP iteration
+phases, one evaluation phase and one residual phase, and each phase is a fixed
+list of passes.
+
+===========  ============================================================  ===========
+phase        passes, in order                                              count
+===========  ============================================================  ===========
+iteration    AX(0..K−1), AA, DA(j, k) with j then k, DX(0..K−1), DD        2K² + 3K
+evaluation   AX(0..K−1), AA                                                K(K + 3)/2
+residual     RES(0..K−1), RR                                               K + 1
+===========  ============================================================  ===========
+
+AA and DD run in the order (0,0), (0,1), (1,1), (0,2), (1,2), (2,2), limited to
+the targets of the order. The amplitude products come first, so the amplitude
+solve overlaps the derivative passes. A flagged amplitude solve or step ends the
+order at once, without its evaluation and residual phases.
+
+In the worst case (three bins, a cap of 4 and a tolerance of 0) the pass counts
+are:
+
+=====  ==========  ==========  ========  =====
+order  iteration   evaluation  residual  total
+=====  ==========  ==========  ========  =====
+1      4 · 5       2           2         24
+2      4 · 14      5           3         64
+3      4 · 27      9           4         121
+all                                      209
+=====  ==========  ==========  ========  =====
+
+A pass takes 192/6 = 32 cycles, so 209 passes take 6,688 cycles. The budget is
+one detection per 8,192 cycles, or 256 passes, which leaves 47 passes (1,504
+cycles, 18%).
+
+Two detections in flight
+------------------------
+
+The sequencer has two contexts, each holding one detection. The lanes switch
+between contexts only at phase boundaries, and at each boundary they take the
+other context if it is ready. While one context runs a phase, the other waits for
+its solve, so the solve time is hidden as long as the other phase lasts longer.
+A phase runs to its end once started, and each phase first writes the steering
+words it reads, so the two contexts share the steering stores.
+
+The sustained rate needs the second detection. A detection alone adds a solve gap
+of up to 96 cycles after each of its 18 phases and can take 6,688 + 18 · 96 =
+8,416 cycles. Two detections started together run their phases alternately and
+finish close together. Their results leave in pairs, about 128 cycles apart (the
+four-pass residual phase of the second), and the next pair follows about 13,300
+cycles later. One interval between results therefore reads either 128 or 13,300
+against 8,192. The throughput figure is the mean core-clock cycles between result
+packets over at least eight intervals after the first pair, on worst-case
+detections. It comes out a little above 6,688 cycles, because a phase shorter
+than the other context's solve leaves the lanes idle for a few cycles.
+
+Results leave in input order. A context that finishes first holds its result
+until the earlier detection's result has left, and only then is it free for the
+next detection.
+
+The 96-cycle loop
+-----------------
+
+The time from a context's last accumulate of a phase to its first table read of
+the next phase is at most 96 cycles when the lanes are free. An assertion in the
+RTL checks it. Each derivative product is folded into H and g as it arrives, and
+the projection term M is ready before the DD passes end, so only the last
+product, the 3×3 solve and the broadcast remain on the loop.
+
+==================================================================  ======
+step                                                                cycles
+==================================================================  ======
+lane output register, spine pipeline, adder tree, fixed to float    8
+fold the last product, 3×3 solve by cofactors, reciprocal, step     40
+u update, clamp, stop test, sin and cos of three angles, κ          24
+broadcast to the lanes, table address, first read                   8
+margin                                                              16
+total                                                               96
+==================================================================  ======
+
+The solver is a small microcoded engine. It runs one program per phase type and
+order and issues one float operation per cycle, in program order, to the adder,
+the multiplier or the reciprocal unit. ``model/gen_solver_program.py`` traces the
+reference model's operation listing and schedules it into these programs, so
+most of a program runs while the products of its phase arrive. A product of the
+other context that arrives while a program is still running waits in a
+two-entry queue, and an assertion checks that the queue does not overflow.
+
+The projected curvature puts one complex subtraction and a real product between
+the last DD product and H_22 (about 8 cycles with 3-stage adders and 2-stage
+multipliers). The schedule forms the cofactors that do not involve H_22 (C02,
+C12 and C22) before the last product arrives, so this fits the 40 cycles of the
+solve row. The step programs take 24, 30 and 40 cycles from the last product to
+the step for K = 1, 2 and 3, and the angle update then takes 16 + K cycles to
+its last parameter write. The amplitude program that ends an evaluation phase
+takes up to 50 cycles at K = 3, because its back substitution is a serial chain
+after the reciprocals. The angle update then only converts the amplitudes, in
+3 + K cycles instead of the 24 of the CORDIC row, so that loop stays within 96
+cycles as well.
+
+
+Units
+=====
+
+==========================  =========  =======================================================  ===========  ===============
+unit                        clock      job                                                      plan         first synthesis
+==========================  =========  =======================================================  ===========  ===============
+ingress                     in_clk     stream parser, snapshot writes into the lanes,           2,500        2,534
+                                       configuration
+crossing                    both       stream FIFO (Gray pointers), slot status, reset          1,000        1,676
+                                       handshake
+sequencer                   core_clk   two contexts, slot ownership, bin table, pass            3,000        2,195
+                                       schedule, orders, iteration counts, registers,
+                                       configuration drain
+lane (×6)                   core_clk   table read, interpolation, array phase, element and      9,500 each   23,065 to
+                                       derivative, complex multiply-accumulate, residual                     23,651 each
+                                       update
+reduction                   core_clk   sum of the lane accumulators, fixed to float             2,500        4,545
+solver                      core_clk   amplitude solve, H and g, step solve, stop test          9,000        13,720
+angle update                core_clk   u update and clamp, sin and cos, interval, fraction,     2,500        8,543
+                                       κ, broadcast of angles and amplitudes
+order test and formatter    core_clk   residual-ratio test, result packet, output skid buffer   1,500        5,058
+test and clocking           both       clock gates, reset synchronizers, spare cells            1,000        1,724
+total                                                                                           80,000       180,021
+==========================  =========  =======================================================  ===========  ===============
+
+The plan column is the estimate the outline was first sized from. The first
+synthesis, at six lanes with scan-ready flip-flops and the slow-corner LVT and
+RVT libraries, came out 2.25 times larger. About 37,700 of its cells are
+inverters, because the kit's scan flip-flops have only an inverted output and
+most of the 25,249 flip-flops get an inverter behind them. The lanes' formation
+and multiply-accumulate and the angle CORDIC account for most of the rest.
+
+LANES is the sizing parameter and must divide 192, so 3, 4, 6 and 8 are the
+legal values in the accepted range of 3 to 8. Only 6 meets both the rate and the
+list of 36 memories. At 3 or 4 lanes a pass takes 64 or 48 cycles and 209 passes
+take 13,376 or 10,032 cycles, and 4 or 8 lanes would need 40 memories. LANES
+therefore stays at 6 (DR-01). A count far from the plan corrects the planned
+size, and the RTL is reduced where it is larger than it needs to be. Fewer lanes
+would only be justified by a count that stays above the roughly 110,000 cells
+that sign-off can take in one level, with the rate then listed as a miss.
+
+
+Memories
+========
+
+Each lane has six macros, all ASAP7 fakeram views of the platform used at their
+full size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macro
+     - per lane
+     - clocks
+     - word
+     - address
+   * - calibration
+     - fakeram_256x64, single port
+     - 4
+     - core_clk
+     - g0 and g1 of one channel on one interval, ``{g1.Q, g1.I, g0.Q, g0.I}``
+     - macro m[4:3], word ``{m[2:0], i[4:0]}``
+   * - snapshot
+     - fakeregfile_64x64
+     - 1
+     - write in_clk, read core_clk
+     - ``{32'b0, x.Q, x.I}``
+     - ``{slot, m[4:0]}``
+   * - steering
+     - fakeregfile_128x64
+     - 1
+     - core_clk
+     - ``{d.Q, d.I, e.Q, e.I}`` of target k, or the residual ``{32'b0, r.Q, r.I}`` as target 3
+     - ``{k[1:0], m[4:0]}``
+
+Channel n belongs to lane ``n mod 6`` as local channel ``m = n div 6``. We
+interleave the channels this way because an ingress beat carries four
+neighbouring channels, and four neighbours always fall in four different lanes.
+Each snapshot macro then takes at most one write per beat, so a single write port
+keeps up with the 1 GHz stream. With 32 neighbouring channels per lane, all four
+channels of a beat would land in one macro. The interleave also sets the phase
+step between a lane's channels to 12·S and the κ step to 12·C.
+
+For example, calibration entry (channel 100, interval 7) has register address
+100 · 32 + 7 = 0x0C87 and lives in lane 4 (100 mod 6), local channel 16, so in
+macro 2 at address 7.
+
+The snapshot word is 64 bits because that is the narrowest two-clock macro in
+the set, and the upper half is written as zero. Each snapshot macro holds two
+slots of 32 words, so that it can hold the two detections in flight. The core
+owns the slots. The ingress claims the lowest free slot at a detection header
+and treats it as busy until it has seen the core's busy bit for that slot
+through its synchronizer, and the core clears the bit only when the detection's
+result has been handed to the formatter. The core holds a busy bit high for at
+least 8 cycles, so that even a malformed detection, which finishes at once, is
+seen by the ingress. Two packets back to back therefore cannot share a slot, and
+the two ports of the macro do not touch the same slot (DR-05).
+
+The steering store holds one word per target and channel, and its fourth quarter
+holds the residual during the residual phase. A steering word written in one
+pass is read in the next, and the lane pipeline from channel issue to steering
+write is shorter than a pass, so the write always lands first.
+
+Reads are synchronous (data the cycle after the enable), and read data is
+registered before any logic. The platform's behavioural model of the
+single-port macro ORs a write into the old word, and the two-clock models have
+the wrong ports, so the project writes its own models of all three with plain
+write semantics. Synthesis treats the macros as black boxes from their Liberty
+views. The calibration table has no reset value and keeps its contents through a
+reset of either clock domain.
+
+
+Clocks, resets and modes
+========================
+
+core_clk runs at 1.2 GHz (833 ps) and in_clk at 1.0 GHz. They are asynchronous.
+The only crossings are the stream FIFO, the slot status bits, the reset
+handshake and the snapshot macro. The snapshot data needs no synchronizer,
+because a slot is read only after its descriptor has crossed through the FIFO,
+which is written after the slot's last sample.
+
+Each domain has an active-low reset, core_rst_n and in_rst_n, synchronized
+inside. Every flip-flop is reset synchronously or not at all, because ASAP7's
+scan flip-flops have no asynchronous reset. A unit's clock gate is held open
+while its domain is in reset, and a reset must last at least 16 cycles of its
+clock with the clock running, so that a unit whose gate would otherwise be closed
+(the idle solver, say) still sees the reset (DR-08).
+
+The detector shares in_rst_n and the tracker shares core_rst_n.
+
+* A reset of in_clk alone clears the ingress and both ends of the stream FIFO.
+  The packet being received and all FIFO entries that the core has not taken are
+  dropped. Detections already taken finish and are reported, and the result port
+  carries on. Slot ownership lives in the core and is kept (DR-07). The ingress
+  copy of the slot status comes out of reset as busy and holds s_axis_tready low
+  until a fresh status has crossed. Because the detector was reset too, the first
+  beat after an in_clk reset is a header (DR-09).
+* A reset of core_clk alone drops all detections in flight, any result packet
+  being sent and all FIFO entries, frees both slots and returns the registers to
+  their reset values. The ingress keeps its state, holds s_axis_tready low
+  while the core is in reset, forgets its claims on slots, and afterwards drops
+  the rest of a packet that the reset cut off.
+* Only core_rst_n pulls m_axis_tvalid low. A result beat that the tracker is
+  stalling stays valid through an in_clk reset (DR-06).
+
+There are two modes. In func, scan_en is 0 and both clocks run at their
+functional periods. In shift, scan_en is 1 and both clocks run at 100 MHz
+(10 ns). The sign-off modes hold scan_en by case analysis. The flow's own
+constraints leave scan_en free, because with the test enable of all clock gates
+held at 1 the timer passes no clock edge through the gates, and the flow would
+not repair shift hold behind them (DR-11).
+
+
+Floorplan
+=========
+
+The outline is a rectangle of 1.3:1, wider than tall, sized so that the
+synthesized cells at scan size and the macros fill 56% of the core. The macros
+take 19,944 µm²:
+
+===================  =====  ===============  =========
+macro                count  size (µm)        area (µm²)
+===================  =====  ===============  =========
+fakeram_256x64       24     16.72 × 42.00    16,854
+fakeregfile_64x64    6      8.36 × 28.00     1,404
+fakeregfile_128x64   6      8.36 × 33.60     1,685
+total                36                      19,944
+===================  =====  ===============  =========
+
+With the first estimate of 10,500 µm² of cells, the core needs
+(10,500 + 19,944) / 0.56 = 54,364 µm². At 1.3:1 that is a width of
+√(54,364 · 1.3) = 265.8 µm and a height of 204.5 µm, which we round to
+266 × 205 µm (54,530 µm², 55.8%). The flow applies the same rule to the
+synthesized area in each run until RTL freeze, when the outline is fixed and
+does not grow afterwards. The first synthesis needed 26,485 µm² of cells at scan
+size, which gives a core of 328.3 × 252.5 µm. The floorplan below is drawn for
+any core of at least 249 µm in width and scales with it.
+
+A horizontal spine 36 µm tall runs through the middle of the core. From west to
+east it holds the ingress, the sequencer, the reduction and solver with the angle
+update beside them, and the formatter at the east end. Lanes 0 to 2 fill the
+north half from west to east and lanes 3 to 5 the south half, each in a column a
+third of the core wide. Each lane's four calibration macros stand in a row
+against the outer core edge, so the north and south edges each carry a row of
+twelve. The steering macro stands at the west end of the lane's column and the
+snapshot macro at its east end, both against the spine with their pins toward
+the lane logic. The lane logic fills the band between its calibration row and the
+spine, so its pipeline runs from the tables toward the spine. The accumulator
+outputs and the broadcast of angles and amplitudes cross only that band and no
+macro channel, and the calibration write data reaches each lane once and fans
+out to its four macros there. At the planned height of 205 µm, that is
+2 · 42 µm of calibration rows, 36 µm of spine and two lane bands of about 42 µm.
+
+All pins of the three macros sit on one edge, on M4, so the macros are placed R0
+or MY only. In a row, the calibration macros form facing pairs. An MY macro (pins
+on its east side) and an R0 macro (pins on its west side) face each other across
+a pin channel of 8 to 10 µm, and the pairs stand back to back. Rows under 14 µm
+next to a macro get no tap cells, so the pin channels are routing-only, under a
+hard placement blockage of their full height, and so are the strips at the ends
+of a row when they are narrower than 14 µm. The read registers, write drivers and
+hold buffers of each pair sit at the channel's mouth in the lane band (DR-10).
+
+One lane's row is 4 · 16.72 + 2 · 8 = 82.9 µm wide with the narrowest channels,
+so the three rows of a half need 248.6 µm and the core must be at least 249 µm
+wide. The planned 266 µm, and any larger core, leaves room for channels of 10 µm
+(86.9 µm a row, 260.6 µm in all). If the frozen outline is narrower than 249 µm, the rows are
+rearranged and the outline stays as it is.
+
+============================  ==============================  ======  =====
+pins                          place                           layer   count
+============================  ==============================  ======  =====
+s_axis_* (ingress)            west edge, beside the spine     M4      131
+m_axis_* (results)            east edge, beside the spine     M4      67
+core_clk, core_rst_n          south edge, middle              M5      2
+in_clk, in_rst_n              south edge, under the ingress   M5      2
+scan_en, scan_in, scan_out    south edge                      M5      33
+============================  ==============================  ======  =====
+
+Signals use M1 to M7. M8 and M9 belong to the SoC power grid.
+
+The block's grid has M1 and M2 rails under the cells, M5 and M6 straps on a
+5.4 µm pitch, and M7 straps that carry the supply pins, VDD and VSS alternating
+10 µm apart so that each rail repeats every 20 µm. The macros' M4 supply bars
+are picked up by M5 straps across each macro. The SoC grid crosses the block with
+one horizontal M8 strap of each rail every 20 µm, VDD and VSS half a pitch apart.
+The IR analysis feeds each rail where such an M8 strap crosses the block's M7
+straps of the same rail, which gives about ten rows of sources per rail over the
+205 µm height. The limit is 3% per rail, with 1.5 mW for each calibration macro
+and 1.0 mW for each two-clock macro at full rate (48 mW of macros in all).
+Figures that rest on the macros' abstract views are estimates.
+
+Tap cells stand every 25 µm along the rows.
+
+
+Timing plan
+===========
+
+Setup is closed at SS (0.63 V, 100 °C) with 5% OCV, 25 ps of setup uncertainty
+on core_clk and 30 ps on in_clk. Hold is closed at FF with 8 ps. Synthesis and
+the layout use LVT and RVT cells only, which keeps well inside the limit of 25%
+of the cells on SLVT.
+
+The lanes split their multipliers over two stages, and each macro's read data is
+registered before any logic. The macros have a typical timing view only, so
+their delays are derated by 10% either way on top of the OCV. The
+calibration macro's access time of 218 ps (240 ps derated) then leaves about
+570 ps of the period, after the setup uncertainty, for the wire to the read
+register and its setup. This figure rests on the abstract view and is an
+estimate. Float adders take three stages and multipliers two.
+
+The ingress has an input delay of 400 ps and the results an output delay of
+420 ps. We apply the same figures to s_axis_tready and m_axis_tready. The budgets
+inside the block are therefore 1000 − 400 − 30 = 570 ps on the ingress side and
+833 − 420 − 25 = 388 ps on the result side. The registers of both streams sit at
+their edges, and both tready paths go through skid buffers. The port budgets are
+applied again after the clock tree.
+
+In shift mode both clocks run at 10 ns and all ports have 2.5 ns in and out.
+The flow's constraints leave scan_en free (DR-11) and drop only its setup
+check, because scan_en switches only while both clocks run at the shift period
+and its tree of about 25,000 loads must not count against the functional period.
+Its hold check stays.
+
+The two clocks are asynchronous. Every path between them ends in a synchronizer
+or is a FIFO word read behind a synchronized pointer, so each direction is
+bounded to one core period (833 ps) without clock latency and has no hold check.
+The two reset inputs also enter through synchronizers and are bounded in the
+same way. Each timing exception in the constraints carries its reason.
+
+
+Test and clock gating
+=====================
+
+All functional flip-flops are scanned, in 16 chains. Chain 0 serves in_clk and
+chains 1 to 15 serve core_clk, so no chain mixes clocks. Chains are balanced within 10% in each
+domain, are stitched by location after global placement, and do not end on the
+first stage of a synchronizer. The RTL ties scan_out to 0, and the layout flow
+stitches the chains.
+
+Clock gates are ASAP7 ICG cells behind a wrapper, with scan_en on the test
+enable. Each lane, the solver, the reduction and the ingress datapath have a gate
+of their own, and synthesis infers more gates on register enables below them.
+Standard-cell power with clocks running and no detections must be 15% of full
+load or less, so the clock trunk above the unit gates is kept short.
+
+
+Late changes
+============
+
+Two functional changes follow closure of the base. Macros, pins, clock tree and
+power grid stay frozen, and each change adds or moves at most 400 cells.
+
+ECO 1 makes the solver halve a step once when an angle update raises the
+residual, and re-evaluate, with the retry counted against the iteration cap. The
+rise cannot be seen in the fitted energy ``E = Re(s^H A^H x)``. At high SNR let
+the residual be 10^-5 of ``||x||²`` and let an update raise it to 5·10^-5. E
+then falls by only 4·10^-5 of its value, while one float step is 1.2·10^-4 to
+2.4·10^-4 of the value. E usually reads the same, or moves either way through
+rounding in the amplitude solve, so it would miss real rises and cause false
+retries. ECO 1 will therefore compare measured residuals. Each iteration phase
+will end with K + 1 residual passes (RES and RR) at its starting angles, so that the
+solver sees the residual left by the previous step. That adds 4 · (2 + 3 + 4) =
+36 passes in the worst case, 245 passes or 7,840 cycles against the budget of
+256 passes or 8,192 cycles. The step solve then runs during the residual passes,
+and the loop ends with the RR product and a comparison.
+
+This is planned for ECO 1 and is not built in the base. The base provides the
+pieces it needs: the residual pass types and the amplitude broadcast to the lanes,
+a pass schedule held as phase lists to which the passes can be appended, and a
+registered angle update (the step is added to registered angles, so registers for
+the previous step and residual, a comparison, a halved step and a flag are
+enough).
+
+ECO 2 adds an excluded-channel register (an 8-bit channel index and an enable)
+at the reserved address 0x2003. It gates that channel's accumulate enable in
+every lane, so a failed receive channel drops out of all products, the residual
+included. Configuration writes go to registers by address, so the change needs
+one register and a comparison in each lane. The lane that owns the channel is
+``n mod 6`` at local channel ``n div 6``.
+
+For both changes, spare cells are placed after global placement, in groups of
+ten (two scan flip-flops, two NAND2, two NOR2, two inverters and two AO22), four
+groups at the middle of the solver and two in each lane. The clock leaves near
+the solver and the lane control keep spare fanout. New flip-flops join existing
+clock leaves and scan chains.
+
+
+Sizes and margins
+=================
+
+===============================  ================  =================  ====================
+item                             design            limit              margin
+===============================  ================  =================  ====================
+passes per worst-case detection  209               256                47 passes
+cycles per detection             6,688             8,192              1,504 cycles
+passes with ECO 1                245               256                11 passes
+iteration loop                   80 cycles         96 cycles          16 cycles
+lane accumulator                 2^36              2^39               3 bits
+derivative magnitude             43.3              64 (Q6.9)          1.48×
+κ as an integer                  1,286,958         2^21               1.6×
+core width for calibration rows  248.6 µm          266 µm (planned)   17 µm
+utilization at start             55.8%             56%
+ingress port budget              570 ps            1000 ps period
+result port budget               388 ps            833 ps period
+stream FIFO                      8 entries
+macro power at full rate         48 mW
+===============================  ================  =================  ====================
+
+
+Reference model
+===============
+
+The Python package ``model/`` is the bit-accurate statement of everything above:
+the lane fixed point, the float operations, the solver's operation order, the
+angle update, the pass schedule, the order test and the packet formats. The
+testbench compares each result beat of the RTL with the model's.
+``model/reference.py`` runs the same algorithm in
+double precision without quantization, which is what the fixed-point results are
+judged against.
+
+``python3 -m model.gen_cases`` writes the testbench vectors into ``tests/cases``.
+Each case has the ingress beats (``NAME.in.hex``), the expected result beats
+(``NAME.out.hex``) and a readable listing of each detection with its targets,
+per-order residuals, angles and the registers in effect (``NAME.txt``). Every
+case starts with a full calibration table, and each detection in a case has a
+distinct pair of range and Doppler bins, so results can be matched to detections.
+
+=============  ==============================================================
+case           content
+=============  ==============================================================
+workload       24 worst-case detections (three bins, cap 4, tolerance 0),
+               each taking all 209 passes
+mixed          one-, two- and three-bin detections with register and
+               calibration writes in mid-stream
+edges          coarse bins at 0, ±64, ±110, ±127 and −128, coincident targets,
+               an all-zero snapshot, a strong and a weak target, gains at the
+               16-bit bound
+malformed      bin count 0, truncated and too-long packets, an unknown packet
+               type and an empty configuration between good detections
+order          a three-bin detection followed by a one-bin detection that
+               finishes first, three equal targets with ρ = 0.4, and two equal
+               targets one bin apart and 90° apart in phase
+calibration    a detection, then calibration and STEP_TOL writes, then the same
+               snapshot again, which must use the new table
+reset          six detections of one to three bins for the reset runs
+=============  ==============================================================
