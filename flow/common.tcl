@@ -1,0 +1,67 @@
+# Loading and saving of the layout stages
+
+proc read_timing_views {} {
+    foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
+}
+
+proc read_constraints {} {
+    read_sdc $::env(FLOW_SDC)
+    source $::env(RC_FILE)
+}
+
+proc stage_file {name extension} {
+    file join $::env(BUILD_DIR) $name.$extension
+}
+
+proc load_stage {name} {
+    set_thread_count $::env(THREADS)
+    read_db [stage_file $name odb]
+    read_timing_views
+    read_constraints
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc save_stage {name args} {
+    write_db [stage_file $name odb]
+    if {"-def" in $args} {
+        write_def [stage_file $name def]
+    }
+}
+
+proc core_box {} {
+    set core [[ord::get_db_block] getCoreArea]
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $micron} }
+}
+
+proc microns {value} {
+    expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Worst and total negative setup slack at the endpoints of each clock, over all path groups
+proc report_clock_slack {stage} {
+    set table [open [stage_file ${stage}_slack txt] w]
+    foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+        set slacks {}
+        foreach end [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 1000000 \
+                -endpoint_path_count 1 -slack_max 0.0] {
+            set pin [get_full_name [$end pin]]
+            set slack [sta::time_sta_ui [$end slack]]
+            if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+                dict set slacks $pin $slack
+            }
+        }
+        set worst {}
+        foreach end [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 1] {
+            lappend worst [sta::time_sta_ui [$end slack]]
+        }
+        set total [tcl::mathop::+ 0.0 {*}[dict values $slacks]]
+        set line [format "%-8s %s WNS %s ps, TNS %.1f ps, %d failing endpoints" $clock $stage \
+            [expr {[llength $worst] ? [format %.1f [tcl::mathfunc::min {*}$worst]] : "none"}] $total [dict size $slacks]]
+        puts $line
+        puts $table $line
+    }
+    close $table
+}

@@ -1,0 +1,61 @@
+# Power grid: M1 and M2 rails, M5 and M6 straps, M7 straps that carry the supply pins
+
+source flow/common.tcl
+load_stage 3_pins
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+set strap_pitch $::env(GRID_STRAP_PITCH)
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2.0 - 0.544}] \
+    -pitch $strap_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 cuts at the default pitch stand 34 nm apart, under the kit's 45 nm spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Memories: their M4 supply bars are taken up by M5 straps across each macro
+define_pdn_grid -name memories -macro -cells $::env(MEMORY_MASTERS) -halo {0 0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
+
+# Feed points for the IR analysis, where the SoC's M8 straps would cross the block's M7 straps of the same
+# rail. The SoC has one M8 strap of each rail every SOC_STRAP_PITCH um, VDD and VSS half a pitch apart.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+lassign [list [[$block getDieArea] yMin] [[$block getDieArea] yMax]] die_bottom die_top
+set soc_pitch [expr {$::env(SOC_STRAP_PITCH) * $micron}]
+set sources [open [stage_file power_sources toml] w]
+foreach {net first} [list VDD [expr {$soc_pitch / 4}] VSS [expr {3 * $soc_pitch / 4}]] {
+    set points {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            for {set y [expr {$die_bottom + $first}]} {$y < $die_top} {set y [expr {$y + $soc_pitch}]} {
+                if {$y >= [$box yMin] && $y <= [$box yMax]} {
+                    lappend points [format {["M7", %.3f, %.3f]} [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+                }
+            }
+        }
+    }
+    puts $sources "sources.$net = \[[join $points {, }]\]"
+    puts "Feed points of $net: [llength $points]"
+}
+close $sources
+
+save_stage 4_grid

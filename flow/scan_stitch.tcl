@@ -1,0 +1,188 @@
+# Scan chains stitched by location: chain 0 is in_clk alone, chains 1 to 15 run on core_clk
+
+source flow/common.tcl
+load_stage 7_global
+
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list inst $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port $bterm]
+        }
+    }
+    return {none {}}
+}
+
+# The input behind buffers, inverters and clock gates
+proc source_of {net} {
+    while {$net ne "NULL"} {
+        lassign [driver_of $net] kind driver
+        if {$kind ne "inst"} {
+            return [list $kind $driver]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB\d|CKINV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^ICG} $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return [list inst $driver]
+        }
+    }
+    return {none {}}
+}
+
+proc clock_of {flop} {
+    lassign [source_of [[$flop findITerm CLK] getNet]] kind driver
+    if {$kind ne "port"} {
+        error "no clock port reaches [$flop getName]"
+    }
+    $driver getName
+}
+
+# Flops by clock
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict lappend flops [clock_of $inst] $inst
+    }
+}
+
+# A synchronizer's first stage takes a reset port or a flop of the other clock straight into D.
+proc first_stage {flop clock} {
+    lassign [source_of [[$flop findITerm D] getNet]] kind driver
+    if {$kind eq "port"} {
+        return [expr {[$driver getName] in {core_rst_n in_rst_n}}]
+    }
+    if {$kind eq "inst" && [string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+        return [expr {[clock_of [$driver getInst]] ne $clock}]
+    }
+    return 0
+}
+
+# Serpentine order over strips of the core
+set strip [microns 5.4]
+proc serpentine {insts} {
+    set keyed {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set band [expr {$y / $::strip}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+    lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+}
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {[set net [$bterm getNet]] eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {flop} {
+    set qn [$flop findITerm QN]
+    if {[set net [$qn getNet]] eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan"]
+        $qn connect $net
+    }
+    return $net
+}
+
+# The RTL ties scan_out low; that driver goes.
+proc free_output {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return
+    }
+    $bterm disconnect
+    while {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+        lassign [driver_of $net] kind driver
+        odb::dbNet_destroy $net
+        set net NULL
+        if {$kind eq "inst"} {
+            set inst [$driver getInst]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
+# Each scan port moves along the south edge to below the flop it serves, so that the port paths stay short.
+set used_tracks {}
+proc move_pin {name flop} {
+    set block [ord::get_db_block]
+    set pin [lindex [[$block findBTerm $name] getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set track [microns 0.048]
+    set x [expr {([[$flop getBBox] xMin] / $track) * $track + [microns 0.012]}]
+    while {[lsearch -exact $::used_tracks $x] >= 0} {
+        set x [expr {$x + 4 * $track}]
+    }
+    lappend ::used_tracks $x
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set micron [$block getDbUnitsPerMicron]
+    place_pin -pin_name $name -layer [[$box getTechLayer] getName] \
+        -location [list [expr {double($x) / $micron}] [expr {double([$box yMin] + $height / 2) / $micron}]] \
+        -pin_size [list [expr {double($width) / $micron}] [expr {double($height) / $micron}]]
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend used_tracks [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+
+set chain_file [open [stage_file scan_chains txt] w]
+set chain 0
+foreach {clock count} [list in_clk $::env(SCAN_IN_CLK_CHAINS) core_clk [expr {$::env(SCAN_CHAINS) - $::env(SCAN_IN_CLK_CHAINS)}]] {
+    set ordered [serpentine [dict get $flops $clock]]
+    set total [llength $ordered]
+    for {set part 0} {$part < $count} {incr part} {
+        set members [lrange $ordered [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+
+        # No chain ends on a synchronizer's first stage: the nearest flop that is none takes the end.
+        set last [expr {[llength $members] - 1}]
+        while {$last > 0 && [first_stage [lindex $members $last] $clock]} {
+            incr last -1
+        }
+        if {$last != [llength $members] - 1} {
+            set moved [lindex $members $last]
+            set members [lreplace $members $last $last]
+            lappend members $moved
+        }
+
+        set previous [port_net "scan_in\[$chain\]"]
+        foreach flop $members {
+            [$flop findITerm SI] connect $previous
+            set previous [output_net $flop]
+        }
+        free_output "scan_out\[$chain\]"
+        [$block findBTerm "scan_out\[$chain\]"] connect $previous
+        move_pin "scan_in\[$chain\]" [lindex $members 0]
+        move_pin "scan_out\[$chain\]" [lindex $members end]
+        puts $chain_file "chain $chain $clock [llength $members] [join [lmap flop $members { $flop getName }] { }]"
+        puts [format "Scan chain %2d on %-8s %6d flops" $chain $clock [llength $members]]
+        incr chain
+    }
+}
+close $chain_file
+
+save_stage 8_stitch
