@@ -1,0 +1,59 @@
+#!/bin/bash
+# Equivalence of the placed netlist against the RTL (eqcheck), with scan held off
+set -euo pipefail
+
+netlist=$1
+# eqcheck refuses paths through links and inputs in its own folder: it runs in the real folder, inputs one below.
+work=$(realpath -m "$BUILD_DIR")/equiv
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# The RTL ties scan_out low and the layout drives it from the chains, so both lose that port.
+gatesyn ref --top "$DESIGN" --threads "$THREADS" --remove-port scan_out --findings "$work/findings.txt" \
+    $(for lib in $SLOW_LIB_FILES $MACRO_LIBS; do echo --lib "$lib"; done) \
+    -o "$work/in/reference.v" $RTL_FILES > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
+python3 - "$netlist" "$work/in/netlist.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"(module\s+\w+\s*\([^;]*?),\s*scan_out\b", r"\1", text, count=1, flags=re.S)
+text = re.sub(r"(module\s+\w+\s*\(\s*)scan_out\s*,", r"\1", text, count=1, flags=re.S)
+text = re.sub(r"\boutput\s+(\[\d+:\d+\]\s+)scan_out\s*;", r"wire \1scan_out;", text, count=1)
+open(sys.argv[2], "w").write(text)
+PYTHON
+cp -r "$(realpath "$SYNTH_STAGES")" "$work/in/stages"
+
+# An x, an undriven net or a full or parallel case in the RTL lets the netlist take any value there, so the
+# check then treats the reference's x as a don't-care; the findings say where.
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/findings.txt"; then
+    golden_x=dont_care
+    echo "equiv: the reference has open values, taken as don't-care:"
+    grep -E '^(x|undriven|full_case|parallel_case)\b' "$work/findings.txt" | head -20
+fi
+
+libraries=$(for lib in $SLOW_LIB_FILES $MACRO_LIBS; do printf "'%s', " "$lib"; done)
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
+verilog_design1_top: '$DESIGN'
+verilog_design2_top: '$DESIGN'
+liberty_files: [${libraries%, }]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: [core_clk, in_clk]
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $THREADS
+budget_wall_s: 1800
+report_json: report.json
+log_file: equiv.log
+JOB
+
+cd "$work"
+status=0
+eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
+tail -5 eqcheck.out
+exit $status
