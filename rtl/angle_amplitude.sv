@@ -11,9 +11,12 @@ module angle_amplitude (
   logic zero_im;
   logic [7:0] exponent_re;
   logic [7:0] exponent_im;
+  logic [8:0] re_over_im;
+  logic [8:0] im_over_re;
+  logic im_on_top;
   logic [7:0] exponent_top;
-  logic [7:0] align_re;
-  logic [7:0] align_im;
+  logic [8:0] align_re;
+  logic [8:0] align_im;
   logic signed [13:0] full_re;
   logic signed [13:0] full_im;
   logic signed [13:0] aligned_re;
@@ -30,19 +33,19 @@ module angle_amplitude (
     end
   endfunction
 
-  // common exponent of the nonzero parts
+  // Common exponent of the nonzero parts. Both differences are formed at once, so that the
+  // shifts do not wait for the compare.
   always_comb begin
     exponent_re = amplitude_re[19:12];
     exponent_im = amplitude_im[19:12];
     zero_re = exponent_re == 8'd0;
     zero_im = exponent_im == 8'd0;
-    if (zero_re || (!zero_im && exponent_im > exponent_re)) begin
-      exponent_top = exponent_im;
-    end else begin
-      exponent_top = exponent_re;
-    end
-    align_re = exponent_top - exponent_re;
-    align_im = exponent_top - exponent_im;
+    re_over_im = {1'b0, exponent_re} - {1'b0, exponent_im};
+    im_over_re = {1'b0, exponent_im} - {1'b0, exponent_re};
+    im_on_top = zero_re || (!zero_im && re_over_im[8]);
+    exponent_top = im_on_top ? exponent_im : exponent_re;
+    align_re = im_on_top ? im_over_re : 9'd0;
+    align_im = im_on_top ? 9'd0 : re_over_im;
   end
 
   // align the smaller part, flooring
@@ -51,14 +54,14 @@ module angle_amplitude (
     full_im = amplitude_im[20] ? -$signed({2'b01, amplitude_im[11:0]}) : $signed({2'b01, amplitude_im[11:0]});
     if (zero_re) begin
       aligned_re = 14'sd0;
-    end else if (align_re > 8'd15) begin
+    end else if (align_re > 9'd15) begin
       aligned_re = full_re >>> 15;
     end else begin
       aligned_re = full_re >>> align_re[3:0];
     end
     if (zero_im) begin
       aligned_im = 14'sd0;
-    end else if (align_im > 8'd15) begin
+    end else if (align_im > 9'd15) begin
       aligned_im = full_im >>> 15;
     end else begin
       aligned_im = full_im >>> align_im[3:0];

@@ -1,8 +1,8 @@
-// Angle step from float21 to 5.11 grid units, rounded half to even and clamped to one grid unit
+// Size of an angle step from float21 to 5.11 grid units, rounded half to even and clamped to one grid unit.
+// The sign of the step is the sign bit of du.
 module angle_step_fixed (
-  input  logic [20:0]        du,
-  output logic signed [12:0] step,
-  output logic [11:0]        magnitude
+  input  logic [20:0] du,
+  output logic [11:0] magnitude
 );
 
   logic [7:0] exponent;
@@ -29,12 +29,6 @@ module angle_step_fixed (
       magnitude = 12'd0;
     end else begin
       magnitude = quotient + 12'(round_up);
-    end
-
-    if (du[20]) begin
-      step = -$signed({1'b0, magnitude});
-    end else begin
-      step = $signed({1'b0, magnitude});
     end
   end
 

@@ -64,22 +64,18 @@ module angle_update (
   output logic [15:0] u_ctx1_2
 );
 
-  localparam int CORDIC_LATENCY = 11;
-
   typedef struct packed {
-    logic valid;
     logic step;
     logic ctx;
     logic [1:0] target;
     logic last;
     logic write;
-    logic flagged;
     logic converged;
   } target_tag_t;
 
   // context state
   logic [15:0] angle [2][3];
-  logic [15:0] start_angle [2][3];
+  logic [15:0] start_first [2];
   logic [23:0] coarse_bins [2];
   logic [1:0] order [2];
   logic [1:0] load_pending;
@@ -127,6 +123,12 @@ module angle_update (
   logic [20:0] amp_held_re [3];
   logic [20:0] amp_held_im [3];
 
+  logic launch_valid;
+  logic launch_step;
+  logic amp_launch_valid;
+
+  // The held values move down one place per converted target, so that the converters
+  // always read place 0 and see no select in front of them.
   always_ff @(posedge clk) begin
     if (step_valid) begin
       step_held_ctx <= step_ctx;
@@ -134,6 +136,9 @@ module angle_update (
       step_held[0] <= step_du0;
       step_held[1] <= step_du1;
       step_held[2] <= step_du2;
+    end else if (launch_valid && launch_step) begin
+      step_held[0] <= step_held[1];
+      step_held[1] <= step_held[2];
     end
     if (amp_out_valid) begin
       amp_held_ctx <= amp_out_ctx;
@@ -144,57 +149,52 @@ module angle_update (
       amp_held_im[1] <= amp_out_s1im;
       amp_held_re[2] <= amp_out_s2re;
       amp_held_im[2] <= amp_out_s2im;
+    end else if (amp_launch_valid) begin
+      amp_held_re[0] <= amp_held_re[1];
+      amp_held_im[0] <= amp_held_im[1];
+      amp_held_re[1] <= amp_held_re[2];
+      amp_held_im[1] <= amp_held_im[2];
     end
   end
 
-  // target launch: steps first, then start angles
-  logic launch_valid;
-  logic launch_step;
+  // Jobs: a step or a start-angle load of one context, steps first. A job hands its targets
+  // to the update pipeline one a cycle, whenever the CORDIC will have a slot for them.
+  logic job_active;
+  logic job_step;
+  logic job_ctx;
+  logic [1:0] job_target;
+  logic [1:0] job_count;
+  logic job_write;
+  logic job_keep;
+  logic job_issue;
+  logic job_load_ctx;
+  logic cordic_slot_free;
+
   logic launch_ctx;
   logic [1:0] launch_target;
-  logic [1:0] launch_count;
   logic launch_last;
   logic launch_write;
   logic launch_keep;
-  logic step_busy;
+  logic launch_saved;
+  logic [7:0] launch_bin;
+
+  assign job_issue = job_active && cordic_slot_free;
+  assign job_load_ctx = !load_pending[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      launch_valid <= 1'b0;
-      launch_step <= 1'b0;
-      launch_ctx <= 1'b0;
-      launch_target <= 2'd0;
-      launch_count <= 2'd1;
-      launch_last <= 1'b0;
-      launch_write <= 1'b0;
-      launch_keep <= 1'b0;
+      job_active <= 1'b0;
       step_pending <= 1'b0;
       load_pending <= 2'b00;
     end else begin
-      if (launch_valid && !launch_last) begin
-        launch_target <= launch_target + 2'd1;
-        launch_last <= launch_target + 2'd2 == launch_count;
-      end else if (step_pending) begin
-        launch_valid <= 1'b1;
-        launch_step <= 1'b1;
-        launch_ctx <= step_held_ctx;
-        launch_target <= 2'd0;
-        launch_count <= step_held_flagged ? 2'd1 : order[step_held_ctx];
-        launch_last <= step_held_flagged || order[step_held_ctx] == 2'd1;
-        launch_write <= !step_held_flagged;
+      if (job_issue && job_target + 2'd1 == job_count) begin
+        job_active <= 1'b0;
+      end else if (!job_active && step_pending) begin
+        job_active <= 1'b1;
         step_pending <= 1'b0;
-      end else if (load_pending != 2'b00) begin
-        launch_valid <= 1'b1;
-        launch_step <= 1'b0;
-        launch_ctx <= !load_pending[0];
-        launch_target <= 2'd0;
-        launch_count <= order[!load_pending[0]];
-        launch_last <= order[!load_pending[0]] == 2'd1;
-        launch_write <= 1'b1;
-        launch_keep <= load_keep[!load_pending[0]];
-        load_pending[!load_pending[0]] <= 1'b0;
-      end else begin
-        launch_valid <= 1'b0;
+      end else if (!job_active && load_pending != 2'b00) begin
+        job_active <= 1'b1;
+        load_pending[job_load_ctx] <= 1'b0;
       end
 
       if (step_valid) begin
@@ -209,70 +209,103 @@ module angle_update (
     end
   end
 
-  // The held step is read until its last target has been converted, so the solver must not send
-  // the next step sooner. Its steps are at least one pass apart.
-  assign step_busy = step_pending || (launch_valid && launch_step);
-
   always_ff @(posedge clk) begin
-    if (!rst && step_valid && step_busy) begin
-      $error("angle_update: step arrived while the previous one was still being applied");
-    end
-    if (!rst && ctx_start && order_start && ctx_start_ctx == order_start_ctx) begin
-      $error("angle_update: order 1 and a later order started together in one context");
+    if (job_issue) begin
+      job_target <= job_target + 2'd1;
+    end else if (!job_active && step_pending) begin
+      job_step <= 1'b1;
+      job_ctx <= step_held_ctx;
+      job_target <= 2'd0;
+      job_count <= step_held_flagged ? 2'd1 : order[step_held_ctx];
+      job_write <= !step_held_flagged;
+    end else if (!job_active) begin
+      job_step <= 1'b0;
+      job_ctx <= job_load_ctx;
+      job_target <= 2'd0;
+      job_count <= order[job_load_ctx];
+      job_write <= 1'b1;
+      job_keep <= load_keep[job_load_ctx];
     end
   end
-
-  // step conversion and start angles
-  logic signed [12:0] converted_step;
-  logic [11:0] converted_magnitude;
-  logic [7:0] table_bin;
-  logic [15:0] table_angle;
-
-  angle_step_fixed u_step_fixed (
-    .du(step_held[launch_target]),
-    .step(converted_step),
-    .magnitude(converted_magnitude)
-  );
-
-  assign table_bin = coarse_bins[launch_ctx][8*launch_target +: 8];
-
-  bin_to_u_rom u_bin_table (
-    .bin(table_bin),
-    .u(table_angle)
-  );
-
-  target_tag_t convert_tag;
-  logic convert_first;
-  logic signed [12:0] convert_step;
-  logic [11:0] convert_magnitude;
-  logic [15:0] convert_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      convert_tag <= '0;
-      convert_first <= 1'b0;
+      launch_valid <= 1'b0;
     end else begin
-      convert_tag.valid <= launch_valid;
-      convert_tag.step <= launch_step;
-      convert_tag.ctx <= launch_ctx;
-      convert_tag.target <= launch_target;
-      convert_tag.last <= launch_last;
-      convert_tag.write <= launch_write;
-      convert_tag.flagged <= !launch_write;
-      convert_tag.converged <= 1'b0;
-      convert_first <= launch_target == 2'd0;
+      launch_valid <= job_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    convert_step <= converted_step;
-    convert_magnitude <= converted_magnitude;
-    if (launch_target + 2'd1 == launch_count) begin
-      convert_start <= table_angle;
-    end else if (launch_keep) begin
-      convert_start <= angle[launch_ctx][launch_target];
+    launch_step <= job_step;
+    launch_ctx <= job_ctx;
+    launch_target <= job_target;
+    launch_last <= job_target + 2'd1 == job_count;
+    launch_write <= job_write;
+    launch_keep <= job_keep;
+    launch_saved <= job_target == 2'd0 && job_count == 2'd3;
+    case (job_target)
+      2'd1: launch_bin <= coarse_bins[job_ctx][15:8];
+      2'd2: launch_bin <= coarse_bins[job_ctx][23:16];
+      default: launch_bin <= coarse_bins[job_ctx][7:0];
+    endcase
+  end
+
+  // A context sends its next request only after the previous one is done, so one held step is enough.
+  always_ff @(posedge clk) begin
+    assert (rst || !(step_valid && (step_pending || (job_active && job_step) || (launch_valid && launch_step))))
+    else $error("angle_update: step arrived while the previous one was still being applied");
+    assert (rst || !(ctx_start && order_start && ctx_start_ctx == order_start_ctx))
+    else $error("angle_update: order 1 and a later order started together in one context");
+  end
+
+  // Step conversion and start angles. Target k - 1 of order k starts at the bin table's angle of bin k - 1.
+  // When the previous order was flagged, the others go back to where that order started, which is the table
+  // again except for target 0 of order 3, so only that angle is kept per context (start_first).
+  logic [11:0] converted_magnitude;
+  logic [15:0] table_angle;
+
+  angle_step_fixed u_step_fixed (
+    .du(step_held[0]),
+    .magnitude(converted_magnitude)
+  );
+
+  bin_to_u_rom u_bin_table (
+    .bin(launch_bin),
+    .u(table_angle)
+  );
+
+  logic convert_valid;
+  target_tag_t convert_tag;
+  logic convert_first;
+  logic convert_negative;
+  logic [11:0] convert_magnitude;
+  logic [15:0] convert_base;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      convert_valid <= 1'b0;
     end else begin
-      convert_start <= start_angle[launch_ctx][launch_target];
+      convert_valid <= launch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    convert_tag.step <= launch_step;
+    convert_tag.ctx <= launch_ctx;
+    convert_tag.target <= launch_target;
+    convert_tag.last <= launch_last;
+    convert_tag.write <= launch_write;
+    convert_tag.converged <= 1'b0;
+    convert_first <= launch_target == 2'd0;
+    convert_negative <= step_held[0][20];
+    convert_magnitude <= converted_magnitude;
+    if (launch_step || (launch_keep && !launch_last)) begin
+      convert_base <= angle[launch_ctx][launch_target];
+    end else if (launch_saved && !launch_keep) begin
+      convert_base <= start_first[launch_ctx];
+    end else begin
+      convert_base <= table_angle;
     end
   end
 
@@ -281,13 +314,16 @@ module angle_update (
   logic [15:0] new_angle;
   logic below_tol;
   logic converged_so_far;
-  logic [15:0] cordic_u;
-  target_tag_t tag [CORDIC_LATENCY+2];
+  logic converged_here;
 
   always_comb begin
-    stepped = $signed({2'b00, angle[convert_tag.ctx][convert_tag.target]}) + 18'(convert_step);
+    if (convert_negative) begin
+      stepped = $signed({2'b00, convert_base}) - $signed({6'd0, convert_magnitude});
+    end else begin
+      stepped = $signed({2'b00, convert_base}) + $signed({6'd0, convert_magnitude});
+    end
     if (!convert_tag.step) begin
-      new_angle = convert_start;
+      new_angle = convert_base;
     end else if (stepped < 0) begin
       new_angle = 16'd0;
     end else if (stepped > 18'sd65535) begin
@@ -296,6 +332,7 @@ module angle_update (
       new_angle = stepped[15:0];
     end
     below_tol = {4'd0, convert_magnitude} < cfg_tol;
+    converged_here = (convert_first || converged_so_far) && below_tol;
   end
 
   always_ff @(posedge clk) begin
@@ -305,80 +342,66 @@ module angle_update (
           angle[c][t] <= 16'd0;
         end
       end
-    end else if (convert_tag.valid && convert_tag.write) begin
+    end else if (convert_valid && convert_tag.write) begin
       angle[convert_tag.ctx][convert_tag.target] <= new_angle;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (convert_tag.valid && convert_tag.write && !convert_tag.step) begin
-      start_angle[convert_tag.ctx][convert_tag.target] <= new_angle;
+    if (convert_valid && !convert_tag.step && convert_tag.target == 2'd0) begin
+      start_first[convert_tag.ctx] <= new_angle;
     end
-    cordic_u <= new_angle;
   end
 
-  target_tag_t applied_tag;
-  logic converged_here;
-
-  always_comb begin
-    converged_here = (convert_first || converged_so_far) && below_tol;
-    applied_tag = convert_tag;
-    applied_tag.converged = convert_tag.write && converged_here;
-  end
+  logic cordic_start;
+  logic [15:0] cordic_u;
+  target_tag_t cordic_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      cordic_start <= 1'b0;
       converged_so_far <= 1'b0;
-      tag[0] <= '0;
     end else begin
-      converged_so_far <= converged_here;
-      tag[0] <= applied_tag;
+      cordic_start <= convert_valid;
+      if (convert_valid) begin
+        converged_so_far <= converged_here;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cordic_u <= new_angle;
+    cordic_tag.step <= convert_tag.step;
+    cordic_tag.ctx <= convert_tag.ctx;
+    cordic_tag.target <= convert_tag.target;
+    cordic_tag.last <= convert_tag.last;
+    cordic_tag.write <= convert_tag.write;
+    cordic_tag.converged <= convert_tag.write && converged_here;
   end
 
   // sine and cosine
-  logic [16:0] cordic_sine;
-  logic [15:0] cordic_cosine;
+  logic result_valid;
+  target_tag_t result_tag;
 
-  angle_theta_cordic u_theta_cordic (
+  angle_theta_cordic #(
+    .TAG_BITS($bits(target_tag_t))
+  ) u_theta_cordic (
     .clk(clk),
-    .u(cordic_u),
-    .sine(cordic_sine),
-    .cosine(cordic_cosine)
+    .rst(rst),
+    .start(cordic_start),
+    .start_u(cordic_u),
+    .start_tag(cordic_tag),
+    .slot_free(cordic_slot_free),
+    .result_valid(result_valid),
+    .result_tag(result_tag),
+    .sine(prm_sin),
+    .cosine(prm_cos)
   );
 
+  // lane parameters, in step with the CORDIC's sine and cosine registers
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int s = 1; s < CORDIC_LATENCY + 2; s++) begin
-        tag[s] <= '0;
-      end
-    end else begin
-      for (int s = 1; s < CORDIC_LATENCY + 2; s++) begin
-        tag[s] <= tag[s-1];
-      end
-    end
+    prm_u <= angle[result_tag.ctx][result_tag.target];
   end
-
-  // lane parameters, two register stages toward the lanes
-  target_tag_t broadcast_tag;
-  logic [15:0] broadcast_u;
-  logic [16:0] broadcast_sine;
-  logic [15:0] broadcast_cosine;
-
-  assign broadcast_tag = tag[CORDIC_LATENCY];
-
-  always_ff @(posedge clk) begin
-    broadcast_u <= angle[broadcast_tag.ctx][broadcast_tag.target];
-    broadcast_sine <= cordic_sine;
-    broadcast_cosine <= cordic_cosine;
-    prm_u <= broadcast_u;
-    prm_sin <= broadcast_sine;
-    prm_cos <= broadcast_cosine;
-  end
-
-  target_tag_t done_tag;
-
-  assign done_tag = tag[CORDIC_LATENCY+1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -392,20 +415,19 @@ module angle_update (
       step_done_converged <= 1'b0;
       step_done_flagged <= 1'b0;
     end else begin
-      prm_valid <= done_tag.valid && done_tag.write;
-      prm_ctx <= done_tag.ctx;
-      prm_target <= done_tag.target;
-      params_ready <= done_tag.valid && done_tag.last && !done_tag.step;
-      params_ready_ctx <= done_tag.ctx;
-      step_done <= done_tag.valid && done_tag.last && done_tag.step;
-      step_done_ctx <= done_tag.ctx;
-      step_done_converged <= done_tag.converged;
-      step_done_flagged <= done_tag.flagged;
+      prm_valid <= result_valid && result_tag.write;
+      prm_ctx <= result_tag.ctx;
+      prm_target <= result_tag.target;
+      params_ready <= result_valid && result_tag.last && !result_tag.step;
+      params_ready_ctx <= result_tag.ctx;
+      step_done <= result_valid && result_tag.last && result_tag.step;
+      step_done_ctx <= result_tag.ctx;
+      step_done_converged <= result_tag.converged;
+      step_done_flagged <= !result_tag.write;
     end
   end
 
   // amplitude launch
-  logic amp_launch_valid;
   logic amp_launch_ctx;
   logic [1:0] amp_launch_target;
   logic [1:0] amp_launch_count;
@@ -447,9 +469,8 @@ module angle_update (
   assign amp_busy = amp_pending || amp_launch_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst && amp_out_valid && amp_busy) begin
-      $error("angle_update: amplitudes arrived while the previous ones were still being converted");
-    end
+    assert (rst || !(amp_out_valid && amp_busy))
+    else $error("angle_update: amplitudes arrived while the previous ones were still being converted");
   end
 
   // amplitude conversion
@@ -458,45 +479,17 @@ module angle_update (
   logic [5:0] converted_shift;
 
   angle_amplitude u_amplitude (
-    .amplitude_re(amp_held_re[amp_launch_target]),
-    .amplitude_im(amp_held_im[amp_launch_target]),
+    .amplitude_re(amp_held_re[0]),
+    .amplitude_im(amp_held_im[0]),
     .significand_re(converted_re),
     .significand_im(converted_im),
     .shift(converted_shift)
   );
 
-  logic amp_convert_valid;
-  logic amp_convert_ctx;
-  logic [1:0] amp_convert_target;
-  logic amp_convert_last;
-  logic amp_convert_write;
-  logic [13:0] amp_convert_re;
-  logic [13:0] amp_convert_im;
-  logic [5:0] amp_convert_shift;
-
   always_ff @(posedge clk) begin
-    if (rst) begin
-      amp_convert_valid <= 1'b0;
-      amp_convert_ctx <= 1'b0;
-      amp_convert_target <= 2'd0;
-      amp_convert_last <= 1'b0;
-      amp_convert_write <= 1'b0;
-    end else begin
-      amp_convert_valid <= amp_launch_valid;
-      amp_convert_ctx <= amp_launch_ctx;
-      amp_convert_target <= amp_launch_target;
-      amp_convert_last <= amp_launch_last;
-      amp_convert_write <= amp_launch_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    amp_convert_re <= converted_re;
-    amp_convert_im <= converted_im;
-    amp_convert_shift <= converted_shift;
-    amp_re <= amp_convert_re;
-    amp_im <= amp_convert_im;
-    amp_shift <= amp_convert_shift;
+    amp_re <= converted_re;
+    amp_im <= converted_im;
+    amp_shift <= converted_shift;
   end
 
   always_ff @(posedge clk) begin
@@ -508,12 +501,12 @@ module angle_update (
       eval_done_ctx <= 1'b0;
       eval_done_flagged <= 1'b0;
     end else begin
-      amp_valid <= amp_convert_valid && amp_convert_write;
-      amp_ctx <= amp_convert_ctx;
-      amp_target <= amp_convert_target;
-      eval_done <= amp_convert_valid && amp_convert_last;
-      eval_done_ctx <= amp_convert_ctx;
-      eval_done_flagged <= !amp_convert_write;
+      amp_valid <= amp_launch_valid && amp_launch_write;
+      amp_ctx <= amp_launch_ctx;
+      amp_target <= amp_launch_target;
+      eval_done <= amp_launch_valid && amp_launch_last;
+      eval_done_ctx <= amp_launch_ctx;
+      eval_done_flagged <= !amp_launch_write;
     end
   end
 

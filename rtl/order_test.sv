@@ -1,5 +1,5 @@
 // Residual-ratio order test and result packets for both detection contexts.
-// Each order's amplitudes and angles are held as a candidate when its last evaluation ends. When its
+// Each order's amplitudes are held as a candidate when its last evaluation ends. When its
 // residual arrives, the order replaces the kept one if nothing is kept yet or if R_K < rho * R_kept.
 // Flagged orders send no residual, so testing simply goes on with the next order.
 // At detect_done the five result beats are offered to the formatter, in the order of detect_done.
@@ -57,15 +57,15 @@ module order_test (
   input  logic        res_ready
 );
 
-  localparam int PRODUCT_LATENCY = 2;
-
   // target fields of a result beat: {amplitude imag, amplitude real, u}
   typedef logic [57:0] target_t;
+  typedef logic [41:0] amplitude_t;
 
   logic [1:0] order [2];
   logic [20:0] residual [2][3];
   logic [1:0] kept [2];
-  target_t candidate [2][3];
+  logic [1:0] decide_order;
+  amplitude_t candidate [2][3];
   target_t kept_target [2][3];
 
   // order bookkeeping
@@ -83,28 +83,25 @@ module order_test (
     end
   end
 
-  // candidate at the end of each evaluation
-  logic [15:0] current_u [3];
-
-  always_comb begin
-    if (amp_out_ctx) begin
-      current_u[0] = u_ctx1_0;
-      current_u[1] = u_ctx1_1;
-      current_u[2] = u_ctx1_2;
-    end else begin
-      current_u[0] = u_ctx0_0;
-      current_u[1] = u_ctx0_1;
-      current_u[2] = u_ctx0_2;
-    end
-  end
-
+  // candidate amplitudes at the end of each evaluation
   always_ff @(posedge clk) begin
     if (amp_out_valid && !amp_out_flagged) begin
-      candidate[amp_out_ctx][0] <= {amp_out_s0im, amp_out_s0re, current_u[0]};
-      candidate[amp_out_ctx][1] <= {amp_out_s1im, amp_out_s1re, current_u[1]};
-      candidate[amp_out_ctx][2] <= {amp_out_s2im, amp_out_s2re, current_u[2]};
+      candidate[amp_out_ctx][0] <= {amp_out_s0im, amp_out_s0re};
+      candidate[amp_out_ctx][1] <= {amp_out_s1im, amp_out_s1re};
+      candidate[amp_out_ctx][2] <= {amp_out_s2im, amp_out_s2re};
     end
   end
+
+  // The angles of a context do not change between its evaluation and its residual, so they are
+  // taken from the angle update when the order is kept.
+  logic [15:0] current_u [2][3];
+
+  assign current_u[0][0] = u_ctx0_0;
+  assign current_u[0][1] = u_ctx0_1;
+  assign current_u[0][2] = u_ctx0_2;
+  assign current_u[1][0] = u_ctx1_0;
+  assign current_u[1][1] = u_ctx1_1;
+  assign current_u[1][2] = u_ctx1_2;
 
   // float21 compare by value; any exponent of zero is zero
   function automatic logic float_less(input logic [20:0] a, input logic [20:0] b);
@@ -127,55 +124,29 @@ module order_test (
     end
   endfunction
 
-  // residual pipeline: rho * R_kept, then the compare
-  logic [PRODUCT_LATENCY:0] test_valid;
-  logic test_ctx [PRODUCT_LATENCY+1];
-  logic [20:0] test_residual [PRODUCT_LATENCY+1];
-  logic [20:0] kept_residual;
-  logic [20:0] limit;
+  // The limit rho * R_kept of each context is formed when an order is kept, so that a new residual
+  // needs only the compare. Rho is written only while both contexts are idle, so the limit stays current.
+  logic test_valid;
+  logic test_ctx;
+  logic [20:0] test_residual;
+  logic [20:0] limit [2];
+  logic accept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      test_valid <= '0;
+      test_valid <= 1'b0;
     end else begin
-      test_valid <= {test_valid[PRODUCT_LATENCY-1:0], resid_valid};
+      test_valid <= resid_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    test_ctx[0] <= resid_ctx;
-    test_residual[0] <= resid_value;
-    for (int s = 1; s <= PRODUCT_LATENCY; s++) begin
-      test_ctx[s] <= test_ctx[s-1];
-      test_residual[s] <= test_residual[s-1];
-    end
+    test_ctx <= resid_ctx;
+    test_residual <= resid_value;
   end
 
-  always_comb begin
-    if (kept[test_ctx[0]] == 2'd0) begin
-      kept_residual = 21'd0;
-    end else begin
-      kept_residual = residual[test_ctx[0]][kept[test_ctx[0]] - 2'd1];
-    end
-  end
-
-  float_mul u_limit (
-    .clk(clk),
-    .in_valid(test_valid[0]),
-    .in_a(cfg_rho),
-    .in_b(kept_residual),
-    .out_product(limit)
-  );
-
-  logic decide_ctx;
-  logic [20:0] decide_residual;
-  logic [1:0] decide_order;
-  logic accept;
-
-  assign decide_ctx = test_ctx[PRODUCT_LATENCY];
-  assign decide_residual = test_residual[PRODUCT_LATENCY];
-  assign decide_order = order[decide_ctx];
-  assign accept = kept[decide_ctx] == 2'd0 || float_less(decide_residual, limit);
+  assign decide_order = order[test_ctx];
+  assign accept = kept[test_ctx] == 2'd0 || float_less(test_residual, limit[test_ctx]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -187,10 +158,10 @@ module order_test (
         end
       end
     end else begin
-      if (test_valid[PRODUCT_LATENCY]) begin
-        residual[decide_ctx][decide_order - 2'd1] <= decide_residual;
+      if (test_valid) begin
+        residual[test_ctx][decide_order - 2'd1] <= test_residual;
         if (accept) begin
-          kept[decide_ctx] <= decide_order;
+          kept[test_ctx] <= decide_order;
         end
       end
       if (ctx_start) begin
@@ -202,12 +173,172 @@ module order_test (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (test_valid[PRODUCT_LATENCY] && accept) begin
-      for (int t = 0; t < 3; t++) begin
-        kept_target[decide_ctx][t] <= candidate[decide_ctx][t];
-      end
+  // Limit product, stage 1: the 13 rows of the significand product reduced to two by carry-save adders,
+  // and the exponent sum. Every residual goes through, so that resid_done keeps one latency, and only a
+  // kept one writes its limit. The limit is written one cycle after resid_done.
+  function automatic logic [51:0] carry_save(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
+    carry_save = {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [51:0] significand_product(input logic [12:0] a, input logic [12:0] b);
+    logic [25:0] rows [13];
+    logic [25:0] level1 [9];
+    logic [25:0] level2 [6];
+    logic [25:0] level3 [4];
+    logic [25:0] level4 [3];
+    for (int j = 0; j < 13; j++) begin
+      rows[j] = b[j] ? 26'(a) << j : 26'd0;
     end
+    for (int g = 0; g < 4; g++) begin
+      {level1[2*g+1], level1[2*g]} = carry_save(rows[3*g], rows[3*g+1], rows[3*g+2]);
+    end
+    level1[8] = rows[12];
+    for (int g = 0; g < 3; g++) begin
+      {level2[2*g+1], level2[2*g]} = carry_save(level1[3*g], level1[3*g+1], level1[3*g+2]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      {level3[2*g+1], level3[2*g]} = carry_save(level2[3*g], level2[3*g+1], level2[3*g+2]);
+    end
+    {level4[1], level4[0]} = carry_save(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    significand_product = carry_save(level4[0], level4[1], level4[2]);
+  endfunction
+
+  // rho comes from the configuration registers across the block, so a local copy starts the product
+  logic [20:0] rho;
+
+  always_ff @(posedge clk) begin
+    rho <= cfg_rho;
+  end
+
+  logic product_valid;
+  logic product_accept;
+  logic product_ctx;
+  logic product_zero;
+  logic product_sign;
+  logic [8:0] product_exponent_sum;
+  logic [25:0] product_sum;
+  logic [25:0] product_carry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= test_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_accept <= accept;
+    product_ctx <= test_ctx;
+    product_zero <= rho[19:12] == 8'd0 || test_residual[19:12] == 8'd0;
+    product_sign <= rho[20] ^ test_residual[20];
+    product_exponent_sum <= {1'b0, rho[19:12]} + {1'b0, test_residual[19:12]};
+    {product_carry, product_sum} <= significand_product({1'b1, rho[11:0]}, {1'b1, test_residual[11:0]});
+  end
+
+  // stages 2 and 3: the significand product, low half first
+  logic low_valid;
+  logic low_accept;
+  logic low_ctx;
+  logic low_zero;
+  logic low_sign;
+  logic [8:0] low_exponent_sum;
+  logic [13:0] low_product;
+  logic [12:0] high_sum;
+  logic [12:0] high_carry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      low_valid <= 1'b0;
+    end else begin
+      low_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    low_accept <= product_accept;
+    low_ctx <= product_ctx;
+    low_zero <= product_zero;
+    low_sign <= product_sign;
+    low_exponent_sum <= product_exponent_sum;
+    low_product <= {1'b0, product_sum[12:0]} + {1'b0, product_carry[12:0]};
+    high_sum <= product_sum[25:13];
+    high_carry <= product_carry[25:13];
+  end
+
+  logic sum_valid;
+  logic sum_accept;
+  logic sum_ctx;
+  logic sum_zero;
+  logic sum_sign;
+  logic [8:0] sum_exponent_sum;
+  logic [25:0] full_product;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= low_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_accept <= low_accept;
+    sum_ctx <= low_ctx;
+    sum_zero <= low_zero;
+    sum_sign <= low_sign;
+    sum_exponent_sum <= low_exponent_sum;
+    full_product <= {high_sum + high_carry + {12'd0, low_product[13]}, low_product[12:0]};
+  end
+
+  // stage 4: normalize, round half to even and pack
+  logic [12:0] kept_bits;
+  logic round_bit;
+  logic sticky_bit;
+  logic round_up;
+  logic [13:0] rounded;
+  logic signed [10:0] exponent_out;
+  logic [20:0] packed_product;
+
+  always_comb begin
+    if (full_product[25]) begin
+      kept_bits = full_product[25:13];
+      round_bit = full_product[12];
+      sticky_bit = full_product[11:0] != 12'd0;
+    end else begin
+      kept_bits = full_product[24:12];
+      round_bit = full_product[11];
+      sticky_bit = full_product[10:0] != 11'd0;
+    end
+    round_up = round_bit & (sticky_bit | kept_bits[0]);
+    rounded = {1'b0, kept_bits} + {13'd0, round_up};
+    exponent_out = $signed({2'b00, sum_exponent_sum}) - 11'sd127 + $signed({10'd0, full_product[25]})
+                 + $signed({10'd0, rounded[13]});
+    if (sum_zero) begin
+      packed_product = 21'd0;
+    end else if (exponent_out > 11'sd255) begin
+      packed_product = {sum_sign, 8'hFF, 12'hFFF};
+    end else if (exponent_out < 11'sd1) begin
+      packed_product = 21'd0;
+    end else if (rounded[13]) begin
+      packed_product = {sum_sign, exponent_out[7:0], 12'd0};
+    end else begin
+      packed_product = {sum_sign, exponent_out[7:0], rounded[11:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid && sum_accept) begin
+      limit[sum_ctx] <= packed_product;
+    end
+  end
+
+  // The next residual of a context comes an order later, long after its limit is written.
+  always_ff @(posedge clk) begin
+    assert (rst || !(test_valid && ((product_valid && product_ctx == test_ctx) || (low_valid && low_ctx == test_ctx)
+                               || (sum_valid && sum_ctx == test_ctx))))
+    else $error("order_test: residual arrived before the limit of its context was formed");
   end
 
   always_ff @(posedge clk) begin
@@ -215,8 +346,16 @@ module order_test (
       resid_done <= 1'b0;
       resid_done_ctx <= 1'b0;
     end else begin
-      resid_done <= test_valid[PRODUCT_LATENCY];
-      resid_done_ctx <= decide_ctx;
+      resid_done <= low_valid;
+      resid_done_ctx <= low_ctx;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (test_valid && accept) begin
+      for (int t = 0; t < 3; t++) begin
+        kept_target[test_ctx][t] <= {candidate[test_ctx][t], current_u[test_ctx][t]};
+      end
     end
   end
 
@@ -259,9 +398,8 @@ module order_test (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && detect_done && waiting[detect_done_ctx]) begin
-      $error("order_test: detection finished in a context whose result has not left");
-    end
+    assert (rst || !(detect_done && waiting[detect_done_ctx]))
+    else $error("order_test: detection finished in a context whose result has not left");
   end
 
   assign res_valid = waiting != 2'b00;
