@@ -2,6 +2,7 @@
   "top": "aoa_estimator",
   "files": [
     "rtl/aoa_pkg.sv",
+    "rtl/arith_pkg.sv",
     "rtl/angle_amplitude.sv",
     "rtl/angle_step_fixed.sv",
     "rtl/angle_theta_cordic.sv",

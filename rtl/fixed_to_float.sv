@@ -1,5 +1,7 @@
 // Signed 43-bit sum times 2^-scale to float21 in three stages: magnitude, normalize, round.
-module fixed_to_float (
+module fixed_to_float
+  import arith_pkg::*;
+(
   input  logic        clk,
   input  logic        in_valid,
   input  logic [42:0] in_value,
@@ -8,32 +10,46 @@ module fixed_to_float (
 );
 
   // stage 1: sign and magnitude
+  logic [64:0] negated;
+
+  assign negated = fast_sum(64'({~in_value}), 64'd0, 1'b1);
+
   logic        s1_valid;
   logic        s1_sign;
   logic [42:0] s1_magnitude;
-  logic [4:0]  s1_scale;
+  logic [8:0]  s1_bias;
 
   always_ff @(posedge clk) begin
     s1_valid <= in_valid;
     if (in_valid) begin
       s1_sign <= in_value[42];
-      s1_magnitude <= in_value[42] ? (43'd0 - in_value) : in_value;
-      s1_scale <= in_scale;
+      s1_magnitude <= in_value[42] ? negated[42:0] : in_value;
+      s1_bias <= 9'd169 - {4'd0, in_scale};
     end
   end
 
   // stage 2: normalize
   logic [5:0]  leading_zeros;
   logic [42:0] normalized;
+  logic [42:0] any_above;
+  logic        sticky;
+  logic [64:0] biased;
 
+  // A one below the magnitude stops the count at 43, which only a zero reaches.
+  // A bit is sticky when another one stands 14 or more places above it, which needs no shift.
   always_comb begin
-    leading_zeros = 6'd42;
-    for (int i = 0; i <= 42; i++) begin
-      if (s1_magnitude[i]) begin
-        leading_zeros = 6'(42 - i);
+    leading_zeros = count_leading_zeros({s1_magnitude, 1'b1, 20'd0});
+    normalized = s1_magnitude << leading_zeros;
+    any_above = s1_magnitude;
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < 43; i++) begin
+        if (i + (1 << level) < 43) begin
+          any_above[i] = any_above[i] | any_above[i + (1 << level)];
+        end
       end
     end
-    normalized = s1_magnitude << leading_zeros;
+    sticky = (s1_magnitude[28:0] & any_above[42:14]) != 29'd0;
+    biased = fast_sum(64'(s1_bias), 64'({3'b111, ~leading_zeros}), 1'b1);
   end
 
   logic        s2_valid;
@@ -51,8 +67,8 @@ module fixed_to_float (
       s2_zero <= s1_magnitude == 43'd0;
       s2_kept <= normalized[42:30];
       s2_round <= normalized[29];
-      s2_sticky <= normalized[28:0] != 29'd0;
-      s2_exponent <= 9'd169 - {3'd0, leading_zeros} - {4'd0, s1_scale};
+      s2_sticky <= sticky;
+      s2_exponent <= biased[8:0];
     end
   end
 

@@ -2,7 +2,9 @@
 // per cycle. For a significand m above one, 2/m lies between one and two, so we develop
 // the fifteen bits of 2^27 / M (M the 13-bit significand) and round on the last two
 // bits and the remainder. A significand of exactly one and a zero operand bypass the recurrence.
-module float_recip (
+module float_recip
+  import arith_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        in_valid,
@@ -40,22 +42,42 @@ module float_recip (
     end
   end
 
-  // two restoring steps
-  logic [14:0] trial_first;
-  logic [13:0] remainder_first;
+  // two restoring steps, the second one worked out for both outcomes of the first
+  logic [16:0] twice;
+  logic [16:0] four_times;
+  logic [64:0] trial_first;
+  logic [64:0] trial_taken;
+  logic [64:0] trial_skipped;
+  logic [16:0] triple_sum;
+  logic [16:0] triple_carry;
   logic        bit_first;
-  logic [14:0] trial_second;
-  logic [13:0] remainder_second;
   logic        bit_second;
+  logic [13:0] remainder_second;
 
   always_comb begin
-    trial_first = {remainder, 1'b0} - {2'b00, divisor};
-    bit_first = !trial_first[14];
-    remainder_first = bit_first ? trial_first[13:0] : {remainder[12:0], 1'b0};
-    trial_second = {remainder_first, 1'b0} - {2'b00, divisor};
-    bit_second = !trial_second[14];
-    remainder_second = bit_second ? trial_second[13:0] : {remainder_first[12:0], 1'b0};
+    twice = {2'b00, remainder, 1'b0};
+    four_times = {1'b0, remainder, 2'b00};
+    trial_first = fast_sum(64'(twice), 64'({4'b1111, ~divisor}), 1'b1);
+    trial_skipped = fast_sum(64'(four_times), 64'({4'b1111, ~divisor}), 1'b1);
+    // 4r - 3M as 4r + ~M + ~2M + 2, with one of the two ones in the free carry bit
+    triple_sum = four_times ^ {4'b1111, ~divisor} ^ {3'b111, ~divisor, 1'b1};
+    triple_carry = {(four_times[15:0] & {3'b111, ~divisor}) | (four_times[15:0] & {2'b11, ~divisor, 1'b1})
+                    | ({3'b111, ~divisor} & {2'b11, ~divisor, 1'b1}), 1'b1};
+    trial_taken = fast_sum(64'(triple_sum), 64'(triple_carry), 1'b1);
+    bit_first = !trial_first[16];
+    if (bit_first) begin
+      bit_second = !trial_taken[16];
+      remainder_second = bit_second ? trial_taken[13:0] : {trial_first[12:0], 1'b0};
+    end else begin
+      bit_second = !trial_skipped[16];
+      remainder_second = bit_second ? trial_skipped[13:0] : {remainder[11:0], 2'b00};
+    end
   end
+
+  // first remainder 4096 - F
+  logic [64:0] first_remainder;
+
+  assign first_remainder = fast_sum(64'({2'b00, ~in_a[11:0]}), 64'd0, 1'b1);
 
   // control
   always_ff @(posedge clk) begin
@@ -88,7 +110,7 @@ module float_recip (
       special <= (in_a[19:12] == 8'd0) | (in_a[11:0] == 12'd0);
       special_result <= power_result;
       divisor <= {1'b1, in_a[11:0]};
-      remainder <= 14'd4096 - {2'b00, in_a[11:0]};
+      remainder <= first_remainder[13:0];
       quotient <= 15'd1;
     end else if (running) begin
       remainder <= remainder_second;

@@ -1,8 +1,10 @@
 // Sum of the six lane accumulators and conversion to float21 with the scale of the pass type.
-// The lane sums are captured on acc_valid, added exactly in two stages and converted in three,
-// so a product leaves six cycles after the lanes present it. Tags of passes in flight wait in
+// The lane sums are captured on acc_valid, reduced to two rows, added and converted in three
+// stages, so a product leaves six cycles after the lanes present it. Tags of passes in flight wait in
 // a short queue and are matched to products in order.
-module reduction (
+module reduction
+  import arith_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -112,30 +114,62 @@ module reduction (
     end
   end
 
-  // adder tree: two sums of three, then the total
-  logic [41:0] half_re [2];
-  logic [41:0] half_im [2];
+  // carry-save reduction of the six lanes
+  function automatic logic [85:0] compress(input logic [42:0] x, input logic [42:0] y, input logic [42:0] z);
+    logic [42:0] sum_row;
+    logic [42:0] carry_row;
+    sum_row = x ^ y ^ z;
+    carry_row = {(x[41:0] & y[41:0]) | (x[41:0] & z[41:0]) | (y[41:0] & z[41:0]), 1'b0};
+    return {sum_row, carry_row};
+  endfunction
+
+  function automatic logic [85:0] reduce_lanes(input logic [39:0] lanes [6]);
+    logic [42:0] extended [6];
+    logic [42:0] first [4];
+    logic [42:0] second [2];
+    for (int i = 0; i < 6; i++) begin
+      extended[i] = 43'($signed(lanes[i]));
+    end
+    {first[0], first[1]} = compress(extended[0], extended[1], extended[2]);
+    {first[2], first[3]} = compress(extended[3], extended[4], extended[5]);
+    {second[0], second[1]} = compress(first[0], first[1], first[2]);
+    return compress(second[0], second[1], first[3]);
+  endfunction
+
+  // The rows wrap at 43 bits, like the total, which six 40-bit lanes never overflow.
+  logic [85:0] rows_re;
+  logic [85:0] rows_im;
+  logic [42:0] partial_re [2];
+  logic [42:0] partial_im [2];
   logic [12:0] tag_half;
+
+  assign rows_re = reduce_lanes(lane_re);
+  assign rows_im = reduce_lanes(lane_im);
 
   always_ff @(posedge gated_clk) begin
     if (stage_valid[0]) begin
-      half_re[0] <= 42'($signed(lane_re[0])) + 42'($signed(lane_re[1])) + 42'($signed(lane_re[2]));
-      half_re[1] <= 42'($signed(lane_re[3])) + 42'($signed(lane_re[4])) + 42'($signed(lane_re[5]));
-      half_im[0] <= 42'($signed(lane_im[0])) + 42'($signed(lane_im[1])) + 42'($signed(lane_im[2]));
-      half_im[1] <= 42'($signed(lane_im[3])) + 42'($signed(lane_im[4])) + 42'($signed(lane_im[5]));
+      partial_re[0] <= rows_re[85:43];
+      partial_re[1] <= rows_re[42:0];
+      partial_im[0] <= rows_im[85:43];
+      partial_im[1] <= rows_im[42:0];
       tag_half <= tag_captured;
     end
   end
 
+  logic [64:0] sum_re;
+  logic [64:0] sum_im;
   logic [42:0] total_re;
   logic [42:0] total_im;
   logic [12:0] tag_total;
   logic [4:0]  scale;
 
+  assign sum_re = fast_sum(64'(partial_re[0]), 64'(partial_re[1]), 1'b0);
+  assign sum_im = fast_sum(64'(partial_im[0]), 64'(partial_im[1]), 1'b0);
+
   always_ff @(posedge gated_clk) begin
     if (stage_valid[1]) begin
-      total_re <= 43'($signed(half_re[0])) + 43'($signed(half_re[1]));
-      total_im <= 43'($signed(half_im[0])) + 43'($signed(half_im[1]));
+      total_re <= sum_re[42:0];
+      total_im <= sum_im[42:0];
       tag_total <= tag_half;
     end
   end

@@ -4,7 +4,9 @@
 // a scoreboard holds an operation until its operands are written or can be bypassed, and all
 // results share one register-file write port whose cycles are reserved at issue.
 // A product of the next phase waits in a two-entry queue until the running program ends.
-module solver (
+module solver
+  import arith_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -117,7 +119,8 @@ module solver (
   logic        active;
   logic        starting;
   logic [9:0]  pc;
-  logic [26:0] instruction;
+  logic [23:0] instruction;
+  logic [26:0] fetched;
   logic [26:0] program_word;
   logic [9:0]  start_address;
   logic        issue;
@@ -134,7 +137,6 @@ module solver (
 
   assign starting = ~active & head_available;
 
-  logic [2:0]  op;
   logic        flag_result;
   logic [6:0]  dst;
   logic        negate_a;
@@ -142,7 +144,6 @@ module solver (
   logic        negate_b;
   logic [6:0]  src_b;
 
-  assign op = instruction[26:24];
   assign flag_result = instruction[23];
   assign dst = instruction[22:16];
   assign negate_a = instruction[15];
@@ -150,27 +151,50 @@ module solver (
   assign negate_b = instruction[7];
   assign src_b = instruction[6:0];
 
+  // The word after the instruction waits in the fetch register, and pc addresses the one after that.
+  // A program starts with two NOPs, the first of which fills the fetch register.
+  logic       priming;
+  logic       loading;
+  logic [7:0] op_is;
+
+  assign loading = issue & ~op_is[OP_END] & ~priming;
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       active <= 1'b0;
+      priming <= 1'b0;
       pc <= 10'd0;
-      instruction <= {OP_NOP, 24'd0};
+      instruction <= 24'd0;
+      op_is <= 8'(1) << OP_NOP;
       context_id <= 1'b0;
       phase <= 2'd0;
     end else if (starting) begin
       active <= 1'b1;
+      priming <= 1'b1;
       pc <= start_address;
-      instruction <= {OP_NOP, 24'd0};
+      instruction <= 24'd0;
+      op_is <= 8'(1) << OP_NOP;
       context_id <= head[54];
       phase <= head[53:52];
     end else if (issue) begin
-      if (op == OP_END) begin
-        active <= 1'b0;
-        instruction <= {OP_NOP, 24'd0};
+      priming <= 1'b0;
+      pc <= pc + 10'd1;
+      if (loading) begin
+        instruction <= fetched[23:0];
+        op_is <= 8'(1) << fetched[26:24];
       end else begin
-        pc <= pc + 10'd1;
-        instruction <= program_word;
+        instruction <= 24'd0;
+        op_is <= 8'(1) << OP_NOP;
       end
+      if (op_is[OP_END]) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (issue) begin
+      fetched <= program_word;
     end
   end
 
@@ -212,18 +236,29 @@ module solver (
         FROM_RECIP: write_data = recip_result;
         default: write_data = add_result;
       endcase
-    end else if (active && (op == OP_RECEIVE_RE || op == OP_RECEIVE_IM) && head_available) begin
+    end else if (active && (op_is[OP_RECEIVE_RE] || op_is[OP_RECEIVE_IM]) && head_available) begin
       write_enable = 1'b1;
       write_address = dst;
-      write_data = (op == OP_RECEIVE_RE) ? head[41:21] : head[20:0];
+      write_data = op_is[OP_RECEIVE_RE] ? head[41:21] : head[20:0];
     end
   end
 
-  // operand read with bypass from the write port and the multiplier output
+  // status of each source: ready, the one-hot selects of the adder, delayed product, reciprocal,
+  // product, last write and operand register, and whether the last write went to the source
+  logic [7:0]  status_a;
+  logic [7:0]  status_b;
   logic        ready_a;
   logic        ready_b;
-  logic [20:0] value_a;
-  logic [20:0] value_b;
+
+  assign ready_a = status_a[7];
+  assign ready_b = status_b[7];
+
+  // Operand registers hold the register file entry of each source, read as the instruction is
+  // loaded. A later write to the source is kept in last_write for a cycle and then taken over,
+  // so that issue sees only registers behind its operand select.
+  logic [20:0] operand_a;
+  logic [20:0] operand_b;
+  logic [20:0] last_write;
 
   function automatic logic [20:0] read_register(input logic [6:0] address);
     if (address == REG_SCALE) begin
@@ -235,37 +270,38 @@ module solver (
     return registers[address[5:0]];
   endfunction
 
-  function automatic logic operand_ready(input logic [6:0] address);
-    if (address[6]) begin
-      return 1'b1;
+  always_ff @(posedge gated_clk) begin
+    if (write_enable) begin
+      last_write <= write_data;
     end
-    if (slot_valid[0] && !slot_stale && slot_dst[0] == address) begin
-      return 1'b1;
-    end
-    if (slot_valid[1] && slot_source[1] == FROM_MUL && slot_dst[1] == address) begin
-      return 1'b1;
-    end
-    return ready_bits[address[5:0]];
-  endfunction
+  end
 
-  function automatic logic [20:0] operand_value(input logic [6:0] address, input logic negate);
-    logic [20:0] value;
-    if (!address[6] && slot_valid[0] && !slot_stale && slot_dst[0] == address) begin
-      value = write_data;
-    end else if (!address[6] && slot_valid[1] && slot_source[1] == FROM_MUL && slot_dst[1] == address) begin
-      value = mul_result;
+  always_ff @(posedge gated_clk) begin
+    if (loading) begin
+      operand_a <= read_register(fetched[14:8]);
+      operand_b <= read_register(fetched[6:0]);
     end else begin
-      value = read_register(address);
+      operand_a <= status_a[0] ? last_write : operand_a;
+      operand_b <= status_b[0] ? last_write : operand_b;
     end
+  end
+
+  // operand read with bypass from the write port and the multiplier output
+  function automatic logic [20:0] select_value(input logic [7:0] status, input logic [20:0] sum,
+                                               input logic [20:0] delayed_product, input logic [20:0] reciprocal,
+                                               input logic [20:0] product, input logic [20:0] written,
+                                               input logic [20:0] operand, input logic negate);
+    logic [20:0] value;
+    value = ({21{status[6]}} & sum) | ({21{status[5]}} & delayed_product) | ({21{status[4]}} & reciprocal)
+            | ({21{status[3]}} & product) | ({21{status[2]}} & written) | ({21{status[1]}} & operand);
     return {value[20] ^ negate, value[19:0]};
   endfunction
 
-  always_comb begin
-    ready_a = operand_ready(src_a);
-    ready_b = operand_ready(src_b);
-    value_a = operand_value(src_a, negate_a);
-    value_b = operand_value(src_b, negate_b);
-  end
+  logic [20:0] value_a;
+  logic [20:0] value_b;
+
+  assign value_a = select_value(status_a, add_result, mul_delayed, recip_result, mul_result, last_write, operand_a, negate_a);
+  assign value_b = select_value(status_b, add_result, mul_delayed, recip_result, mul_result, last_write, operand_b, negate_b);
 
   // issue
   logic flag_pending;
@@ -274,22 +310,17 @@ module solver (
   assign after_issue_idle = (slot_valid[SLOTS-1:1] == '0) & ~flag_pending & ~recip_busy;
 
   always_comb begin
-    issue = 1'b0;
-    if (active) begin
-      case (op)
-        OP_ADD: issue = ready_a & ready_b & ~slot_valid[3];
-        OP_MUL: issue = ready_a & ready_b & ~slot_valid[3];
-        OP_RECIP: issue = ready_a & ~recip_busy & ~slot_valid[9];
-        OP_RECEIVE_RE: issue = head_available & ~slot_valid[0];
-        OP_RECEIVE_IM: issue = head_available & ~slot_valid[0];
-        OP_FLAG: issue = ready_a & ready_b;
-        OP_END: issue = after_issue_idle;
-        default: issue = 1'b1;
-      endcase
-    end
+    issue = active & ((op_is[OP_ADD] & ready_a & ready_b & ~slot_valid[3])
+                      | (op_is[OP_MUL] & ready_a & ready_b & ~slot_valid[3])
+                      | (op_is[OP_RECIP] & ready_a & ~recip_busy & ~slot_valid[9])
+                      | (op_is[OP_RECEIVE_RE] & head_available & ~slot_valid[0])
+                      | (op_is[OP_RECEIVE_IM] & head_available & ~slot_valid[0])
+                      | (op_is[OP_FLAG] & ready_a & ready_b)
+                      | (op_is[OP_END] & after_issue_idle)
+                      | op_is[OP_NOP]);
   end
 
-  assign pop = issue & (op == OP_RECEIVE_IM);
+  assign pop = issue & op_is[OP_RECEIVE_IM];
 
   logic issue_add;
   logic issue_mul;
@@ -298,11 +329,11 @@ module solver (
   logic issue_end;
   logic writes_register;
 
-  assign issue_add = issue & (op == OP_ADD);
-  assign issue_mul = issue & (op == OP_MUL);
-  assign issue_recip = issue & (op == OP_RECIP);
-  assign issue_flag = issue & (op == OP_FLAG);
-  assign issue_end = issue & (op == OP_END);
+  assign issue_add = issue & op_is[OP_ADD];
+  assign issue_mul = issue & op_is[OP_MUL];
+  assign issue_recip = issue & op_is[OP_RECIP];
+  assign issue_flag = issue & op_is[OP_FLAG];
+  assign issue_end = issue & op_is[OP_END];
   assign writes_register = issue_add | issue_mul | issue_recip;
 
   always_ff @(posedge gated_clk) begin
@@ -336,25 +367,68 @@ module solver (
 
   // A product read through the multiplier bypass by the op that takes over its register is
   // still one cycle from its write, so that write is dropped instead of marking the register ready.
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      slot_stale <= 1'b0;
-    end else begin
-      slot_stale <= writes_register & slot_valid[1] & (slot_dst[1] == dst);
+  logic                 stale_next;
+  logic [REGISTERS-1:0] ready_next;
+
+  always_comb begin
+    stale_next = writes_register & slot_valid[1] & (slot_dst[1] == dst);
+    for (int r = 0; r < REGISTERS; r++) begin
+      if (writes_register && dst == 7'(r)) begin
+        ready_next[r] = 1'b0;
+      end else if (write_enable && write_address == 7'(r)) begin
+        ready_next[r] = 1'b1;
+      end else begin
+        ready_next[r] = ready_bits[r];
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
+      slot_stale <= 1'b0;
       ready_bits <= '0;
     end else begin
-      for (int r = 0; r < REGISTERS; r++) begin
-        if (writes_register && dst == 7'(r)) begin
-          ready_bits[r] <= 1'b0;
-        end else if (write_enable && write_address == 7'(r)) begin
-          ready_bits[r] <= 1'b1;
-        end
-      end
+      slot_stale <= stale_next;
+      ready_bits <= ready_next;
+    end
+  end
+
+  // The readiness and bypasses of each source are worked out a cycle ahead from the slots that
+  // will reach the write port and the multiplier output, so that issue and the operands start at registers.
+  function automatic logic [7:0] operand_status(input logic [6:0] address);
+    logic write_bypass;
+    logic product_bypass;
+    logic written;
+    logic marked_ready;
+    write_bypass = !address[6] && slot_valid[1] && !stale_next && slot_dst[1] == address;
+    product_bypass = !address[6] && slot_valid[2] && slot_source[2] == FROM_MUL && slot_dst[2] == address;
+    written = write_enable && !write_address[6] && write_address == address;
+    marked_ready = ready_bits[address[5:0]];
+    if (writes_register && dst == address) begin
+      marked_ready = 1'b0;
+    end else if (write_enable && write_address == address) begin
+      marked_ready = 1'b1;
+    end
+    return {address[6] | write_bypass | product_bypass | marked_ready,
+            write_bypass && slot_source[1] != FROM_MUL && slot_source[1] != FROM_RECIP,
+            write_bypass && slot_source[1] == FROM_MUL,
+            write_bypass && slot_source[1] == FROM_RECIP,
+            product_bypass,
+            written && !write_bypass && !product_bypass,
+            !written && !write_bypass && !product_bypass,
+            written};
+  endfunction
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      status_a <= 8'd0;
+      status_b <= 8'd0;
+    end else if (loading) begin
+      status_a <= operand_status(fetched[14:8]);
+      status_b <= operand_status(fetched[6:0]);
+    end else begin
+      status_a <= operand_status(src_a);
+      status_b <= operand_status(src_b);
     end
   end
 
@@ -403,8 +477,6 @@ module solver (
   logic [20:0] compare_b;
   logic        compare_hit;
   logic        write_hit;
-  logic signed [20:0] key_a;
-  logic signed [20:0] key_b;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -421,16 +493,32 @@ module solver (
     end
   end
 
-  function automatic logic signed [20:0] order_key(input logic [20:0] value);
-    if (value[19:12] == 8'd0) begin
-      return 21'sd0;
-    end
-    return value[20] ? -$signed({1'b0, value[19:0]}) : $signed({1'b0, value[19:0]});
-  endfunction
+  // compare by sign and magnitude, with both zeros equal
+  logic        zero_a;
+  logic        zero_b;
+  logic        negative_a;
+  logic        negative_b;
+  logic [64:0] magnitude_b_minus_a;
+  logic [64:0] magnitude_a_minus_b;
+  logic        at_or_below;
 
-  assign key_a = order_key(compare_a);
-  assign key_b = order_key(compare_b);
-  assign compare_hit = flag_pending & (key_a <= key_b);
+  always_comb begin
+    zero_a = compare_a[19:12] == 8'd0;
+    zero_b = compare_b[19:12] == 8'd0;
+    negative_a = compare_a[20] & ~zero_a;
+    negative_b = compare_b[20] & ~zero_b;
+    magnitude_b_minus_a = fast_sum(64'(zero_b ? 20'd0 : compare_b[19:0]), 64'({zero_a ? 20'hFFFFF : ~compare_a[19:0]}), 1'b1);
+    magnitude_a_minus_b = fast_sum(64'(zero_a ? 20'd0 : compare_a[19:0]), 64'({zero_b ? 20'hFFFFF : ~compare_b[19:0]}), 1'b1);
+    if (negative_a != negative_b) begin
+      at_or_below = negative_a;
+    end else if (negative_a) begin
+      at_or_below = magnitude_a_minus_b[20];
+    end else begin
+      at_or_below = magnitude_b_minus_a[20];
+    end
+  end
+
+  assign compare_hit = flag_pending & at_or_below;
   assign write_hit = write_enable & write_flag & ((write_data[19:12] == 8'd0) | write_data[20]);
 
   always_ff @(posedge gated_clk) begin
@@ -455,7 +543,8 @@ module solver (
   // results
   logic finished_flag;
 
-  assign finished_flag = flag | compare_hit | write_hit;
+  // END waits for the last compare, so its hit is already in the flag.
+  assign finished_flag = flag | write_hit;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
