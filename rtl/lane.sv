@@ -4,11 +4,11 @@
 // of the target's interval, interpolates the gain, turns the array phase into
 // cosine and sine, forms the element and the derivative and feeds them, with
 // the snapshot or the stored vectors, to one complex multiply-accumulate. The
-// sum of a product pass leaves 15 cycles after its last command, with the same
-// latency in every lane. The table is read two cycles after the phase is
-// taken, so that the interpolated gain meets the cosine and sine without
-// further delay. AX passes store the target's vectors, and residual
-// passes overwrite the residual quarter of the steering store.
+// sum of a product pass leaves 20 cycles after its last command, with the same
+// latency in every lane. The table is read seven cycles after a command, so
+// that the interpolated gain meets the cosine and sine without further delay.
+// AX passes store the target's vectors, and residual passes overwrite the
+// residual quarter of the steering store.
 module lane
   import aoa_pkg::*;
 #(
@@ -58,7 +58,7 @@ module lane
   output logic               mac_last
 );
 
-  localparam int DEPTH = 15;
+  localparam int DEPTH = 21;
 
   // (2n - 191) of local channel 0
   localparam logic signed [9:0] OFFSET_BASE = 10'(2 * LANE_INDEX - 191);
@@ -77,6 +77,45 @@ module lane
     return 10'(12 * m) + OFFSET_BASE;
   endfunction
 
+  // Radix-4 Booth digits of a 12-bit value, one-hot in four bits each: plus
+  // one, minus one, plus two, minus two. Multiplier operands are registered in
+  // this form, which keeps the recoding off the multiplier paths.
+  function automatic logic [23:0] booth(input logic [11:0] value);
+    logic [12:0] bits;
+    logic [23:0] digits;
+    logic        single, double;
+    bits = {value, 1'b0};
+    for (int k = 0; k < 6; k++) begin
+      single = bits[2 * k + 1] ^ bits[2 * k];
+      double = (bits[2 * k + 2] ^ bits[2 * k + 1]) & ~(bits[2 * k + 1] ^ bits[2 * k]);
+      digits[4 * k] = single & !bits[2 * k + 2];
+      digits[4 * k + 1] = single & bits[2 * k + 2];
+      digits[4 * k + 2] = double & !bits[2 * k + 2];
+      digits[4 * k + 3] = double & bits[2 * k + 2];
+    end
+    return digits;
+  endfunction
+
+  // Up to six digits times a 17-bit operand. A negative partial product is
+  // the inverted one plus one. Each partial product has its sign bit inverted
+  // and its sign extension folded into one constant, so the rows stay 18 bits
+  // wide.
+  function automatic logic signed [28:0] product(input logic signed [16:0] value, input logic [23:0] digits,
+                                                 input int count);
+    logic [17:0] single, double, term;
+    logic [28:0] total;
+    single = {value[16], value};
+    double = {value, 1'b0};
+    total = '0;
+    for (int k = 0; k < count; k++) begin
+      term = ({18{digits[4 * k]}} & single) | ({18{digits[4 * k + 1]}} & ~single)
+             | ({18{digits[4 * k + 2]}} & double) | ({18{digits[4 * k + 3]}} & ~double);
+      total = total + (29'({~term[17], term[16:0]}) << (2 * k))
+              + (29'(digits[4 * k + 1] | digits[4 * k + 3]) << (2 * k)) - (29'd1 << (17 + 2 * k));
+    end
+    return signed'(total);
+  endfunction
+
   // lane clock gate
   logic gated_clk;
   logic cal_here;
@@ -84,6 +123,13 @@ module lane
   logic clock_enable;
 
   channel_t stage [1:DEPTH];
+
+  // Calibration writes are registered once at the lane's input, where the
+  // write data fans out to the four macros.
+  logic        cal_write_valid;
+  logic [1:0]  cal_write_macro;
+  logic [7:0]  cal_write_address;
+  logic [63:0] cal_write_data;
 
   assign cal_here = cal_valid && cal_lane == 3'(LANE_INDEX);
 
@@ -95,7 +141,7 @@ module lane
   end
 
   // The gate stays open through reset so that every reset flop sees it.
-  assign clock_enable = rst || busy || cmd_valid || prm_valid || amp_valid || cal_here;
+  assign clock_enable = rst || busy || cmd_valid || prm_valid || amp_valid || cal_here || cal_write_valid;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -115,6 +161,20 @@ module lane
         stage[n].valid <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      cal_write_valid <= 1'b0;
+    end else begin
+      cal_write_valid <= cal_here;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    cal_write_macro <= cal_macro;
+    cal_write_address <= cal_addr;
+    cal_write_data <= cal_data;
   end
 
   // parameter banks
@@ -143,17 +203,17 @@ module lane
     .phase_ctx        (stage[1].ctx),
     .phase_target     (stage[1].k),
     .sine             (sine_step),
-    .table_ctx        (stage[3].ctx),
-    .table_target     (stage[3].k),
+    .table_ctx        (stage[6].ctx),
+    .table_target     (stage[6].k),
     .interval         (interval),
-    .fraction_ctx     (stage[5].ctx),
-    .fraction_target  (stage[5].k),
+    .fraction_ctx     (stage[9].ctx),
+    .fraction_target  (stage[9].k),
     .fraction         (fraction),
-    .kappa_ctx        (stage[10].ctx),
-    .kappa_target     (stage[10].k),
+    .kappa_ctx        (stage[11].ctx),
+    .kappa_target     (stage[11].k),
     .cosine           (cosine_step),
-    .amplitude_ctx    (stage[12].ctx),
-    .amplitude_target (stage[12].k),
+    .amplitude_ctx    (stage[16].ctx),
+    .amplitude_target (stage[16].k),
     .amplitude_re     (amplitude_re),
     .amplitude_im     (amplitude_im),
     .amplitude_shift  (amplitude_shift)
@@ -161,20 +221,26 @@ module lane
 
   // calibration table reads and writes
   logic        table_read;
+  logic [4:0]  table_interval;
   logic [3:0]  cal_enable;
   logic [3:0]  cal_write;
   logic [7:0]  cal_address [4];
   logic [63:0] cal_read_data [4];
 
-  assign table_read = stage[3].valid && stage[3].kind != PASS_RR;
+  // The interval is looked up a cycle ahead of the read.
+  always_ff @(posedge gated_clk) begin
+    table_interval <= interval;
+  end
+
+  assign table_read = stage[7].valid && stage[7].kind != PASS_RR;
 
   // A write and a read never meet, because the table is written only while
   // no detection is in flight.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      cal_write[b] = cal_here && cal_macro == 2'(b);
-      cal_enable[b] = cal_write[b] || (table_read && stage[3].m[4:3] == 2'(b));
-      cal_address[b] = cal_write[b] ? cal_addr : {stage[3].m[2:0], interval};
+      cal_write[b] = cal_write_valid && cal_write_macro == 2'(b);
+      cal_enable[b] = cal_write[b] || (table_read && stage[7].m[4:3] == 2'(b));
+      cal_address[b] = cal_write[b] ? cal_write_address : {stage[7].m[2:0], table_interval};
     end
   end
 
@@ -183,7 +249,7 @@ module lane
     .enable     (cal_enable[0]),
     .write      (cal_write[0]),
     .address    (cal_address[0]),
-    .write_data (cal_data),
+    .write_data (cal_write_data),
     .read_data  (cal_read_data[0])
   );
 
@@ -192,7 +258,7 @@ module lane
     .enable     (cal_enable[1]),
     .write      (cal_write[1]),
     .address    (cal_address[1]),
-    .write_data (cal_data),
+    .write_data (cal_write_data),
     .read_data  (cal_read_data[1])
   );
 
@@ -201,7 +267,7 @@ module lane
     .enable     (cal_enable[2]),
     .write      (cal_write[2]),
     .address    (cal_address[2]),
-    .write_data (cal_data),
+    .write_data (cal_write_data),
     .read_data  (cal_read_data[2])
   );
 
@@ -210,7 +276,7 @@ module lane
     .enable     (cal_enable[3]),
     .write      (cal_write[3]),
     .address    (cal_address[3]),
-    .write_data (cal_data),
+    .write_data (cal_write_data),
     .read_data  (cal_read_data[3])
   );
 
@@ -218,7 +284,7 @@ module lane
     if (rst) begin
       table_first <= 1'b0;
     end else begin
-      table_first <= table_read && stage[3].m == 5'd0;
+      table_first <= table_read && stage[7].m == 5'd0;
     end
   end
 
@@ -230,12 +296,12 @@ module lane
     for (int b = 0; b < 4; b++) begin
       cal_word[b] <= cal_read_data[b];
     end
-    cal_select <= stage[4].m[4:3];
+    cal_select <= stage[8].m[4:3];
   end
 
   // gain interpolation
   logic [63:0]        word;
-  logic [10:0]        fraction_a;
+  logic [23:0]        fraction_a;
   logic signed [15:0] low_re_a, low_im_a;
   logic signed [16:0] delta_re_a, delta_im_a;
   logic signed [15:0] low_re_b, low_im_b;
@@ -243,16 +309,12 @@ module lane
   logic signed [28:0] step_re_b, step_im_b;
   logic signed [15:0] gain_re_c, gain_im_c;
   logic signed [16:0] delta_re_c, delta_im_c;
-  logic signed [15:0] gain_re_d, gain_im_d;
-  logic signed [16:0] gain_sum_d;
-  logic signed [16:0] delta_re_d, delta_im_d;
-  logic signed [17:0] delta_sum_d;
 
   assign word = cal_word[cal_select];
 
   // The fraction is looked up a cycle ahead to keep the bank off the multiplier path.
   always_ff @(posedge gated_clk) begin
-    fraction_a <= fraction;
+    fraction_a <= booth({1'b0, fraction});
     low_re_a <= word[15:0];
     low_im_a <= word[31:16];
     delta_re_a <= 17'(signed'(word[47:32])) - 17'(signed'(word[15:0]));
@@ -260,8 +322,8 @@ module lane
   end
 
   always_ff @(posedge gated_clk) begin
-    step_re_b <= signed'({1'b0, fraction_a}) * delta_re_a;
-    step_im_b <= signed'({1'b0, fraction_a}) * delta_im_a;
+    step_re_b <= product(delta_re_a, fraction_a, 6);
+    step_im_b <= product(delta_im_a, fraction_a, 6);
     low_re_b <= low_re_a;
     low_im_b <= low_im_a;
     delta_re_b <= delta_re_a;
@@ -276,45 +338,43 @@ module lane
     delta_im_c <= delta_im_b;
   end
 
-  // sums for the three-multiplier rotations
-  always_ff @(posedge gated_clk) begin
-    gain_re_d <= gain_re_c;
-    gain_im_d <= gain_im_c;
-    gain_sum_d <= 17'(gain_re_c) + 17'(gain_im_c);
-    delta_re_d <= delta_re_c;
-    delta_im_d <= delta_im_c;
-    delta_sum_d <= 18'(delta_re_c) + 18'(delta_im_c);
-  end
-
   // array phase and its slope
+  logic [19:0]        phase_offset;
+  logic signed [16:0] phase_sine;
   logic [17:0]        phase;
   logic signed [15:0] cosine;
-  logic signed [15:0] cosine_plus_sine;
-  logic signed [15:0] sine_minus_cosine;
+  logic signed [15:0] sine;
+  logic [19:0]        kappa_offset;
+  logic [12:0]        kappa_cosine;
   logic signed [21:0] kappa;
 
-  logic signed [26:0] phase_product;
-  logic signed [23:0] kappa_product;
 
-  assign phase_product = offset(stage[1].m) * sine_step;
+  // Both multiplier operands are registered a cycle ahead, so that the
+  // bank lookups stay off the multiplier paths.
+  always_ff @(posedge gated_clk) begin
+    phase_offset <= 20'(booth(12'(offset(stage[1].m))));
+    phase_sine <= sine_step;
+  end
 
   // the phase wraps at one turn
   always_ff @(posedge gated_clk) begin
-    phase <= phase_product[17:0];
+    phase <= 18'(product(phase_sine, 24'(phase_offset), 5));
   end
 
   lane_cordic u_cordic (
-    .clk               (gated_clk),
-    .phase             (phase),
-    .cosine            (cosine),
-    .cosine_plus_sine  (cosine_plus_sine),
-    .sine_minus_cosine (sine_minus_cosine)
+    .clk    (gated_clk),
+    .phase  (phase),
+    .cosine (cosine),
+    .sine   (sine)
   );
 
-  assign kappa_product = offset(stage[10].m) * signed'({1'b0, cosine_step});
+  always_ff @(posedge gated_clk) begin
+    kappa_offset <= 20'(booth(12'(offset(stage[11].m))));
+    kappa_cosine <= cosine_step;
+  end
 
   always_ff @(posedge gated_clk) begin
-    kappa <= kappa_product[21:0];
+    kappa <= 22'(product(17'({1'b0, kappa_cosine}), 24'(kappa_offset), 5));
   end
 
   // element and derivative
@@ -322,21 +382,18 @@ module lane
   logic signed [15:0] derivative_re, derivative_im;
 
   lane_formation u_formation (
-    .clk               (gated_clk),
-    .gain_re           (gain_re_d),
-    .gain_im           (gain_im_d),
-    .gain_sum          (gain_sum_d),
-    .delta_re          (delta_re_d),
-    .delta_im          (delta_im_d),
-    .delta_sum         (delta_sum_d),
-    .cosine            (cosine),
-    .cosine_plus_sine  (cosine_plus_sine),
-    .sine_minus_cosine (sine_minus_cosine),
-    .kappa             (kappa),
-    .element_re        (element_re),
-    .element_im        (element_im),
-    .derivative_re     (derivative_re),
-    .derivative_im     (derivative_im)
+    .clk           (gated_clk),
+    .cosine        (cosine),
+    .sine          (sine),
+    .gain_re       (gain_re_c),
+    .gain_im       (gain_im_c),
+    .delta_re      (delta_re_c),
+    .delta_im      (delta_im_c),
+    .kappa         (kappa),
+    .element_re    (element_re),
+    .element_im    (element_im),
+    .derivative_re (derivative_re),
+    .derivative_im (derivative_im)
   );
 
   // snapshot store
@@ -344,9 +401,9 @@ module lane
   logic [31:0] sample_read_data;
   logic [31:0] sample;
 
-  assign sample_read = stage[10].valid
-                       && (stage[10].kind == PASS_AX || stage[10].kind == PASS_DX
-                           || (stage[10].kind == PASS_RES && stage[10].k == 2'd0));
+  assign sample_read = stage[14].valid
+                       && (stage[14].kind == PASS_AX || stage[14].kind == PASS_DX
+                           || (stage[14].kind == PASS_RES && stage[14].k == 2'd0));
 
   snapshot_ram u_snapshot (
     .write_clk     (in_clk),
@@ -355,7 +412,7 @@ module lane
     .write_data    (snap_data),
     .read_clk      (gated_clk),
     .read_enable   (sample_read),
-    .read_address  ({stage[10].slot, stage[10].m}),
+    .read_address  ({stage[14].slot, stage[14].m}),
     .read_data     (sample_read_data)
   );
 
@@ -377,18 +434,18 @@ module lane
   logic [6:0]  steering_write_address;
   logic [63:0] steering_write_data;
 
-  assign pair_read = (stage[10].kind == PASS_AA || stage[10].kind == PASS_DA || stage[10].kind == PASS_DD)
-                     && stage[10].j != stage[10].k;
-  assign residual_read = stage[10].kind == PASS_RR || (stage[10].kind == PASS_RES && stage[10].k != 2'd0);
-  assign steering_read = stage[10].valid && (pair_read || residual_read);
-  assign steering_read_address = {residual_read ? 2'd3 : stage[10].j, stage[10].m};
+  assign pair_read = (stage[14].kind == PASS_AA || stage[14].kind == PASS_DA || stage[14].kind == PASS_DD)
+                     && stage[14].j != stage[14].k;
+  assign residual_read = stage[14].kind == PASS_RR || (stage[14].kind == PASS_RES && stage[14].k != 2'd0);
+  assign steering_read = stage[14].valid && (pair_read || residual_read);
+  assign steering_read_address = {residual_read ? 2'd3 : stage[14].j, stage[14].m};
 
-  // AX passes write three cycles earlier in the pipeline than residual passes.
+  // AX passes write five cycles earlier in the pipeline than residual passes.
   // The two never meet, because a residual pass is followed only by another
   // residual pass or by the RR pass.
-  assign vector_write = stage[12].valid && stage[12].kind == PASS_AX;
+  assign vector_write = stage[16].valid && stage[16].kind == PASS_AX;
   assign steering_write = vector_write || residual_valid;
-  assign steering_write_address = residual_valid ? {2'd3, stage[15].m} : {stage[12].k, stage[12].m};
+  assign steering_write_address = residual_valid ? {2'd3, stage[21].m} : {stage[16].k, stage[16].m};
   assign steering_write_data = residual_valid ? {32'b0, residual}
                                               : {derivative_im, derivative_re, element_im, element_re};
 
@@ -416,12 +473,12 @@ module lane
   lane_mac u_mac (
     .clk             (gated_clk),
     .rst             (rst),
-    .valid           (stage[12].valid),
-    .kind            (stage[12].kind),
-    .same_target     (stage[12].j == stage[12].k),
-    .first_target    (stage[12].k == 2'd0),
-    .first_channel   (stage[12].m == 5'd0),
-    .last_channel    (stage[12].m == 5'd31),
+    .valid           (stage[16].valid),
+    .kind            (stage[16].kind),
+    .same_target     (stage[16].j == stage[16].k),
+    .first_target    (stage[16].k == 2'd0),
+    .first_channel   (stage[16].m == 5'd0),
+    .last_channel    (stage[16].m == 5'd31),
     .element_re      (element_re),
     .element_im      (element_im),
     .derivative_re   (derivative_re),

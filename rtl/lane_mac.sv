@@ -2,11 +2,13 @@
 //
 // Each channel multiplies conj(A) by B, with the operands picked by the pass
 // type and registered, and adds the result into 40-bit accumulators that
-// close in one cycle. The sum of a pass leaves on acc_re and acc_im with a
-// one-cycle acc_valid two cycles after the operand register of its last
-// channel. Residual passes use the same multipliers for the amplitude times
-// the element, shift the product back and subtract it from the snapshot or the
-// previous residual, in the same cycle as the accumulation.
+// close in one cycle. B is registered as radix-4 Booth digits. The products
+// take two stages, the high and low four digits first and their sum next, so
+// the sum of a pass leaves on acc_re and acc_im with a one-cycle acc_valid
+// three cycles after the operand register of its last channel. Residual
+// passes use the same multipliers for the amplitude times the element, then
+// shift the product back and subtract it from the snapshot or the previous
+// residual in two more stages.
 module lane_mac
   import aoa_pkg::*;
 (
@@ -65,7 +67,54 @@ module lane_mac
   assign amplitude_a_re = 16'(amplitude_re);
   assign amplitude_a_im = -16'(amplitude_im);
 
-  logic signed [15:0] a_re, a_im, b_re, b_im;
+  // Radix-4 Booth digits, one-hot in four bits each (plus one, minus one,
+  // plus two, minus two), are formed ahead of the operand register to keep
+  // the recoding off the multiplier paths. A zero digit has none set.
+  function automatic logic [31:0] booth(input logic [15:0] value);
+    logic [16:0] bits;
+    logic [31:0] digits;
+    logic        single, double;
+    bits = {value, 1'b0};
+    for (int k = 0; k < 8; k++) begin
+      single = bits[2 * k + 1] ^ bits[2 * k];
+      double = (bits[2 * k + 2] ^ bits[2 * k + 1]) & ~(bits[2 * k + 1] ^ bits[2 * k]);
+      digits[4 * k] = single & !bits[2 * k + 2];
+      digits[4 * k + 1] = single & bits[2 * k + 2];
+      digits[4 * k + 2] = double & !bits[2 * k + 2];
+      digits[4 * k + 3] = double & bits[2 * k + 2];
+    end
+    return digits;
+  endfunction
+
+  // digits of the negated value
+  function automatic logic [15:0] negate(input logic [15:0] digits);
+    logic [15:0] result;
+    for (int k = 0; k < 4; k++) begin
+      result[4 * k +: 4] = {digits[4 * k + 2], digits[4 * k + 3], digits[4 * k], digits[4 * k + 1]};
+    end
+    return result;
+  endfunction
+
+  // Four digits times a 16-bit operand. A negative partial product is the
+  // inverted one plus one. Each partial product has its sign bit inverted and
+  // its sign extension folded into one constant, so the rows stay 17 bits wide.
+  function automatic logic signed [24:0] product(input logic signed [15:0] value, input logic [15:0] digits);
+    logic [16:0] single, double, term;
+    logic [24:0] total;
+    single = {value[15], value};
+    double = {value, 1'b0};
+    total = '0;
+    for (int k = 0; k < 4; k++) begin
+      term = ({17{digits[4 * k]}} & single) | ({17{digits[4 * k + 1]}} & ~single)
+             | ({17{digits[4 * k + 2]}} & double) | ({17{digits[4 * k + 3]}} & ~double);
+      total = total + (25'({~term[16], term[15:0]}) << (2 * k))
+              + (25'(digits[4 * k + 1] | digits[4 * k + 3]) << (2 * k)) - (25'd1 << (16 + 2 * k));
+    end
+    return signed'(total);
+  endfunction
+
+  logic signed [15:0] a_re, a_im;
+  logic [31:0]        b_re, b_im;
   logic               valid_m, accumulate_m, residual_m, first_m, last_m;
   logic signed [15:0] base_m_re, base_m_im;
   logic [5:0]         shift_m;
@@ -81,14 +130,14 @@ module lane_mac
             | ({16{select_a_stored_element}} & stored_element_im)
             | ({16{select_a_stored_derivative}} & stored_derivative_im)
             | ({16{select_a_amplitude}} & amplitude_a_im);
-    b_re <= ({16{select_b_sample}} & sample_re)
-            | ({16{select_b_element}} & element_re)
-            | ({16{select_b_derivative}} & derivative_re)
-            | ({16{select_b_stored}} & stored_element_re);
-    b_im <= ({16{select_b_sample}} & sample_im)
-            | ({16{select_b_element}} & element_im)
-            | ({16{select_b_derivative}} & derivative_im)
-            | ({16{select_b_stored}} & stored_element_im);
+    b_re <= booth(({16{select_b_sample}} & sample_re)
+                  | ({16{select_b_element}} & element_re)
+                  | ({16{select_b_derivative}} & derivative_re)
+                  | ({16{select_b_stored}} & stored_element_re));
+    b_im <= booth(({16{select_b_sample}} & sample_im)
+                  | ({16{select_b_element}} & element_im)
+                  | ({16{select_b_derivative}} & derivative_im)
+                  | ({16{select_b_stored}} & stored_element_im));
     base_m_re <= first_target ? sample_re : stored_element_re;
     base_m_im <= first_target ? sample_im : stored_element_im;
     shift_m <= amplitude_shift;
@@ -106,41 +155,75 @@ module lane_mac
     end
   end
 
-  // products, each sum of two in one multiplier tree
+  // products by the high and low four digits of B, each a sum of two in one adder tree
+  logic signed [24:0] high_re, high_im, low_re, low_im;
+  logic               valid_h, accumulate_h, residual_h, first_h, last_h;
+  logic signed [15:0] base_h_re, base_h_im;
+  logic [5:0]         shift_h;
+
+  always_ff @(posedge clk) begin
+    high_re <= product(a_re, b_re[31:16]) + product(a_im, b_im[31:16]);
+    high_im <= product(a_re, b_im[31:16]) + product(a_im, negate(b_re[31:16]));
+    low_re <= product(a_re, b_re[15:0]) + product(a_im, b_im[15:0]);
+    low_im <= product(a_re, b_im[15:0]) + product(a_im, negate(b_re[15:0]));
+    base_h_re <= base_m_re;
+    base_h_im <= base_m_im;
+    shift_h <= shift_m;
+    first_h <= first_m;
+    last_h <= last_m;
+    accumulate_h <= accumulate_m;
+    residual_h <= residual_m;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_h <= 1'b0;
+    end else begin
+      valid_h <= valid_m;
+    end
+  end
+
+  // whole products
   logic signed [32:0] sum_re, sum_im;
-  logic               valid_p, accumulate_p, residual_p, first_p, last_p;
-  logic signed [15:0] base_re, base_im;
+  logic               valid_p, accumulate_p, residual_p, last_p;
+  logic signed [15:0] base_p_re, base_p_im;
   logic [5:0]         shift_p;
 
   always_ff @(posedge clk) begin
-    sum_re <= 33'(a_re * b_re) + 33'(a_im * b_im);
-    sum_im <= 33'(a_re * b_im) - 33'(a_im * b_re);
-    base_re <= base_m_re;
-    base_im <= base_m_im;
-    shift_p <= shift_m;
-    first_p <= first_m;
-    last_p <= last_m;
-    accumulate_p <= accumulate_m;
-    residual_p <= residual_m;
+    sum_re <= (33'(high_re) <<< 8) + 33'(low_re);
+    sum_im <= (33'(high_im) <<< 8) + 33'(low_im);
+    base_p_re <= base_h_re;
+    base_p_im <= base_h_im;
+    shift_p <= shift_h;
+    last_p <= last_h;
+    accumulate_p <= accumulate_h;
+    residual_p <= residual_h;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_p <= 1'b0;
     end else begin
-      valid_p <= valid_m;
+      valid_p <= valid_h;
     end
   end
 
   // accumulation
+  // The addend is cleared as the first channel of a pass enters the sum
+  // stage, so that no select sits between the accumulator and its adder.
+  logic               pass_start;
   logic signed [39:0] total_re, total_im;
   logic signed [39:0] running_re, running_im;
 
-  assign total_re = (first_p ? 40'sd0 : running_re) + 40'(sum_re);
-  assign total_im = (first_p ? 40'sd0 : running_im) + 40'(sum_im);
+  assign pass_start = valid_h && accumulate_h && first_h;
+  assign total_re = running_re + 40'(sum_re);
+  assign total_im = running_im + 40'(sum_im);
 
   always_ff @(posedge clk) begin
-    if (valid_p && accumulate_p) begin
+    if (pass_start) begin
+      running_re <= '0;
+      running_im <= '0;
+    end else if (valid_p && accumulate_p) begin
       running_re <= total_re;
       running_im <= total_im;
     end
@@ -159,20 +242,52 @@ module lane_mac
   end
 
   // residual update, beside the accumulation
-  function automatic logic [15:0] saturate(input logic signed [33:0] value);
-    if (value > 34'sd32767) begin
+  // The shifted product is clamped to 18 bits. Any value beyond that range
+  // saturates the difference with the 16-bit base in the same direction, so
+  // the clamp is exact.
+  function automatic logic signed [17:0] clamp(input logic signed [32:0] value);
+    if (value > 33'sd131071) begin
+      return 18'sd131071;
+    end else if (value < -33'sd131072) begin
+      return -18'sd131072;
+    end else begin
+      return value[17:0];
+    end
+  endfunction
+
+  function automatic logic [15:0] saturate(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
       return 16'h7fff;
-    end else if (value < -34'sd32768) begin
+    end else if (value < -19'sd32768) begin
       return 16'h8000;
     end else begin
       return value[15:0];
     end
   endfunction
 
-  logic signed [33:0] residual_re, residual_im;
+  logic signed [17:0] shifted_re, shifted_im;
+  logic signed [15:0] base_r_re, base_r_im;
+  logic               valid_r;
 
-  assign residual_re = 34'(base_re) - 34'(sum_re >>> shift_p);
-  assign residual_im = 34'(base_im) - 34'(sum_im >>> shift_p);
+  always_ff @(posedge clk) begin
+    shifted_re <= clamp(sum_re >>> shift_p);
+    shifted_im <= clamp(sum_im >>> shift_p);
+    base_r_re <= base_p_re;
+    base_r_im <= base_p_im;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_r <= 1'b0;
+    end else begin
+      valid_r <= valid_p && residual_p;
+    end
+  end
+
+  logic signed [18:0] residual_re, residual_im;
+
+  assign residual_re = 19'(base_r_re) - 19'(shifted_re);
+  assign residual_im = 19'(base_r_im) - 19'(shifted_im);
 
   always_ff @(posedge clk) begin
     residual <= {saturate(residual_im), saturate(residual_re)};
@@ -182,7 +297,7 @@ module lane_mac
     if (rst) begin
       residual_valid <= 1'b0;
     end else begin
-      residual_valid <= valid_p && residual_p;
+      residual_valid <= valid_r;
     end
   end
 
