@@ -209,7 +209,11 @@ module sequencer_context
         end
       end else if (step_done) begin
         iteration_count <= iteration_count + 3'd1;
-        iterations[3 * (order - 2'd1) +: 3] <= iteration_count + 3'd1;
+        case (order)
+          2'd1: iterations[2:0] <= iteration_count + 3'd1;
+          2'd2: iterations[5:3] <= iteration_count + 3'd1;
+          default: iterations[8:6] <= iteration_count + 3'd1;
+        endcase
         if (step_converged || next_iteration_count_at_cap) begin
           phase <= PHASE_EVAL;
         end
