@@ -45,9 +45,10 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 OPENROAD ?= openroad
+PICTURE_WIDTH ?= 1600
 picture: $(BUILD_DIR)/layout.png
 $(BUILD_DIR)/layout.png: $(BUILD_DIR)/10_place.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD_DIR)/10_place.def PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(BUILD_DIR)/10_place.def PICTURE=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
 equiv: $(BUILD_DIR)/10_place.odb

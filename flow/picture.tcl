@@ -14,4 +14,4 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set micron [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $micron} }]
-save_image -area $area -width 1600 $::env(PICTURE)
+save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE)
