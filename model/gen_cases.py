@@ -6,7 +6,7 @@ import sys
 
 import numpy as np
 
-from . import float21, packets, scene
+from . import angle, float21, lane, packets, scene
 from .detection import REG_ITER_CAP, REG_ORDER_RATIO, REG_STEP_TOL, Detection, Registers, run_detection
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -23,6 +23,8 @@ class Case:
         self.next_key = 0
         self.table = None
         self.dependent = set()
+        self.saturating = set()
+        self.key_of_last = None
 
     def key(self):
         self.next_key += 1
@@ -34,6 +36,7 @@ class Case:
 
     def detect(self, bins, targets, noise=40.0, seed=0, bin_count=None, table=None, samples=None, depends=False):
         range_bin, doppler_bin = self.key()
+        self.key_of_last = (range_bin, doppler_bin)
         if depends:
             self.dependent.add((range_bin, doppler_bin))
         count = len(bins) if bin_count is None else bin_count
@@ -48,6 +51,15 @@ class Case:
         # words: list of (tlast, tdata)
         self.beats += words
         self.notes.append(("raw", note, len(words)))
+
+
+def element_snapshot(table, u, amplitude):
+    # amplitude times the lanes' element at u, with no noise
+    sin_value, cos_value = angle.theta_params(u)
+    formation = lane.form(table, u, sin_value, cos_value)
+    x = amplitude * (formation.e_i + 1j * formation.e_q) / scene.ONE
+    return (np.clip(np.round(x.real), -32768, 32767).astype(np.int64),
+            np.clip(np.round(x.imag), -32768, 32767).astype(np.int64))
 
 
 def degrees_of_bin(coarse_bin):
@@ -76,6 +88,10 @@ def describe(result, truths):
     return lines
 
 
+def saturated_passes(trace):
+    return [entry for entry in trace if entry[0] == "RES" and entry[3][2] == 0 and 8191 in map(abs, entry[3][:2])]
+
+
 def expected(case):
     registers = Registers()
     before = registers.copy()
@@ -92,8 +108,12 @@ def expected(case):
         detection = event[1]
         if not detection.malformed:
             assert registers.cal_written.all(), "detection before the calibration table is complete"
-        result = run_detection(registers, detection)
-        if (detection.range_bin, detection.doppler_bin) in case.dependent:
+        key = (detection.range_bin, detection.doppler_bin)
+        trace = [] if key in case.saturating else None
+        result = run_detection(registers, detection, trace)
+        if trace is not None:
+            assert saturated_passes(trace), "the residual passes do not use a saturated amplitude"
+        if key in case.dependent:
             assert run_detection(before, detection).beats() != result.beats(), "result does not show the change"
         results.append((result, registers.copy()))
     return results
@@ -118,6 +138,8 @@ def write_case(case, directory=CASES):
         text += describe(result, case.truths)
         if (result.detection.range_bin, result.detection.doppler_bin) in case.dependent:
             text.append("  depends on the configuration just before it (checked against the earlier state)")
+        if (result.detection.range_bin, result.detection.doppler_bin) in case.saturating:
+            text.append("  residual passes use the saturated lane amplitude")
         text.append("  registers: tol %d, cap %d, rho %.4g" % (
             registers.step_tol, registers.iter_cap, float21.to_float(registers.order_ratio)))
         text += ["  beat %d: %016X" % (index, word) for index, word in enumerate(result.beats())]
@@ -237,6 +259,18 @@ def edges_case():
     case.detect([-30, 50], [(degrees_of_bin(-30.4), 4000), (degrees_of_bin(50.3), 3000j)], seed=16, table=bound)
     case.detect([90], [(degrees_of_bin(90.2), 8000)], seed=17, table=bound)
     case.notes.append(("detect", "two detections on the bound table", 98))
+
+    # With gains of one LSB the fitted amplitude is 2^27 or more, so the residual passes use the
+    # saturated lane amplitude. The snapshots follow the lanes' own elements, which keeps the
+    # residual small enough to show a one-LSB change of the saturated value.
+    tiny = scene.table_from_parts(np.ones((192, 33), dtype=np.int64), np.zeros((192, 33), dtype=np.int64))
+    case.configure(scene.table_writes(tiny), "configuration: calibration table with every gain at 1 LSB")
+    strong = 1.3 * 2 ** 27 * (1 + 1j)
+    for coarse in (20, -40):
+        u = angle.bin_to_u(coarse) + 100
+        case.detect([coarse], [(scene.grid_degrees(u), strong)], samples=element_snapshot(tiny, u, strong))
+        case.saturating.add(case.key_of_last)
+    case.notes.append(("detect", "two strong detections on the one-LSB table", 98))
     return case
 
 
@@ -318,6 +352,21 @@ def calibration_case():
     case.detect([24], targets, samples=samples, depends=True)
     case.detect([-45], [(degrees_of_bin(-45.2), 3000)], seed=42)
     case.notes.append(("detect", "same snapshot on the new table, then another detection", 98))
+
+    # Writes wait while a detection is in flight, so the crossing FIFO fills and the ingress stalls
+    # inside the packet. Packets of 1 to 12 writes move the stalled beat across the packet end,
+    # and the detection behind each packet is lost if a stalled last beat is not seen as one.
+    # Every write repeats the value the register already holds.
+    rewrites = [(channel * 32 + interval, lane.pack_cal_word(*[int(v) for v in changed[channel, interval]]))
+                for channel in range(0, 192, 5) for interval in range(0, 32, 3)]
+    coarse = [-70, -55, -40, -28, -15, -5, 8, 18, 33, 47, 62, 76, 90]
+    first_beat = len(case.beats)
+    for index, value in enumerate(coarse):
+        case.detect([value], [(degrees_of_bin(value + 0.3), 3500)], seed=43 + index, table=changed)
+        if index < 12:
+            case.beats += packets.configuration_packet(rewrites[6 * index:6 * index + index + 1])
+    case.notes.append(("detect", "13 one-bin detections, each but the last followed by a configuration packet "
+                       "that rewrites 1, 2, ... 12 calibration words with their values", len(case.beats) - first_beat))
     return case
 
 

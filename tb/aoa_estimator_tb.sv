@@ -334,12 +334,17 @@ module aoa_estimator_tb;
 
   // Core reset and tracker back-pressure. The tracker is reset with core_rst_n. With stall_max set,
   // the tracker also stops for long random spells, so finished results back up into the block.
+  // A hold stall starts once hold_after results have arrived and lasts longer than a worst-case
+  // detection, so a context whose result waits can't be reused before the result has left.
   bit core_reset_request = 1'b1;
   int ready_mode = READY_RANDOM;
   int ready_percent = 100;
   bit cut_taken = 1'b0;
   int stall_max = 0;
   int stall_left = 0;
+  int hold_after = 0;
+  int hold_cycles = 0;
+  int results_seen = 0;
 
   always @(posedge core_clk) begin
     core_rst_n <= #(INPUT_SKEW) !core_reset_request;
@@ -359,6 +364,11 @@ module aoa_estimator_tb;
     end else if (stall_left > 0) begin
       m_axis_tready <= #(INPUT_SKEW) 1'b0;
       stall_left <= stall_left - 1;
+    end else if (hold_cycles > 0 && results_seen >= hold_after) begin
+      m_axis_tready <= #(INPUT_SKEW) 1'b0;
+      stall_left <= hold_cycles;
+      hold_cycles <= 0;
+      $display("%0.3f ns: tracker holds m_axis_tready low for %0d cycles", $realtime, hold_cycles);
     end else if (stall_max > 0 && core_chance(1) && core_chance(10)) begin
       m_axis_tready <= #(INPUT_SKEW) 1'b0;
       stall_left <= int'(core_random % stall_max);
@@ -381,7 +391,6 @@ module aoa_estimator_tb;
 
   bit keyed = 1'b0;
   int next_detection = 0;
-  int results_seen = 0;
   int partial_dropped = 0;
   int beat_count = 0;
   logic [64:0] got [RESULT_BEATS];
@@ -753,6 +762,8 @@ module aoa_estimator_tb;
       "back_to_back": run_stream(0, 100);
       "stall": begin
         stall_max = 3000;
+        hold_after = 1;
+        hold_cycles = 25000;
         run_stream(5, 60);
       end
       "edges": run_stream(10, 90);
