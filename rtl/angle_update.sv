@@ -290,6 +290,17 @@ module angle_update (
     end
   end
 
+  // angle of the launched target; target 3 is never launched
+  logic [15:0] launch_angle;
+
+  always_comb begin
+    case (launch_target)
+      2'd0: launch_angle = angle[launch_ctx][0];
+      2'd1: launch_angle = angle[launch_ctx][1];
+      default: launch_angle = angle[launch_ctx][2];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     convert_tag.step <= launch_step;
     convert_tag.ctx <= launch_ctx;
@@ -301,7 +312,7 @@ module angle_update (
     convert_negative <= step_held[0][20];
     convert_magnitude <= converted_magnitude;
     if (launch_step || (launch_keep && !launch_last)) begin
-      convert_base <= angle[launch_ctx][launch_target];
+      convert_base <= launch_angle;
     end else if (launch_saved && !launch_keep) begin
       convert_base <= start_first[launch_ctx];
     end else begin
@@ -400,7 +411,11 @@ module angle_update (
 
   // lane parameters, in step with the CORDIC's sine and cosine registers
   always_ff @(posedge clk) begin
-    prm_u <= angle[result_tag.ctx][result_tag.target];
+    case (result_tag.target)
+      2'd0: prm_u <= angle[result_tag.ctx][0];
+      2'd1: prm_u <= angle[result_tag.ctx][1];
+      default: prm_u <= angle[result_tag.ctx][2];
+    endcase
   end
 
   always_ff @(posedge clk) begin

@@ -35,7 +35,16 @@ module formatter (
 
   assign res_ready = !buffer_full;
   assign send_valid = buffer_full;
-  assign send_data = beat[beat_index];
+  // beat_index stops at 4, so the default covers the last beat
+  always_comb begin
+    case (beat_index)
+      3'd0: send_data = beat[0];
+      3'd1: send_data = beat[1];
+      3'd2: send_data = beat[2];
+      3'd3: send_data = beat[3];
+      default: send_data = beat[4];
+    endcase
+  end
   assign send_last = beat_index == 3'd4;
 
   always_ff @(posedge clk) begin
