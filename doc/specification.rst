@@ -473,6 +473,13 @@ margin                                                              16
 total                                                               96
 ==================================================================  ======
 
+As built, the reduction adds 6 cycles after the lanes' output registers, the
+solver's step at K = 3 takes the full 40, the angle update writes the last lane
+parameter 25 + K cycles after the step arrives (its broadcast registers
+included), and the first table read comes 8 cycles after the sequencer issues a
+command. That leaves about 12 cycles of margin instead of 16. The assertion held
+in every testbench run.
+
 The solver is a small microcoded engine. It runs one program per phase type and
 order and issues one float operation per cycle, in program order, to the adder,
 the multiplier or the reciprocal unit. ``model/gen_solver_program.py`` traces the
@@ -831,7 +838,7 @@ item                             design            limit              margin
 passes per worst-case detection  209               256                47 passes
 cycles per detection             6,688             8,192              1,504 cycles
 passes with ECO 1                245               256                11 passes
-iteration loop                   80 cycles         96 cycles          16 cycles
+iteration loop                   84 cycles         96 cycles          12 cycles
 lane accumulator                 2^36              2^39               3 bits
 derivative magnitude             43.3              64 (Q6.9)          1.48×
 κ as an integer                  1,286,958         2^21               1.6×
