@@ -223,6 +223,8 @@ module aoa_estimator
   logic [1:0]  prm_target;
   logic [15:0] prm_u;
   logic [16:0] prm_sin;
+  // The angle update never sends a cosine term above 6738, so the lanes take
+  // its low 13 bits.
   logic [15:0] prm_cos;
   logic        amp_valid;
   logic        amp_ctx;
@@ -236,13 +238,14 @@ module aoa_estimator
   logic [39:0] acc_re [LANES];
   logic [39:0] acc_im [LANES];
 
-  lane #(
-    .LANE_INDEX(0)
-  ) u_lane0 (
+  lane u_lane0 (
     .clk        (core_clk),
     .rst        (core_rst),
     .in_clk     (in_clk),
+    .lane_index (3'd0),
     .scan_en    (scan_en),
+    .scan_in    (scan_in[2 * 0 + 2:2 * 0 + 1]),
+    .scan_out   (),
     .cmd_valid  (cmd_valid),
     .cmd_ctx    (cmd_ctx),
     .cmd_type   (cmd_type),
@@ -255,7 +258,7 @@ module aoa_estimator
     .prm_target (prm_target),
     .prm_u      (prm_u),
     .prm_sin    (prm_sin),
-    .prm_cos    (prm_cos),
+    .prm_cos    (prm_cos[12:0]),
     .amp_valid  (amp_valid),
     .amp_ctx    (amp_ctx),
     .amp_target (amp_target),
@@ -277,13 +280,14 @@ module aoa_estimator
     .mac_last   (mac_last[0])
   );
 
-  lane #(
-    .LANE_INDEX(1)
-  ) u_lane1 (
+  lane u_lane1 (
     .clk        (core_clk),
     .rst        (core_rst),
     .in_clk     (in_clk),
+    .lane_index (3'd1),
     .scan_en    (scan_en),
+    .scan_in    (scan_in[2 * 1 + 2:2 * 1 + 1]),
+    .scan_out   (),
     .cmd_valid  (cmd_valid),
     .cmd_ctx    (cmd_ctx),
     .cmd_type   (cmd_type),
@@ -296,7 +300,7 @@ module aoa_estimator
     .prm_target (prm_target),
     .prm_u      (prm_u),
     .prm_sin    (prm_sin),
-    .prm_cos    (prm_cos),
+    .prm_cos    (prm_cos[12:0]),
     .amp_valid  (amp_valid),
     .amp_ctx    (amp_ctx),
     .amp_target (amp_target),
@@ -318,13 +322,14 @@ module aoa_estimator
     .mac_last   (mac_last[1])
   );
 
-  lane #(
-    .LANE_INDEX(2)
-  ) u_lane2 (
+  lane u_lane2 (
     .clk        (core_clk),
     .rst        (core_rst),
     .in_clk     (in_clk),
+    .lane_index (3'd2),
     .scan_en    (scan_en),
+    .scan_in    (scan_in[2 * 2 + 2:2 * 2 + 1]),
+    .scan_out   (),
     .cmd_valid  (cmd_valid),
     .cmd_ctx    (cmd_ctx),
     .cmd_type   (cmd_type),
@@ -337,7 +342,7 @@ module aoa_estimator
     .prm_target (prm_target),
     .prm_u      (prm_u),
     .prm_sin    (prm_sin),
-    .prm_cos    (prm_cos),
+    .prm_cos    (prm_cos[12:0]),
     .amp_valid  (amp_valid),
     .amp_ctx    (amp_ctx),
     .amp_target (amp_target),
@@ -359,13 +364,14 @@ module aoa_estimator
     .mac_last   (mac_last[2])
   );
 
-  lane #(
-    .LANE_INDEX(3)
-  ) u_lane3 (
+  lane u_lane3 (
     .clk        (core_clk),
     .rst        (core_rst),
     .in_clk     (in_clk),
+    .lane_index (3'd3),
     .scan_en    (scan_en),
+    .scan_in    (scan_in[2 * 3 + 2:2 * 3 + 1]),
+    .scan_out   (),
     .cmd_valid  (cmd_valid),
     .cmd_ctx    (cmd_ctx),
     .cmd_type   (cmd_type),
@@ -378,7 +384,7 @@ module aoa_estimator
     .prm_target (prm_target),
     .prm_u      (prm_u),
     .prm_sin    (prm_sin),
-    .prm_cos    (prm_cos),
+    .prm_cos    (prm_cos[12:0]),
     .amp_valid  (amp_valid),
     .amp_ctx    (amp_ctx),
     .amp_target (amp_target),
@@ -400,13 +406,14 @@ module aoa_estimator
     .mac_last   (mac_last[3])
   );
 
-  lane #(
-    .LANE_INDEX(4)
-  ) u_lane4 (
+  lane u_lane4 (
     .clk        (core_clk),
     .rst        (core_rst),
     .in_clk     (in_clk),
+    .lane_index (3'd4),
     .scan_en    (scan_en),
+    .scan_in    (scan_in[2 * 4 + 2:2 * 4 + 1]),
+    .scan_out   (),
     .cmd_valid  (cmd_valid),
     .cmd_ctx    (cmd_ctx),
     .cmd_type   (cmd_type),
@@ -419,7 +426,7 @@ module aoa_estimator
     .prm_target (prm_target),
     .prm_u      (prm_u),
     .prm_sin    (prm_sin),
-    .prm_cos    (prm_cos),
+    .prm_cos    (prm_cos[12:0]),
     .amp_valid  (amp_valid),
     .amp_ctx    (amp_ctx),
     .amp_target (amp_target),
@@ -441,13 +448,14 @@ module aoa_estimator
     .mac_last   (mac_last[4])
   );
 
-  lane #(
-    .LANE_INDEX(5)
-  ) u_lane5 (
+  lane u_lane5 (
     .clk        (core_clk),
     .rst        (core_rst),
     .in_clk     (in_clk),
+    .lane_index (3'd5),
     .scan_en    (scan_en),
+    .scan_in    (scan_in[2 * 5 + 2:2 * 5 + 1]),
+    .scan_out   (),
     .cmd_valid  (cmd_valid),
     .cmd_ctx    (cmd_ctx),
     .cmd_type   (cmd_type),
@@ -460,7 +468,7 @@ module aoa_estimator
     .prm_target (prm_target),
     .prm_u      (prm_u),
     .prm_sin    (prm_sin),
-    .prm_cos    (prm_cos),
+    .prm_cos    (prm_cos[12:0]),
     .amp_valid  (amp_valid),
     .amp_ctx    (amp_ctx),
     .amp_target (amp_target),

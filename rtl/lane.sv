@@ -11,13 +11,14 @@
 // residual quarter of the steering store.
 module lane
   import aoa_pkg::*;
-#(
-  parameter int LANE_INDEX = 0
-) (
+(
   input  logic               clk,
   input  logic               rst,
   input  logic               in_clk,
+  input  logic [2:0]         lane_index,
   input  logic               scan_en,
+  input  logic [1:0]         scan_in,
+  output logic [1:0]         scan_out,
 
   input  logic               cmd_valid,
   input  logic               cmd_ctx,
@@ -32,7 +33,7 @@ module lane
   input  logic [1:0]         prm_target,
   input  logic [15:0]        prm_u,
   input  logic [16:0]        prm_sin,
-  input  logic [15:0]        prm_cos,
+  input  logic [12:0]        prm_cos,
 
   input  logic               amp_valid,
   input  logic               amp_ctx,
@@ -60,8 +61,11 @@ module lane
 
   localparam int DEPTH = 21;
 
-  // (2n - 191) of local channel 0
-  localparam logic signed [9:0] OFFSET_BASE = 10'(2 * LANE_INDEX - 191);
+  // (2n - 191) of local channel 0. The lane is hardened once and placed six
+  // times, so its index is a tied input rather than a parameter.
+  logic signed [9:0] offset_base;
+
+  assign offset_base = 10'(2 * lane_index) - 10'sd191;
 
   typedef struct packed {
     logic       valid;
@@ -74,7 +78,7 @@ module lane
   } channel_t;
 
   function automatic logic signed [9:0] offset(input logic [4:0] m);
-    return 10'(12 * m) + OFFSET_BASE;
+    return 10'(12 * m) + offset_base;
   endfunction
 
   // Radix-4 Booth digits of a 12-bit value, one-hot in four bits each: plus
@@ -124,6 +128,9 @@ module lane
 
   channel_t stage [1:DEPTH];
 
+  // Scan chains are stitched in the layout.
+  assign scan_out = '0;
+
   // Calibration writes are registered once at the lane's input, where the
   // write data fans out to the four macros.
   logic        cal_write_valid;
@@ -131,7 +138,7 @@ module lane
   logic [7:0]  cal_write_address;
   logic [63:0] cal_write_data;
 
-  assign cal_here = cal_valid && cal_lane == 3'(LANE_INDEX);
+  assign cal_here = cal_valid && cal_lane == lane_index;
 
   always_comb begin
     busy = table_first;

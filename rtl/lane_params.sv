@@ -7,7 +7,7 @@ module lane_params (
   input  logic [1:0]         prm_target,
   input  logic [15:0]        prm_u,
   input  logic [16:0]        prm_sin,
-  input  logic [15:0]        prm_cos,
+  input  logic [12:0]        prm_cos,
 
   input  logic               amp_valid,
   input  logic               amp_ctx,
@@ -51,13 +51,11 @@ module lane_params (
     return {ctx, target};
   endfunction
 
-  // Only the low 13 bits of the cosine term are kept, because the angle
-  // update never sends more than 6738.
   always_ff @(posedge clk) begin
     if (prm_valid && prm_target != 2'd3) begin
       angle[entry(prm_ctx, prm_target)] <= prm_u;
       sine_bank[entry(prm_ctx, prm_target)] <= prm_sin;
-      cosine_bank[entry(prm_ctx, prm_target)] <= prm_cos[12:0];
+      cosine_bank[entry(prm_ctx, prm_target)] <= prm_cos;
     end
   end
 
