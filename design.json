@@ -86,7 +86,8 @@
       "+test=order +seed=5",
       "+test=calibration +seed=6",
       "+test=in_reset +seed=7",
-      "+test=core_reset +seed=8"
+      "+test=core_reset +seed=8",
+      "+test=bins +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
@@ -94,7 +95,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "lane"
   ],
   "platform": "asap7",
   "flow": {

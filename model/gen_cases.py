@@ -25,10 +25,11 @@ class Case:
         self.dependent = set()
         self.saturating = set()
         self.key_of_last = None
+        self.range_step = 37
 
     def key(self):
         self.next_key += 1
-        return 16 + 37 * self.next_key, 8 + 5 * self.next_key
+        return 16 + self.range_step * self.next_key, 8 + 5 * self.next_key
 
     def configure(self, writes, note):
         self.beats += packets.configuration_packet(writes)
@@ -383,7 +384,38 @@ def reset_case():
     return case
 
 
-BUILDERS = [workload_case, mixed_case, edges_case, malformed_case, order_case, calibration_case, reset_case]
+def bins_case():
+    case = start_case("bins", "Every coarse bin code as a start angle, then saturated amplitudes of every sign",
+                      808, tol=16, cap=1)
+    case.range_step = 15
+
+    # One-bin detections are the cheapest that use their bin as a start. With cap 1 the result is one
+    # step from that start, so a wrong table entry shows in the angle.
+    rng = np.random.default_rng(808)
+    for code in range(256):
+        coarse = code - 256 if code >= 128 else code
+        centre = max(-110, min(110, coarse))
+        theta = degrees_of_bin(centre + rng.uniform(-0.4, 0.4))
+        amplitude = rng.uniform(2500, 5000) * np.exp(2j * math.pi * rng.uniform())
+        case.detect([coarse], [(theta, amplitude)], seed=2000 + code)
+    case.notes.append(("detect", "256 one-bin detections, bin codes 00 to FF in order", 49 * 256))
+
+    # Saturated lane amplitudes with negative parts, a zero part and a part more than 2^15 below the
+    # other. The last direction was found with the model, because the fitted phase differs from the
+    # snapshot's by an angle that depends on u.
+    tiny = scene.table_from_parts(np.ones((192, 33), dtype=np.int64), np.zeros((192, 33), dtype=np.int64))
+    case.configure(scene.table_writes(tiny), "configuration: calibration table with every gain at 1 LSB")
+    for coarse, offset, direction in ((-20, 100, -1 - 1j), (35, 100, -1), (-60, 50, 0.005525 + 1j)):
+        u = angle.bin_to_u(coarse) + offset
+        strong = 1.3 * 2 ** 27 * direction
+        case.detect([coarse], [(scene.grid_degrees(u), strong)], samples=element_snapshot(tiny, u, strong))
+        case.saturating.add(case.key_of_last)
+    case.notes.append(("detect", "three strong detections on the one-LSB table", 49 * 3))
+    return case
+
+
+BUILDERS = [workload_case, mixed_case, edges_case, malformed_case, order_case, calibration_case, reset_case,
+            bins_case]
 
 
 def main(argv):

@@ -737,6 +737,7 @@ module aoa_estimator_tb;
       "order": case_name = "order";
       "calibration": case_name = "calibration";
       "in_reset", "core_reset": case_name = "reset";
+      "bins": case_name = "bins";
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -772,6 +773,12 @@ module aoa_estimator_tb;
       "calibration": run_stream(0, 50);
       "in_reset": run_in_reset();
       "core_reset": run_core_reset();
+      "bins": begin
+        // The hold lasts several one-bin detections, so both contexts end up with a finished result waiting.
+        hold_after = 2;
+        hold_cycles = 4000;
+        run_stream(5, 80);
+      end
       default: ;
     endcase
     finish_run();
