@@ -1,5 +1,5 @@
 #!/bin/bash
-# Equivalence of the placed netlist against the RTL (eqcheck), with scan held off
+# Equivalence of the final netlist of a level against its RTL (eqcheck), with scan held off
 set -euo pipefail
 
 netlist=$1
@@ -10,7 +10,7 @@ mkdir -p "$work/in"
 
 # The RTL ties scan_out low and the layout drives it from the chains, so both lose that port.
 gatesyn ref --top "$DESIGN" --threads "$THREADS" --remove-port scan_out --findings "$work/findings.txt" \
-    $(for lib in $SLOW_LIB_FILES $MACRO_LIBS; do echo --lib "$lib"; done) \
+    $(for lib in $SLOW_LIB_FILES $MACRO_LIBS $BLOCK_LIBS_SLOW; do echo --lib "$lib"; done) \
     -o "$work/in/reference.v" $RTL_FILES > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
 python3 - "$netlist" "$work/in/netlist.v" <<'PYTHON'
 import re, sys
@@ -31,7 +31,8 @@ if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/findings.txt"; then
     grep -E '^(x|undriven|full_case|parallel_case)\b' "$work/findings.txt" | head -20
 fi
 
-libraries=$(for lib in $SLOW_LIB_FILES $MACRO_LIBS; do printf "'%s', " "$lib"; done)
+# The check runs in its own folder, and refuses links, so every library goes by its real path.
+libraries=$(for lib in $SLOW_LIB_FILES $MACRO_LIBS $BLOCK_LIBS_SLOW; do printf "'%s', " "$(realpath "$lib")"; done)
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -42,7 +43,7 @@ liberty_files: [${libraries%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: [core_clk, in_clk]
+clock: [${CLOCK_PORTS// /, }]
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']

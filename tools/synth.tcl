@@ -3,7 +3,7 @@
 set_thread_count $::env(THREADS)
 
 # Standard cells first, since the first library sets the units
-foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS)] {
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_SLOW)] {
     read_liberty $lib
 }
 set_dont_use $::env(DONT_USE_CELLS)

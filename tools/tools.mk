@@ -11,3 +11,9 @@ LAYOUT_COMMAND = $(LAYOUT_TOOL) -exit -no_init
 
 # Equivalence of the last netlist against the RTL
 EQUIV_COMMAND = tools/equiv.sh
+
+# Four-state simulation from reset
+FOUR_STATE_COMMAND = tools/four_state.sh
+
+# Scan shift simulation through every chain of the routed top
+SCAN_SHIFT_COMMAND = tools/scan_shift.sh
