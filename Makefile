@@ -1,11 +1,12 @@
-# Angle-of-arrival estimator: model, bench, layout flow and sign-off, run from the project's root
+# Angle-of-arrival estimator: model, bench, layout of both levels and sign-off, run from the project's root
 
-SIGNOFF_CONFIG = signoff/aoa_estimator.toml
 SIGNOFF_JOBS ?= 4
+LEVEL_FLOW = $(MAKE) -f flow/flow.mk
 
-include flow/flow.mk
+include tools/tools.mk
 
-.PHONY: ci model-test cases bench early signoff
+.PHONY: ci model-test cases bench lane top layout check-floorplan check-route check-targets early equiv \
+  signoff signoff-lane signoff-top pictures
 
 # Reference model and its vectors
 model-test:
@@ -16,16 +17,75 @@ cases:
 	python3 -m model.gen_bin_table
 	python3 -m model.gen_solver_program
 
-# Testbench on the RTL, with mutants
+# Testbench on the RTL, with coverage and mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/aoa_estimator.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/function
 
-# Constraints and taps on the placed design
-early: $(BUILD_DIR)/10_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/10_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+# Four-state simulation from reset, on the RTL or with FOUR_STATE_FILES='$(FOUR_STATE_NETLIST)'
+CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+FOUR_STATE_RTL = $(shell python3 -c "import json; print(*json.load(open('design.json'))['files'])") \
+  $(wildcard tb/models/*.sv) $(CELL_MODELS)
+FOUR_STATE_NETLIST = build/top/synth.v build/lane/synth.v $(wildcard tb/models/*.sv) $(CELL_MODELS)
+FOUR_STATE_FILES ?= $(FOUR_STATE_RTL)
+
+.PHONY: four-state
+four-state:
+	$(FOUR_STATE_COMMAND) $(FOUR_STATE_FILES)
+
+# Layout: the lane first, since the top places six of it
+lane:
+	$(LEVEL_FLOW) LEVEL=lane final views
+
+top: lane
+	$(LEVEL_FLOW) LEVEL=top final
+
+layout: top
+
+# Floorplan and scan targets of each placed level
+check-floorplan: top
+	$(LEVEL_FLOW) LEVEL=lane check-floorplan
+	$(LEVEL_FLOW) LEVEL=top check-floorplan
+
+# Targets that sign-off does not measure, on both levels' final layouts
+check-targets: top
+	python3 flow/check_targets.py build/top/final.def build/lane/final.def
+
+# Router violations and slack of the routed levels, against the pending list
+check-route: top
+	python3 flow/check_route.py build/lane lane build/top aoa_estimator
+
+# Constraints and taps on each placed level
+early: top
+	signoff run signoff/lane.toml --early build/lane/10_place.def -j $(SIGNOFF_JOBS) --out build/signoff/lane.early
+	signoff run signoff/aoa_estimator.toml --early build/top/10_place.def -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/aoa_estimator.early
+
+# The last netlist of each level against its RTL
+equiv: top
+	$(LEVEL_FLOW) LEVEL=lane equiv
+	$(LEVEL_FLOW) LEVEL=top equiv
 
 # The README's test command
-ci: model-test bench place check-floorplan early equiv
+ci: model-test bench check-floorplan check-targets check-route early equiv
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# Every check of both levels, the lane first
+signoff-lane: lane
+	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/lane
+
+signoff-top: top signoff-lane
+	signoff run signoff/aoa_estimator.toml -j $(SIGNOFF_JOBS) --out build/signoff/aoa_estimator
+
+signoff: signoff-top check-targets four-state
+
+pictures: top
+	$(LEVEL_FLOW) LEVEL=lane picture
+	$(LEVEL_FLOW) LEVEL=top picture
+
+# Scan shift through every chain, on the routed top and lane as built
+SCAN_SHIFT_TOP ?= build/top
+SCAN_SHIFT_LANE ?= build/lane
+
+.PHONY: scan-shift
+scan-shift:
+	$(SCAN_SHIFT_COMMAND) $(SCAN_SHIFT_TOP) $(SCAN_SHIFT_LANE)

@@ -1,8 +1,20 @@
 # Loading and saving of the layout stages
 
-proc read_timing_views {} {
-    foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS)] {
-        read_liberty $lib
+# Slow corner alone through placement, slow and fast from the clock tree on. The memories have one typical
+# view, which serves both corners under the constraints' wider derates.
+proc read_timing_views {{corners slow}} {
+    if {$corners eq "slow"} {
+        foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_SLOW)] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners slow fast
+    foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_SLOW)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_FAST)] {
+        read_liberty -corner fast $lib
     }
 }
 
@@ -15,11 +27,17 @@ proc stage_file {name extension} {
     file join $::env(BUILD_DIR) $name.$extension
 }
 
-proc load_stage {name} {
+# After the clock tree the constraints are read with clock_tree_built set, so that the port budgets count from
+# the tree's mean arrival, and the clocks are propagated.
+proc load_stage {name {corners slow} {tree 0}} {
     set_thread_count $::env(THREADS)
     read_db [stage_file $name odb]
-    read_timing_views
+    read_timing_views $corners
+    set ::clock_tree_built $tree
     read_constraints
+    if {$tree} {
+        set_propagated_clock [all_clocks]
+    }
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
@@ -41,7 +59,7 @@ proc microns {value} {
 }
 
 # Worst and total negative setup slack at the endpoints of each clock, over all path groups
-proc report_clock_slack {stage} {
+proc report_clock_slack {stage {with_hold 0}} {
     set table [open [stage_file ${stage}_slack txt] w]
     foreach clock [lmap clock [all_clocks] { get_name $clock }] {
         set slacks {}
@@ -62,6 +80,17 @@ proc report_clock_slack {stage} {
             [expr {[llength $worst] ? [format %.1f [tcl::mathfunc::min {*}$worst]] : "none"}] $total [dict size $slacks]]
         puts $line
         puts $table $line
+
+        if {$with_hold} {
+            set worst {}
+            foreach end [find_timing_paths -path_delay min -to [get_clocks $clock] -group_path_count 1] {
+                lappend worst [sta::time_sta_ui [$end slack]]
+            }
+            set line [format "%-8s %s hold WNS %s ps" $clock $stage \
+                [expr {[llength $worst] ? [format %.1f [tcl::mathfunc::min {*}$worst]] : "none"}]]
+            puts $line
+            puts $table $line
+        }
     }
     close $table
 }

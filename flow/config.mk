@@ -1,17 +1,40 @@
 # Layout flow settings, by stage
 
-# Design and kit
-export DESIGN = aoa_estimator
+# Levels: the lane is hardened once and placed six times in the top
+export LEVEL ?= top
 export PLATFORM = asap7
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-export BUILD_DIR ?= build/flow
 export THREADS ?= 8
-export RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out rtl/%_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export SDC_DIR = constraints
-export FLOW_SDC = constraints/flow.sdc
 export SITE = asap7sc7p5t
 export VT_FLAVOURS = L R
+export LANE_BUILD_DIR = build/lane
+export TOP_BUILD_DIR = build/top
+
+ALL_RTL = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out rtl/%_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LANE_RTL = rtl/lane.sv rtl/lane_cordic.sv rtl/lane_formation.sv rtl/lane_mac.sv rtl/lane_params.sv \
+  rtl/cal_table_ram.sv rtl/snapshot_ram.sv rtl/steering_ram.sv
+ifeq ($(LEVEL),lane)
+export DESIGN = lane
+export CLOCK_PORTS = clk in_clk
+export BUILD_DIR ?= $(LANE_BUILD_DIR)
+export RTL_FILES = $(ALL_RTL)
+export FLOW_SDC = constraints/lane_flow.sdc
+export VIEWS_SDC = constraints/lane_views.sdc
+export BLOCK_LEFS =
+export BLOCK_LIBS_SLOW =
+export BLOCK_LIBS_FAST =
+else
+export DESIGN = aoa_estimator
+export CLOCK_PORTS = core_clk in_clk
+export BUILD_DIR ?= $(TOP_BUILD_DIR)
+export RTL_FILES = $(filter-out $(LANE_RTL),$(ALL_RTL))
+export FLOW_SDC = constraints/flow.sdc
+export BLOCK_LEFS = $(LANE_BUILD_DIR)/lane.lef
+export BLOCK_LIBS_SLOW = $(LANE_BUILD_DIR)/lane_slow.lib
+export BLOCK_LIBS_FAST = $(LANE_BUILD_DIR)/lane_fast.lib
+endif
 
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 corner_libs = $(foreach vt,$(VT_FLAVOURS),\
@@ -22,6 +45,7 @@ corner_libs = $(foreach vt,$(VT_FLAVOURS),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 export SLOW_LIB_FILES = $(call corner_libs,SS)
 export FAST_LIB_FILES = $(call corner_libs,FF)
+export TYPICAL_LIB_FILES = $(call corner_libs,TT)
 export MEMORY_MASTERS = fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
 export MACRO_LIBS = $(foreach memory,$(MEMORY_MASTERS),$(LIB_DIR)/$(memory).lib)
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -38,7 +62,9 @@ export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 1.3
 export CORE_MARGIN = 2.16
 # width and height of the core in um, set when the outline is frozen
-export CORE_SIZE =
+export CORE_SIZE = 327.672 251.910
+# core of a lane inside its outline, in um (four rows)
+export LANE_MARGIN = 1.08
 
 # Macros
 export SPINE_HEIGHT = 36
@@ -61,17 +87,46 @@ export TAPCELL_MASTER = TAPCELL_ASAP7_75t_L
 export TAPCELL_DISTANCE = 25
 
 # Scan
+# Sixteen chains at the top: chain 0 on in_clk, chains 1 to 12 each run through one of the two chains of a lane
+# and on through flops of the spine, and chains 13 to 15 hold spine flops alone.
 export SCAN_CHAINS = 16
 export SCAN_IN_CLK_CHAINS = 1
+export LANE_SCAN_CHAINS = 2
 
 # Placement
 export PLACE_DENSITY = 0.70
 export MAX_WIRE_LENGTH = 100
+# The lane routes up to M6, under the top's M7 straps and wires.
 export MIN_ROUTING_LAYER = M2
+ifeq ($(LEVEL),lane)
+export MAX_ROUTING_LAYER = M6
+else
 export MAX_ROUTING_LAYER = M7
+endif
 
 # Spare cells: one group is the list below, placed at the middle of each unit's cells (unit and groups)
 export TIE_LOW_CELL = TIELOx1_ASAP7_75t_L
 export SPARE_GROUP = SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
   NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L AO22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L
-export SPARE_UNITS = u_solver 4 u_lane0 2 u_lane1 2 u_lane2 2 u_lane3 2 u_lane4 2 u_lane5 2
+ifeq ($(LEVEL),lane)
+export SPARE_UNITS = u_mac 2
+else
+export SPARE_UNITS = u_solver 4
+endif
+
+# Clock tree
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_MAX_SKEW = 30
+export HOLD_MARGIN = 10
+
+# Routing: capacity held back on each layer for the router's detours
+export ROUTING_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2
+export ROUTE_ITERATIONS = 64
+
+# Finish
+export FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -4,6 +4,10 @@ source flow/common.tcl
 load_stage 9_spares
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# A buffer at every port, so that the outside load or driver meets one known cell
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 detailed_placement

@@ -4,7 +4,7 @@ source flow/common.tcl
 set_thread_count $::env(THREADS)
 
 read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
     read_lef $lef
 }
 read_timing_views
@@ -39,7 +39,15 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $micron}]
 set site_width [expr {double([$site getWidth]) / $micron}]
-if {[llength $::env(CORE_SIZE)] == 2} {
+if {$::env(LEVEL) eq "lane"} {
+    # A lane fills a third of the core's width and half of what the spine leaves of its height. Its width
+    # is a multiple of the site and of the M5 pitch, so that lanes placed on the pin grid abut exactly.
+    lassign $::env(CORE_SIZE) top_width top_height
+    set margin $::env(LANE_MARGIN)
+    set step [expr {8 * $site_width}]
+    set core_width [expr {floor($top_width / 3.0 / $step) * $step - 2 * $margin}]
+    set core_height [expr {floor(($top_height - $::env(SPINE_HEIGHT)) / 2.0 / $row_height) * $row_height - 2 * $margin}]
+} elseif {[llength $::env(CORE_SIZE)] == 2} {
     lassign $::env(CORE_SIZE) core_width core_height
 } else {
     set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
@@ -48,7 +56,9 @@ if {[llength $::env(CORE_SIZE)] == 2} {
 }
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
-set margin [expr {round($::env(CORE_MARGIN) / $row_height) * $row_height}]
+if {$::env(LEVEL) ne "lane"} {
+    set margin [expr {round($::env(CORE_MARGIN) / $row_height) * $row_height}]
+}
 initialize_floorplan -site $::env(SITE) \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]

@@ -1,4 +1,4 @@
-# Layout flow through placement, run from the project's root: make -f flow/flow.mk place
+# Layout flow of one level, run from the project's root: make -f flow/flow.mk LEVEL=lane final
 
 include flow/config.mk
 include tools/tools.mk
@@ -9,13 +9,29 @@ LOGS = $(BUILD_DIR)/logs
 SDC_FILES = $(wildcard constraints/*.sdc)
 STAGE_SCRIPTS = flow/common.tcl flow/config.mk
 
-.PHONY: synth floorplan place check-floorplan equiv picture clean-flow
+# Stages whose script differs between the levels
+ifeq ($(LEVEL),lane)
+MACROS_SCRIPT = lane_macros
+PINS_SCRIPT = lane_pins
+GRID_SCRIPT = lane_grid
+else
+MACROS_SCRIPT = macros
+PINS_SCRIPT = pins
+GRID_SCRIPT = grid
+endif
+
+.PHONY: synth floorplan place cts route final views check-floorplan equiv picture clean-flow
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD_DIR)/6_scan.odb
 place: $(BUILD_DIR)/10_place.odb
+cts: $(BUILD_DIR)/11_cts.odb
+route: $(BUILD_DIR)/13_route.odb
+final: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
+views: $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN)_slow.lib $(BUILD_DIR)/$(DESIGN)_fast.lib \
+  $(BUILD_DIR)/$(DESIGN)_typical.lib
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/config.mk
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(BLOCK_LIBS_SLOW) tools/synth.tcl flow/config.mk
 	mkdir -p $(LOGS)
 	$(SYNTH_COMMAND) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
 	python3 flow/count_cells.py $(SYNTH_NETLIST) > $(BUILD_DIR)/cells_by_unit.txt
@@ -28,28 +44,50 @@ $(BUILD_DIR)/$(1).odb: $(2) flow/$(3).tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 endef
 
 $(eval $(call STAGE_RULE,1_floorplan,$(SYNTH_NETLIST) flow/tracks.tcl,floorplan))
-$(eval $(call STAGE_RULE,2_macros,$(BUILD_DIR)/1_floorplan.odb,macros))
-$(eval $(call STAGE_RULE,3_pins,$(BUILD_DIR)/2_macros.odb,pins))
-$(eval $(call STAGE_RULE,4_grid,$(BUILD_DIR)/3_pins.odb,grid))
+$(eval $(call STAGE_RULE,2_macros,$(BUILD_DIR)/1_floorplan.odb,$(MACROS_SCRIPT)))
+$(eval $(call STAGE_RULE,3_pins,$(BUILD_DIR)/2_macros.odb,$(PINS_SCRIPT)))
+$(eval $(call STAGE_RULE,4_grid,$(BUILD_DIR)/3_pins.odb,$(GRID_SCRIPT)))
 $(eval $(call STAGE_RULE,5_taps,$(BUILD_DIR)/4_grid.odb,taps))
 $(eval $(call STAGE_RULE,6_scan,$(BUILD_DIR)/5_taps.odb,scan_swap))
 $(eval $(call STAGE_RULE,7_global,$(BUILD_DIR)/6_scan.odb,global_place))
 $(eval $(call STAGE_RULE,8_stitch,$(BUILD_DIR)/7_global.odb,scan_stitch))
 $(eval $(call STAGE_RULE,9_spares,$(BUILD_DIR)/8_stitch.odb,spares))
 $(eval $(call STAGE_RULE,10_place,$(BUILD_DIR)/9_spares.odb,detail_place))
+$(eval $(call STAGE_RULE,11_cts,$(BUILD_DIR)/10_place.odb,clock_tree))
+$(eval $(call STAGE_RULE,12_groute,$(BUILD_DIR)/11_cts.odb,global_route))
+$(eval $(call STAGE_RULE,13_route,$(BUILD_DIR)/12_groute.odb,detail_route))
+$(eval $(call STAGE_RULE,14_eco,$(BUILD_DIR)/13_route.odb,route_eco))
+$(eval $(call STAGE_RULE,15_final,$(BUILD_DIR)/14_eco.odb,finish))
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/15_final.odb
+	test -s $@ && touch $@
+
+# The layout's stream: the routed DEF with the cells' and blocks' own streams (KLayout)
+BLOCK_GDS = $(if $(filter top,$(LEVEL)),$(LANE_BUILD_DIR)/final.gds)
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/stream.py $(BLOCK_GDS)
+	STREAM_DEF=$(BUILD_DIR)/final.def STREAM_GDS=$@ STREAM_BLOCKS="$(BLOCK_GDS)" \
+	  $(KLAYOUT) -zz -r flow/stream.py > $(LOGS)/stream.log 2>&1 || (tail -20 $(LOGS)/stream.log; exit 1)
+
+# Abstract and timing views of a hardened level, one corner a session
+$(BUILD_DIR)/$(DESIGN).lef: $(BUILD_DIR)/15_final.odb flow/views.tcl
+	VIEW=lef $(LAYOUT_COMMAND) flow/views.tcl > $(LOGS)/view_lef.log 2>&1 || (tail -20 $(LOGS)/view_lef.log; exit 1)
+$(BUILD_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/15_final.odb flow/views.tcl
+	VIEW=$* $(LAYOUT_COMMAND) flow/views.tcl > $(LOGS)/view_$*.log 2>&1 || (tail -20 $(LOGS)/view_$*.log; exit 1)
 
 check-floorplan: $(BUILD_DIR)/10_place.odb
-	python3 flow/check_floorplan.py $(BUILD_DIR)/10_place.def
+	python3 flow/check_floorplan.py --level $(LEVEL) $(BUILD_DIR)/10_place.def
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 PICTURE_WIDTH ?= 1600
+PICTURE_STAGE ?= final
 picture: $(BUILD_DIR)/layout.png
-$(BUILD_DIR)/layout.png: $(BUILD_DIR)/10_place.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD_DIR)/10_place.def PICTURE=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/$(PICTURE_STAGE).def flow/picture.tcl
+	PICTURE_DEF=$(BUILD_DIR)/$(PICTURE_STAGE).def PICTURE=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
-equiv: $(BUILD_DIR)/10_place.odb
-	$(EQUIV_COMMAND) $(BUILD_DIR)/10_place.v
+equiv: $(BUILD_DIR)/15_final.odb
+	$(EQUIV_COMMAND) $(BUILD_DIR)/final.v

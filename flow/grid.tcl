@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps, M7 straps that carry the supply pins
+# Power grid: M1 and M2 rails, M5 and M6 straps in the spine, M7 straps over the whole core that carry the supply pins
 
 source flow/common.tcl
 load_stage 3_pins
@@ -23,11 +23,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts at the default pitch stand 34 nm apart, under the kit's 45 nm spacing.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Memories: their M4 supply bars are taken up by M5 straps across each macro
-define_pdn_grid -name memories -macro -cells $::env(MEMORY_MASTERS) -halo {0 0}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+# Lanes: the M7 straps run on over them and take up their M6 supply straps
+define_pdn_grid -name lanes -macro -cells lane -halo {0 0} -grid_over_boundary
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
@@ -38,6 +36,7 @@ set micron [$block getDbUnitsPerMicron]
 lassign [list [[$block getDieArea] yMin] [[$block getDieArea] yMax]] die_bottom die_top
 set soc_pitch [expr {$::env(SOC_STRAP_PITCH) * $micron}]
 set sources [open [stage_file power_sources toml] w]
+puts $sources "# Feed points of the supply nets, written by flow/grid.tcl\n\[power\]"
 foreach {net first} [list VDD [expr {$soc_pitch / 4}] VSS [expr {3 * $soc_pitch / 4}]] {
     set points {}
     foreach swire [[$block findNet $net] getSWires] {

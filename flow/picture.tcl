@@ -1,7 +1,7 @@
 # Picture of a layout from its DEF (openroad -gui, offscreen)
 
 read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)

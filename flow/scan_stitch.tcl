@@ -1,4 +1,4 @@
-# Scan chains stitched by location: chain 0 is in_clk alone, chains 1 to 15 run on core_clk
+# Scan chains stitched by location: in the top, chain 0 is in_clk alone and chains 1 to 15 run on core_clk
 
 source flow/common.tcl
 load_stage 7_global
@@ -150,37 +150,111 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-set chain_file [open [stage_file scan_chains txt] w]
-set chain 0
-foreach {clock count} [list in_clk $::env(SCAN_IN_CLK_CHAINS) core_clk [expr {$::env(SCAN_CHAINS) - $::env(SCAN_IN_CLK_CHAINS)}]] {
-    set ordered [serpentine [dict get $flops $clock]]
-    set total [llength $ordered]
-    for {set part 0} {$part < $count} {incr part} {
-        set members [lrange $ordered [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+proc stitch {chain start members clock} {
+    set block [ord::get_db_block]
 
-        # No chain ends on a synchronizer's first stage: the nearest flop that is none takes the end.
-        set last [expr {[llength $members] - 1}]
-        while {$last > 0 && [first_stage [lindex $members $last] $clock]} {
-            incr last -1
-        }
-        if {$last != [llength $members] - 1} {
-            set moved [lindex $members $last]
-            set members [lreplace $members $last $last]
-            lappend members $moved
-        }
+    # No chain ends on a synchronizer's first stage: the nearest flop that is none takes the end.
+    set last [expr {[llength $members] - 1}]
+    while {$last > 0 && [first_stage [lindex $members $last] $clock]} {
+        incr last -1
+    }
+    if {$last != [llength $members] - 1} {
+        set moved [lindex $members $last]
+        set members [lreplace $members $last $last]
+        lappend members $moved
+    }
 
-        set previous [port_net "scan_in\[$chain\]"]
-        foreach flop $members {
-            [$flop findITerm SI] connect $previous
-            set previous [output_net $flop]
-        }
-        free_output "scan_out\[$chain\]"
-        [$block findBTerm "scan_out\[$chain\]"] connect $previous
-        move_pin "scan_in\[$chain\]" [lindex $members 0]
+    set previous $start
+    foreach flop $members {
+        [$flop findITerm SI] connect $previous
+        set previous [output_net $flop]
+    }
+    free_output "scan_out\[$chain\]"
+    [$block findBTerm "scan_out\[$chain\]"] connect $previous
+    if {[llength $members] > 0} {
         move_pin "scan_out\[$chain\]" [lindex $members end]
-        puts $chain_file "chain $chain $clock [llength $members] [join [lmap flop $members { $flop getName }] { }]"
-        puts [format "Scan chain %2d on %-8s %6d flops" $chain $clock [llength $members]]
-        incr chain
+    }
+    return $members
+}
+
+proc lane_output_net {lane index} {
+    set block [ord::get_db_block]
+    set iterm [[$block findInst $lane] findITerm "scan_out\[$index\]"]
+    if {[set net [$iterm getNet]] eq "NULL"} {
+        set net [odb::dbNet_create $block "${lane}_scan_out_$index"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc x_of {inst} {
+    set box [$inst getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+set chain_file [open [stage_file scan_chains txt] w]
+proc record {chain clock members {through ""}} {
+    puts $::chain_file "chain $chain $clock [llength $members] $through [join [lmap flop $members { $flop getName }] { }]"
+    puts [format "Scan chain %2d on %-8s %6d flops %s" $chain $clock [llength $members] $through]
+}
+
+if {$::env(LEVEL) eq "lane"} {
+    # The lane's chains share its flops evenly.
+    set ordered [serpentine [dict get $flops clk]]
+    set count $::env(LANE_SCAN_CHAINS)
+    set total [llength $ordered]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set members [lrange $ordered [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+        set members [stitch $chain [port_net "scan_in\[$chain\]"] $members clk]
+        move_pin "scan_in\[$chain\]" [lindex $members 0]
+        record $chain clk $members
+    }
+} else {
+    # in_clk chain
+    set members [stitch 0 [port_net "scan_in\[0\]"] [serpentine [dict get $flops in_clk]] in_clk]
+    move_pin "scan_in\[0\]" [lindex $members 0]
+    record 0 in_clk $members
+
+    # Lane chains: scan_in reaches the lane's own chain in the RTL, and the lane's scan output goes on
+    # through spine flops. Their lengths come from the lane's stitch, so that all 15 core_clk chains come
+    # out equal.
+    set lane_lengths {}
+    set lane_file [open [file join $::env(LANE_BUILD_DIR) scan_chains.txt]]
+    while {[gets $lane_file line] >= 0} {
+        lappend lane_lengths [lindex $line 3]
+    }
+    close $lane_file
+    set lane_chains [expr {6 * $::env(LANE_SCAN_CHAINS)}]
+    set spine_chains [expr {$::env(SCAN_CHAINS) - $::env(SCAN_IN_CLK_CHAINS) - $lane_chains}]
+    set spine_flops [dict get $flops core_clk]
+    set total [expr {[llength $spine_flops] + 6 * [tcl::mathop::+ {*}$lane_lengths]}]
+    set per_chain [expr {double($total) / ($lane_chains + $spine_chains)}]
+
+    # The spine's flops go by x into three columns, one under each pair of lanes. Each column feeds the four
+    # lane chains above and below it and then holds one chain of its own.
+    # Chain 2l + 1 + k runs through chain k of lane l, as the RTL wires scan_in; chains 13 to 15 are the
+    # spine's own.
+    set by_x [lmap item [lsort -integer -index 0 [lmap flop $spine_flops { list [x_of $flop] $flop }]] { lindex $item 1 }]
+    set taken 0
+    for {set column 0} {$column < 3} {incr column} {
+        foreach lane [list $column [expr {$column + 3}]] {
+            for {set index 0} {$index < $::env(LANE_SCAN_CHAINS)} {incr index} {
+                set chain [expr {$::env(LANE_SCAN_CHAINS) * $lane + $::env(SCAN_IN_CLK_CHAINS) + $index}]
+                set tail [expr {max(0, round($per_chain - [lindex $lane_lengths $index]))}]
+                set members [serpentine [lrange $by_x $taken [expr {$taken + $tail - 1}]]]
+                incr taken [llength $members]
+                set members [stitch $chain [lane_output_net u_lane$lane $index] $members core_clk]
+                move_pin "scan_in\[$chain\]" [[ord::get_db_block] findInst u_lane$lane]
+                record $chain core_clk $members "u_lane$lane/scan_out\[$index\]"
+            }
+        }
+        set chain [expr {$::env(SCAN_IN_CLK_CHAINS) + $lane_chains + $column}]
+        set spine_count [expr {$column < 2 ? round($per_chain) : [llength $by_x] - $taken}]
+        set members [serpentine [lrange $by_x $taken [expr {$taken + $spine_count - 1}]]]
+        incr taken [llength $members]
+        set members [stitch $chain [port_net "scan_in\[$chain\]"] $members core_clk]
+        move_pin "scan_in\[$chain\]" [lindex $members 0]
+        record $chain core_clk $members
     }
 }
 close $chain_file

@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""Fails on router violations or negative slack of a routed level that signoff/pending does not list."""
+import os
+import re
+import sys
+
+PENDING = "signoff/pending"
+
+
+def pending_keys():
+    keys = []
+    if os.path.exists(PENDING):
+        for line in open(PENDING):
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.append(words[0])
+    return keys
+
+
+def listed(keys, name, check):
+    for key in keys:
+        parts = key.split(":")
+        if len(parts) >= 2 and re.fullmatch(parts[0].replace("*", ".*"), name) and parts[1] == check:
+            return True
+    return False
+
+
+def main(arguments):
+    if len(arguments) % 2 or not arguments:
+        sys.exit("usage: check_route.py BUILD_DIR NAME [BUILD_DIR NAME ...]")
+    keys = pending_keys()
+    failures = []
+    for build, name in zip(arguments[::2], arguments[1::2]):
+        report = os.path.join(build, "route_drc.rpt")
+        slacks = os.path.join(build, "final_slack.txt")
+        for path in (report, slacks):
+            if not os.path.exists(path):
+                failures.append(f"{name}: {path} is missing")
+        if not os.path.exists(report) or not os.path.exists(slacks):
+            continue
+
+        violations = sum(1 for line in open(report) if line.startswith("violation type"))
+        print(f"{name}: {violations} router violations")
+        if violations and not listed(keys, name, "routing"):
+            failures.append(f"{name}: {violations} router violations, not pending")
+
+        clocks = 0
+        for line in open(slacks):
+            match = re.match(r"(\S+)\s+final (hold )?WNS (\S+) ps", line)
+            if not match:
+                failures.append(f"{name}: unread line in {slacks}: {line.strip()}")
+                continue
+            clocks += 1
+            clock, kind, worst = match.group(1), (match.group(2) or "setup ").strip(), match.group(3)
+            print(f"{name}: {clock} {kind} WNS {worst} ps")
+            if worst == "none":
+                continue
+            if float(worst) < 0 and not listed(keys, name, "slack"):
+                failures.append(f"{name}: {clock} {kind} WNS {worst} ps, not pending")
+        if clocks == 0:
+            failures.append(f"{name}: no clock in {slacks}")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
