@@ -148,22 +148,7 @@ module angle_theta_cordic #(
   assign finished = ring[0].valid && ring[0].lap == DONE_LAP;
   assign slot_free = !start && (!ring[STAGES-1].valid || ring[STAGES-1].lap == LAST_LAP);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int s = 0; s < STAGES; s++) begin
-        ring[s].valid <= 1'b0;
-      end
-    end else begin
-      if (start) begin
-        ring[0].valid <= 1'b1;
-      end else begin
-        ring[0].valid <= ring[STAGES-1].valid;
-      end
-      ring[1].valid <= ring[0].valid && !finished;
-      ring[2].valid <= ring[1].valid;
-    end
-  end
-
+  // One process writes the whole ring. Only the valid bits are reset.
   always_ff @(posedge clk) begin
     if (start) begin
       ring[0].lap <= 3'd0;
@@ -178,6 +163,20 @@ module angle_theta_cordic #(
       ring[s].lap <= advanced[s-1].lap;
       ring[s].tag <= advanced[s-1].tag;
       ring[s].rotation <= advanced[s-1].rotation;
+    end
+
+    if (rst) begin
+      for (int s = 0; s < STAGES; s++) begin
+        ring[s].valid <= 1'b0;
+      end
+    end else begin
+      if (start) begin
+        ring[0].valid <= 1'b1;
+      end else begin
+        ring[0].valid <= ring[STAGES-1].valid;
+      end
+      ring[1].valid <= ring[0].valid && !finished;
+      ring[2].valid <= ring[1].valid;
     end
   end
 
