@@ -1,5 +1,9 @@
 #!/bin/bash
 # Equivalence of the final netlist of a level against its RTL (eqcheck), with scan held off
+#
+# The proof goes in two steps that chain: the RTL against the synthesized netlist, with the synthesis
+# stages as hints, and the synthesized netlist against the final one, whose registers keep their names.
+# The final netlist against the RTL in one job ran out of its budget on the lane.
 set -euo pipefail
 
 netlist=$1
@@ -8,11 +12,12 @@ work=$(realpath -m "$BUILD_DIR")/equiv
 rm -rf "$work"
 mkdir -p "$work/in"
 
-# The RTL ties scan_out low and the layout drives it from the chains, so both lose that port.
+# The RTL ties scan_out low and the layout drives it from the chains, so every design loses that port.
 gatesyn ref --top "$DESIGN" --threads "$THREADS" --remove-port scan_out --findings "$work/findings.txt" \
     $(for lib in $SLOW_LIB_FILES $MACRO_LIBS $BLOCK_LIBS_SLOW; do echo --lib "$lib"; done) \
     -o "$work/in/reference.v" $RTL_FILES > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
-python3 - "$netlist" "$work/in/netlist.v" <<'PYTHON'
+drop_scan_out() {
+    python3 - "$1" "$2" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r"(module\s+\w+\s*\([^;]*?),\s*scan_out\b", r"\1", text, count=1, flags=re.S)
@@ -20,6 +25,9 @@ text = re.sub(r"(module\s+\w+\s*\(\s*)scan_out\s*,", r"\1", text, count=1, flags
 text = re.sub(r"\boutput\s+(\[\d+:\d+\]\s+)scan_out\s*;", r"wire \1scan_out;", text, count=1)
 open(sys.argv[2], "w").write(text)
 PYTHON
+}
+drop_scan_out "$SYNTH_NETLIST" "$work/in/synth.v"
+drop_scan_out "$netlist" "$work/in/netlist.v"
 cp -r "$(realpath "$SYNTH_STAGES")" "$work/in/stages"
 
 # An x, an undriven net or a full or parallel case in the RTL lets the netlist take any value there, so the
@@ -33,28 +41,35 @@ fi
 
 # The check runs in its own folder, and refuses links, so every library goes by its real path.
 libraries=$(for lib in $SLOW_LIB_FILES $MACRO_LIBS $BLOCK_LIBS_SLOW; do printf "'%s', " "$(realpath "$lib")"; done)
-cat > "$work/job.yaml" <<JOB
+
+# job NAME GOLDEN CANDIDATE GOLDEN_X EXTRA: one eqcheck job; only exit 0 passes
+job() {
+    cat > "$work/$1.yaml" <<JOB
 input_paths:
-  - ['in/reference.v', 'in/reference.v.boxes']
-  - ['in/netlist.v', 'in/reference.v.boxes']
+  - ['in/$2', 'in/reference.v.boxes']
+  - ['in/$3', 'in/reference.v.boxes']
 verilog_design1_top: '$DESIGN'
 verilog_design2_top: '$DESIGN'
 liberty_files: [${libraries%, }]
 mode: replace
-golden_x: $golden_x
+golden_x: $4
 coarse_cells: true
 clock: [${CLOCK_PORTS// /, }]
 control_rule: off
 constants: {scan_en: 0}
-hints: ['in/stages']
+${EQUIV_RESET:+reset: $EQUIV_RESET}
+${EQUIV_RESET:+reset_cycles: 2}
+$5
 threads: $THREADS
 budget_wall_s: 1800
-report_json: report.json
-log_file: equiv.log
+report_json: $1.json
+log_file: $1.log
 JOB
+    local status=0
+    (cd "$work" && eqcheck --config "$1.yaml" > "$1.out" 2>&1) || status=$?
+    echo "equiv $1: $(grep -m1 -o 'Verdict: .*' "$work/$1.out" | cut -c1-300)"
+    return $status
+}
 
-cd "$work"
-status=0
-eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
-tail -5 eqcheck.out
-exit $status
+job synthesis reference.v synth.v "$golden_x" "hints: ['in/stages']"
+job layout synth.v netlist.v free ""
