@@ -6,7 +6,7 @@ LEVEL_FLOW = $(MAKE) -f flow/flow.mk
 include tools/tools.mk
 
 .PHONY: ci model-test cases bench lane top layout check-floorplan check-route check-targets early equiv \
-  signoff signoff-lane signoff-top pictures
+  signoff signoff-lane signoff-top check-idle-power pictures early-lane early-top equiv-lane equiv-top
 
 # Reference model and its vectors
 model-test:
@@ -56,17 +56,25 @@ check-route: top
 	python3 flow/check_route.py build/lane lane build/top aoa_estimator
 
 # Constraints and taps on each placed level
-early: top
+early: early-lane early-top
+
+early-lane: lane
 	signoff run signoff/lane.toml --early build/lane/10_place.def -j $(SIGNOFF_JOBS) --out build/signoff/lane.early
+
+early-top: top
 	signoff run signoff/aoa_estimator.toml --early build/top/10_place.def -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/aoa_estimator.early
 
 # The last netlist of each level against its RTL
-equiv: top
+equiv: equiv-lane equiv-top
+
+equiv-lane: lane
 	$(LEVEL_FLOW) LEVEL=lane equiv
+
+equiv-top: top
 	$(LEVEL_FLOW) LEVEL=top equiv
 
-# The README's test command
+# The README's test command; its parts are independent once the layout is built, so it runs with make -j
 ci: model-test bench check-floorplan check-targets check-route early equiv
 
 # Every check of both levels, the lane first
@@ -76,7 +84,15 @@ signoff-lane: lane
 signoff-top: top signoff-lane
 	signoff run signoff/aoa_estimator.toml -j $(SIGNOFF_JOBS) --out build/signoff/aoa_estimator
 
-signoff: signoff-top check-targets four-state
+# Idle power: the workload's idle end, with clocks running, against its full load
+IDLE_WINDOW = -D power_from=idle_start_ns -D power_to=idle_end_ns
+check-idle-power: signoff-top
+	signoff run signoff/lane.toml --only power $(IDLE_WINDOW) -j $(SIGNOFF_JOBS) --out build/signoff/lane.idle
+	signoff run signoff/aoa_estimator.toml --only power $(IDLE_WINDOW) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/aoa_estimator.idle
+	python3 flow/check_idle_power.py
+
+signoff: signoff-top check-targets check-idle-power four-state scan-shift
 
 pictures: top
 	$(LEVEL_FLOW) LEVEL=lane picture

@@ -81,12 +81,9 @@ set_input_delay {*}$core_reference -max $result_delay [get_ports m_axis_tready]
 set_input_delay {*}$core_reference -min 0 [get_ports m_axis_tready]
 
 # Resets
-set_input_delay {*}$core_reference -max $other_input_delay [get_ports core_rst_n]
-set_input_delay {*}$core_reference -min 0 [get_ports core_rst_n]
-set_input_delay {*}$in_reference -max $other_input_delay [get_ports in_rst_n]
-set_input_delay {*}$in_reference -min 0 [get_ports in_rst_n]
-
-# Both resets enter through synchronizers, so they are bounded to one core period instead of timed.
+# Both enter through synchronizers and may change at any time, so they have no input delay and are bounded
+# to one core period from the pin instead. A delay counted from the clock's mean arrival would add the
+# tree's latency, which the bound leaves out.
 set_max_delay 833 -ignore_clock_latency -from [get_ports {core_rst_n in_rst_n}]
 # The synchronizers take the resets at any time, so they have no hold check.
 set_false_path -hold -from [get_ports {core_rst_n in_rst_n}]

@@ -18,6 +18,8 @@ LANE_RTL = rtl/lane.sv rtl/lane_cordic.sv rtl/lane_formation.sv rtl/lane_mac.sv 
 ifeq ($(LEVEL),lane)
 export DESIGN = lane
 export CLOCK_PORTS = clk in_clk
+# The lane's reset comes from the top's synchronizer, active high
+export EQUIV_RESET = {rst: 1}
 export BUILD_DIR ?= $(LANE_BUILD_DIR)
 export RTL_FILES = $(ALL_RTL)
 export FLOW_SDC = constraints/lane_flow.sdc
@@ -28,6 +30,7 @@ export BLOCK_LIBS_FAST =
 else
 export DESIGN = aoa_estimator
 export CLOCK_PORTS = core_clk in_clk
+export EQUIV_RESET =
 export BUILD_DIR ?= $(TOP_BUILD_DIR)
 export RTL_FILES = $(filter-out $(LANE_RTL),$(ALL_RTL))
 export FLOW_SDC = constraints/flow.sdc
@@ -61,8 +64,8 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFAS
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 1.3
 export CORE_MARGIN = 2.16
-# width and height of the core in um, set when the outline is frozen
-export CORE_SIZE = 327.672 251.910
+# width and height of the core in um, frozen at RTL freeze (the specification derives them)
+export CORE_SIZE = 326.322 251.100
 # core of a lane inside its outline, in um (four rows)
 export LANE_MARGIN = 1.08
 

@@ -26,6 +26,26 @@ foreach {unit groups} $::env(SPARE_UNITS) {
     set x [expr {round($x_sum / $count)}]
     set y [expr {round($y_sum / $count)}]
 
+    # The clock net that most of the unit's flops use. Spare flops hang on it, so that the tree keeps
+    # room for them at its leaves and a later change only moves their data pins.
+    set clock_users {}
+    foreach inst [$block getInsts] {
+        if {[string match "$unit\[./\]*" [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+            dict incr clock_users [[$inst findITerm CLK] getNet]
+        }
+    }
+    set unit_clock NULL
+    set most 0
+    dict for {net users} $clock_users {
+        if {$users > $most} {
+            set unit_clock $net
+            set most $users
+        }
+    }
+    if {$unit_clock eq "NULL"} {
+        error "no clock net among the flops of $unit"
+    }
+
     # Each group has its own tie cell; every input is tied low and no output is connected.
     for {set group 0} {$group < $groups} {incr group} {
         set prefix spare_${unit}_$group
@@ -37,7 +57,9 @@ foreach {unit groups} $::env(SPARE_UNITS) {
         foreach master_name $::env(SPARE_GROUP) {
             set spare [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}_$index]
             foreach iterm [$spare getITerms] {
-                if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    $iterm connect $unit_clock
+                } elseif {[$iterm isInputSignal]} {
                     $iterm connect $tie_net
                 }
             }
@@ -55,7 +77,7 @@ foreach {unit groups} $::env(SPARE_UNITS) {
             $cell setPlacementStatus PLACED
         }
     }
-    puts "Spare cells: $groups groups at the middle of $unit"
+    puts "Spare cells: $groups groups at the middle of $unit, flops on [$unit_clock getName]"
 }
 global_connect
 

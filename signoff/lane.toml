@@ -35,7 +35,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chained by location after global placement"
 
+# The workload's window for power: full load by default, its idle end with
+# -D power_from=idle_start_ns -D power_to=idle_end_ns
+[vars]
+power_from = "load_start_ns"
+power_to = "load_end_ns"
+
 [power]
 workload = "test=workload"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
+from_ns = "$power_from"
+to_ns = "$power_to"
