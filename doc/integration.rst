@@ -2,9 +2,9 @@
 Integration notes
 =================
 
-The estimator (``aoa_estimator``) is one hard block with 36 SRAM macros inside.
-Its outline is a 1.3:1 rectangle fixed at RTL freeze, and the README gives its
-size. It connects to the range-Doppler
+The estimator (``aoa_estimator``) is one hard block that contains six hardened
+lanes and 36 SRAM macros. Its die is 330.642 × 255.420 µm (84,452.6 µm²), a
+1.3:1 rectangle frozen at RTL freeze. It connects to the range-Doppler
 detector on its west edge, to the point-cloud tracker on its east edge, and to
 clocks, resets and test on its south edge. Ports, packets and registers are in
 the interface specification.
@@ -63,15 +63,19 @@ Power grid
 ==========
 
 The block's supply pins are its vertical M7 straps, VDD and VSS alternating
-10 µm apart. The block uses M1 to M7 for signals and leaves M8 and M9 to the SoC
-grid. The SoC must run one horizontal M8 strap of each rail across the block
-every 20 µm, VDD and VSS half a pitch apart, with vias down to the block's M7
-straps of the same rail where they cross. The block's static IR analysis
-assumes these feed points, so a sparser M8 pitch invalidates it. The block keeps
-its drop within 3% per rail from those points. The drop of the SoC grid above M8
-adds to it, so the SoC's share must be budgeted separately. The macros draw
-1.5 mW for each of the 24 calibration memories and 1.0 mW for each of the 12
-two-clock memories at full rate, 48 mW in all.
+10 µm apart. They run over the whole core, the six lanes included, and feed each
+lane's own grid from above. The block uses M1 to M7 for signals and leaves M8
+and M9 to the SoC grid. The SoC must run one horizontal M8 strap of each rail
+across the block every 20 µm, VDD and VSS half a pitch apart, with vias down to
+the block's M7 straps of the same rail where they cross. The block's static IR
+analysis assumes these feed points, so a sparser M8 pitch invalidates it.
+
+The block keeps its drop within 3% per rail from those points. The drops of its
+two levels add, so 2% is allowed from the block's pins to the lanes' pins and 1%
+inside a lane. The drop of the SoC grid above M8 adds to the block's, so the
+SoC's share must be budgeted separately. The macros draw 1.5 mW for each of the
+24 calibration memories and 1.0 mW for each of the 12 two-clock memories at full
+rate, 48 mW in all.
 
 Result ordering
 ===============
@@ -124,7 +128,28 @@ crossing and the output stage. Detections with fewer bins, a smaller cap or a
 tolerance that converges early are faster, but still leave in input order. These
 latencies are estimates from the pass schedule.
 
+Hand-off views
+==============
+
+The build (``make top``) writes these views of the block.
+
+=======================================  ==================================================
+view                                     file
+=======================================  ==================================================
+layout, with the lanes' own GDS merged   ``build/top/final.gds``
+routed DEF                               ``build/top/final.def``
+netlist of the top                       ``build/top/final.v``
+netlist of the lane                      ``build/lane/final.v``
+abstract of the lane (LEF)               ``build/lane/lane.lef``
+timing of the lane, slow corner          ``build/lane/lane_slow.lib``
+timing of the lane, typical corner       ``build/lane/lane_typical.lib``
+timing of the lane, fast corner          ``build/lane/lane_fast.lib``
+constraints by mode                      ``constraints/`` (func and shift for each level)
+=======================================  ==================================================
+
 Open items
 ==========
 
-Sign-off results, and what is not signed off yet, are in the README.
+A LEF and a Liberty view of the whole estimator for the SoC are not written yet,
+and neither are its parasitics (SPEF). Sign-off results, and what is not signed
+off yet, are in the README.

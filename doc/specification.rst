@@ -8,8 +8,8 @@ receives one snapshot of the 192-channel virtual array with up to three coarse
 angle bins from the upstream angle FFT. It fits one, two and three targets to the
 snapshot by Gauss-Newton refinement and sends the angles, amplitudes, residuals
 and iteration counts of the order that a residual-ratio test accepts. The block
-is built in ASAP7 for 1.2 GHz at the slow corner, with about 80,000 cells and 36
-SRAMs.
+is built in ASAP7 for 1.2 GHz at the slow corner and holds 36 SRAMs. The
+steering lane is hardened once as a level of its own and placed six times.
 
 Six steering lanes do the heavy work. Each lane owns 32 channels, forms the
 calibrated steering element and its derivative for one target per channel cycle,
@@ -526,6 +526,10 @@ test and clocking           both       clock gates, reset synchronizers, spare c
 total                                                                                           80,000       180,021
 ==========================  =========  =======================================================  ===========  ===============
 
+The placed design has 200,750 cells, 47,060 in the top and 25,615 in each of the
+six lanes. The growth over synthesis is the clock trees, hold buffers, port
+buffers and timing repair.
+
 The plan column is the estimate the outline was first sized from. The first
 synthesis, at six lanes with scan-ready flip-flops and the slow-corner LVT and
 RVT libraries, came out 2.25 times larger. About 37,700 of its cells are
@@ -538,9 +542,10 @@ legal values in the accepted range of 3 to 8. Only 6 meets both the rate and the
 list of 36 memories. At 3 or 4 lanes a pass takes 64 or 48 cycles and 209 passes
 take 13,376 or 10,032 cycles, and 4 or 8 lanes would need 40 memories. LANES
 therefore stays at 6 (DR-01). A count far from the plan corrects the planned
-size, and the RTL is reduced where it is larger than it needs to be. Fewer lanes
-would only be justified by a count that stays above the roughly 110,000 cells
-that sign-off can take in one level, with the rate then listed as a miss.
+size, and the RTL is reduced where it is larger than it needs to be. The count
+at six lanes is above the roughly 110,000 cells that sign-off can take in one
+level, so the design is built in two levels (see Hierarchy) rather than with
+fewer lanes.
 
 
 Memories
@@ -655,8 +660,52 @@ held at 1 the timer passes no clock edge through the gates, and the flow would
 not repair shift hold behind them (DR-11).
 
 
+Hierarchy
+=========
+
+The estimator is built in two levels. The lane (module ``lane``) is hardened once
+as a level of its own and placed six times, as u_lane0 to u_lane5, in the top
+``aoa_estimator``. The top holds the rest of the design in the spine between the
+lanes.
+
+We split the design because of its size. Synthesis at six lanes gives 172,220
+cells, 35,084 in the top and 22,856 in each lane, which is above the roughly
+110,000 cells that one sign-off run fits. The equivalence check of the flat
+netlist also did not finish in its time budget. Each level is now well below
+that cell count and is proved on its own. LANES stays at 6.
+
+One hardened lane serves all six places, so nothing in it may depend on its
+place. The lane takes its index as an input (lane_index[2:0], tied to 0 to 5 at
+the top) instead of a parameter, and forms its channel offsets from it. It has
+two scan chains of its own. The RTL ties the lane's scan_out to 0 and wires the
+top's scan_in[2l + 1 + k] to scan_in[k] of lane l, and the layout stitches the
+chains. The lane takes only the low 13 bits of the cosine broadcast, because the
+angle update never sends a C above 6738.
+
+=========================  ====  =========  ===================================================
+lane ports                 bits  direction  use
+=========================  ====  =========  ===================================================
+clk                        1     in         core_clk, from the top's tree
+in_clk                     1     in         ingress clock, for snapshot writes only
+rst                        1     in         core reset from the top's synchronizer, active high
+lane_index                 3     in         lane number, tied to 0 to 5
+scan_en                    1     in         scan enable
+scan_in, scan_out          2, 2  in, out    the lane's two scan chains
+cmd_*                      15    in         channel commands from the sequencer
+prm_*                      50    in         target parameters (u, S and the low 13 bits of C)
+amp_*                      38    in         amplitudes for the residual passes
+cal_*                      78    in         calibration writes, with the lane and macro addressed
+snap_*                     39    in         snapshot writes from the ingress, on in_clk
+acc_*                      81    out        product sums to the reduction
+table_first, mac_last      2     out        first table read and last accumulate of a pass
+=========================  ====  =========  ===================================================
+
+
 Floorplan
 =========
+
+Outline
+-------
 
 The outline is a rectangle of 1.3:1, wider than tall, sized so that the
 synthesized cells at scan size and the macros fill 56% of the core. The macros
@@ -671,44 +720,86 @@ fakeregfile_128x64   6      8.36 × 33.60     1,685
 total                36                      19,944
 ===================  =====  ===============  =========
 
-With the first estimate of 10,500 µm² of cells, the core needs
-(10,500 + 19,944) / 0.56 = 54,364 µm². At 1.3:1 that is a width of
-√(54,364 · 1.3) = 265.8 µm and a height of 204.5 µm, which we round to
-266 × 205 µm (54,530 µm², 55.8%). The flow applies the same rule to the
-synthesized area in each run until RTL freeze, when the outline is fixed and
-does not grow afterwards. The first synthesis needed 26,485 µm² of cells at scan
-size, which gives a core of 328.3 × 252.5 µm. The floorplan below is drawn for
-any core of at least 249 µm in width and scales with it.
+The plan's first estimate of 10,500 µm² of cells gave a core of 266 × 205 µm.
+At RTL freeze the synthesized cells took 25,930 µm² at scan size, with every
+flip-flop counted as the scan flip-flop that replaces it. The core then needs
+(25,930 + 19,944) / 0.56 = 81,918 µm², which at 1.3:1 is 326.33 × 251.03 µm.
+Rounded to the site (0.054 µm) and the row (0.27 µm), the core is
+326.322 × 251.100 µm (81,939 µm²). A margin of 2.16 µm (eight rows) on each side
+makes the die 330.642 × 255.420 µm, or 84,452.6 µm². The outline is frozen from
+here on and never grows. The last change before the freeze (the angle CORDIC's
+ring written from one process) moved the cells to 25,949 µm² (5,549 µm² in the
+top and 3,400 µm² in each lane), which fill the frozen core to 56.0%.
 
-A horizontal spine 36 µm tall runs through the middle of the core. From west to
-east it holds the ingress, the sequencer, the reduction and solver with the angle
-update beside them, and the formatter at the east end. Lanes 0 to 2 fill the
-north half from west to east and lanes 3 to 5 the south half, each in a column a
-third of the core wide. Each lane's four calibration macros stand in a row
-against the outer core edge, so the north and south edges each carry a row of
-twelve. The steering macro stands at the west end of the lane's column and the
-snapshot macro at its east end, both against the spine with their pins toward
-the lane logic. The lane logic fills the band between its calibration row and the
-spine, so its pipeline runs from the tables toward the spine. The accumulator
-outputs and the broadcast of angles and amplitudes cross only that band and no
-macro channel, and the calibration write data reaches each lane once and fans
-out to its four macros there. At the planned height of 205 µm, that is
-2 · 42 µm of calibration rows, 36 µm of spine and two lane bands of about 42 µm.
+Lanes and spine
+---------------
 
-All pins of the three macros sit on one edge, on M4, so the macros are placed R0
-or MY only. In a row, the calibration macros form facing pairs. An MY macro (pins
-on its east side) and an R0 macro (pins on its west side) face each other across
-a pin channel of 8 to 10 µm, and the pairs stand back to back. Rows under 14 µm
-next to a macro get no tap cells, so the pin channels are routing-only, under a
-hard placement blockage of their full height, and so are the strips at the ends
-of a row when they are narrower than 14 µm. The read registers, write drivers and
-hold buffers of each pair sit at the channel's mouth in the lane band (DR-10).
+A lane's outline is a third of the core's width and half of what the spine
+leaves of its height. We round the width down to a multiple of 0.432 µm, which is
+eight sites and nine M5 tracks, so that lanes placed on the pin grid abut
+exactly. The height is rounded down to the row. With a planned spine of 36 µm:
 
-One lane's row is 4 · 16.72 + 2 · 8 = 82.9 µm wide with the narrowest channels,
-so the three rows of a half need 248.6 µm and the core must be at least 249 µm
-wide. The planned 266 µm, and any larger core, leaves room for channels of 10 µm
-(86.9 µm a row, 260.6 µm in all). If the frozen outline is narrower than 249 µm, the rows are
-rearranged and the outline stays as it is.
+=====================  ===================================================  ===================
+item                   derivation                                           size (µm)
+=====================  ===================================================  ===================
+lane width             326.322 / 3 = 108.774, rounded down to 0.432         108.432
+lane height            (251.100 − 36) / 2 = 107.55, rounded down to 0.27    107.460
+lane core              outline inset 1.08 on each side                      106.272 × 105.300
+spine height           251.100 − 2 · 107.460                                36.18
+strip at the east end  326.322 − 3 · 108.432                                1.026
+=====================  ===================================================  ===================
+
+Lanes 0 to 2 stand north of the spine from west to east, unrotated (R0). Lanes 3
+to 5 stand south of it in the same order, mirrored about the x axis (MX), so that
+their pins face the spine too. The lanes of each half abut each other and the
+outer core edge, starting at the west edge. The strip of 1.026 µm left at the
+east end of each half is narrower than the rows' halo around a lane and holds no
+cells.
+
+The spine runs through the middle of the core and holds all of the top's logic.
+From west to east it holds the ingress, the sequencer, the reduction and solver
+with the angle update beside them, and the formatter at the east end. The
+accumulator outputs and the broadcast of angles and amplitudes cross only the
+lane's own logic and no macro channel. The calibration write data reaches each
+lane once and fans out to its four macros inside it.
+
+Inside a lane
+-------------
+
+We draw the lane as it stands north of the spine, with its spine edge at the
+bottom. South of the spine the same layout is mirrored. All pins of the three
+macros sit on one edge, on M4, so the macros are placed R0 or MY only. An MY macro
+has its pins on its east side and an R0 macro on its west side.
+
+===============  ======================================  ===========
+macro            place                                   orientation
+===============  ======================================  ===========
+u_cal0, u_cal2   calibration row, west of each channel   MY
+u_cal1, u_cal3   calibration row, east of each channel   R0
+u_steering       west end of the spine side              MY
+u_snapshot       east end of the spine side              R0
+===============  ======================================  ===========
+
+The four calibration macros stand in a row against the lane's outer core edge,
+starting at its west end, as two facing pairs that stand back to back. Each pair
+faces across a pin channel, which is as wide as the lane allows up to 10 µm, on
+the site grid. That makes it 9.99 µm. The row is then 4 · 16.72 + 2 · 9.99 =
+86.86 µm wide and leaves a strip of 19.4 µm at the lane's east end. Rows under
+14 µm next to a macro get no tap cells, so each pin channel is routing-only,
+under a placement blockage of its full height. The east strip is wide enough for
+tapped rows and takes cells. The read registers, write drivers and hold buffers
+of each pair sit at the channel's mouth in the lane logic (DR-10). With the
+narrowest channels of 8 µm the row would need 82.9 µm, and the flow stops if a
+lane's core is narrower than that.
+
+The steering store stands at the west end of the spine side with its pins facing
+east, and the snapshot store at the east end with its pins facing west, so both
+face the lane logic. The lane logic fills the band between the calibration row
+and the spine edge, 105.30 − 42.00 = 63.3 µm tall, and its pipeline runs from the
+tables toward the spine.
+
+Pins and layers
+---------------
 
 ============================  ==============================  ======  =====
 pins                          place                           layer   count
@@ -720,20 +811,59 @@ in_clk, in_rst_n              south edge, under the ingress   M5      2
 scan_en, scan_in, scan_out    south edge                      M5      33
 ============================  ==============================  ======  =====
 
-Signals use M1 to M7. M8 and M9 belong to the SoC power grid.
+All of a lane's signal pins are on its spine edge, between its two stores and
+2 µm clear of each. Its supply pins are its M6 straps.
 
-The block's grid has M1 and M2 rails under the cells, M5 and M6 straps on a
-5.4 µm pitch, and M7 straps that carry the supply pins, VDD and VSS alternating
-10 µm apart so that each rail repeats every 20 µm. The macros' M4 supply bars
-are picked up by M5 straps across each macro. The SoC grid crosses the block with
-one horizontal M8 strap of each rail every 20 µm, VDD and VSS half a pitch apart.
-The IR analysis feeds each rail where such an M8 strap crosses the block's M7
-straps of the same rail, which gives about ten rows of sources per rail over the
-205 µm height. The limit is 3% per rail, with 1.5 mW for each calibration macro
-and 1.0 mW for each two-clock macro at full rate (48 mW of macros in all).
-Figures that rest on the macros' abstract views are estimates.
+====================  ====================================  ======  =====
+lane pins             place                                 layer   count
+====================  ====================================  ======  =====
+signals               spine edge, between the two stores    M5      314
+VDD, VSS              straps over the whole lane            M6      2
+====================  ====================================  ======  =====
 
-Tap cells stand every 25 µm along the rows.
+The lane routes signals on M2 to M6 and the top on M2 to M7. A lane's abstract
+covers its layers up to M6, so the top's wires cross the lanes only on M7. M8 and
+M9 belong to the SoC power grid.
+
+Power grid
+----------
+
+Each level has a grid of its own, and the top's M7 straps join them.
+
+=====  =======  ==================================================================
+level  layers   straps
+=====  =======  ==================================================================
+lane   M1, M2   rails under the cells
+lane   M5       straps on a 2.7 µm pitch
+lane   M6       straps on a 5.4 µm pitch, which are the lane's supply pins
+lane   M5       straps on a 2.4 µm pitch across each memory, to take up its M4 bars
+top    M1, M2   rails under the spine's cells
+top    M5, M6   straps on a 5.4 µm pitch in the spine
+top    M7       straps over the whole core, VDD and VSS alternating 10 µm apart,
+                which are the block's supply pins
+=====  =======  ==================================================================
+
+Each rail of the M7 straps repeats every 20 µm. The straps run on over the lanes
+and connect down to each lane's M6 straps where they cross. A lane's M5 straps
+are at half the top's pitch, because the rails between straps 5.4 µm apart
+dropped just over the lane's share of the IR limit.
+
+The SoC grid crosses the block with one horizontal M8 strap of each rail every
+20 µm, VDD and VSS half a pitch apart. The IR analysis feeds each rail where such
+an M8 strap crosses the block's M7 straps of the same rail, which gives 12 or 13
+rows of feed points per rail over the block's height. The grid stage writes the
+feed points, and they are committed in ``signoff/aoa_estimator.sources.toml``.
+The limit is 3% per rail, with 1.5 mW for each calibration macro and 1.0 mW for
+each two-clock macro at full rate (48 mW of macros in all). The drops of the two
+levels add, so we share the limit out between them. A lane may drop 1% inside
+itself, and the top 2% from its supply pins to the lanes' pins. Figures that
+rest on the macros' abstract views are estimates.
+
+Tap cells stand every 25 µm along the rows of both levels.
+
+The floorplan check (``flow/check_floorplan.py``, run with ``--level lane`` or
+``--level top``) holds each placed level and the flow's settings to this
+floorplan.
 
 
 Timing plan
@@ -759,6 +889,26 @@ inside the block are therefore 1000 − 400 − 30 = 570 ps on the ingress side 
 their edges, and both tready paths go through skid buffers. The port budgets are
 applied again after the clock tree.
 
+The lane is timed on its own against budgets at its edge. The spine registers
+every bus on both sides of the lanes, so an input delay covers the spine
+register and its wire to the lane, and an output delay the wire back to the
+spine register. Each budget counts from the mean clock arrival at the lane's
+registers, and the time left inside the lane includes the setup uncertainty.
+
+============================  ========  ==============  =======  ===========
+lane ports                    clock     external delay  period   left inside
+============================  ========  ==============  =======  ===========
+inputs from the spine         core_clk  300 ps          833 ps   508 ps
+outputs to the spine          core_clk  400 ps          833 ps   408 ps
+snapshot writes (snap_*)      in_clk    500 ps          1000 ps  470 ps
+all ports in shift mode       both      2.5 ns          10 ns
+============================  ========  ==============  =======  ===========
+
+Each level builds its own clock trees. The lane's tree has about 210 to 225 ps
+of insertion delay, and the lane's timing views carry it. The top's tree
+therefore drives each lane's clock pin early by that much, and the registers in
+the lanes and in the spine see the clock at about the same time.
+
 In shift mode both clocks run at 10 ns and all ports have 2.5 ns in and out.
 The flow's constraints leave scan_en free (DR-11) and drop only its setup
 check, because scan_en switches only while both clocks run at the shift period
@@ -768,24 +918,48 @@ Its hold check stays.
 The two clocks are asynchronous. Every path between them ends in a synchronizer
 or is a FIFO word read behind a synchronized pointer, so each direction is
 bounded to one core period (833 ps) without clock latency and has no hold check.
-The two reset inputs also enter through synchronizers and are bounded in the
-same way. Each timing exception in the constraints carries its reason.
+The two reset inputs also enter through synchronizers. They have no input delay,
+only the bound of 833 ps from the pin, because a delay counted from the clock's
+mean arrival would add the tree's latency that the bound leaves out. Each timing
+exception in the constraints carries its reason.
 
 
 Test and clock gating
 =====================
 
-All functional flip-flops are scanned, in 16 chains. Chain 0 serves in_clk and
-chains 1 to 15 serve core_clk, so no chain mixes clocks. Chains are balanced within 10% in each
-domain, are stitched by location after global placement, and do not end on the
-first stage of a synchronizer. The RTL ties scan_out to 0, and the layout flow
-stitches the chains.
+All functional flip-flops are scanned. Each lane has two chains of 1,643
+flip-flops, and the top has 16 chains. No chain mixes clocks.
+
+=========  ========  ==============================================  ==============
+chains     clock     flip-flops                                      per chain
+=========  ========  ==============================================  ==============
+0          in_clk    all in_clk flip-flops                           1,326
+1 to 12    core_clk  one lane chain of 1,643, then 92 in the spine   1,735
+13 to 15   core_clk  spine flip-flops alone                          1,729 to 1,736
+=========  ========  ==============================================  ==============
+
+Chain 2l + 1 + k enters lane l's chain k straight from its scan_in pin, and
+after the lane it runs on through spine flip-flops. The spine's share is set
+from the lane's chain length, so all 15 core_clk chains come out within 0.4% of
+each other. Chains are stitched by location after global placement in each level,
+and no chain ends on the first stage of a synchronizer. The RTL ties scan_out
+to 0 at both levels, and the layout flow stitches the chains.
 
 Clock gates are ASAP7 ICG cells behind a wrapper, with scan_en on the test
 enable. Each lane, the solver, the reduction and the ingress datapath have a gate
 of their own, and synthesis infers more gates on register enables below them.
 Standard-cell power with clocks running and no detections must be 15% of full
 load or less, so the clock trunk above the unit gates is kept short.
+
+
+RTL freeze
+==========
+
+The RTL is frozen from this point, together with the outline derived under
+Floorplan. A later change to the RTL needs a reason from a report, a review or a
+failing test, and the run record of that change names the reason. The two late
+changes below are patches on the frozen design, whose RTL and scripts stay as
+they are.
 
 
 Late changes
@@ -822,11 +996,13 @@ included. Configuration writes go to registers by address, so the change needs
 one register and a comparison in each lane. The lane that owns the channel is
 ``n mod 6`` at local channel ``n div 6``.
 
-For both changes, spare cells are placed after global placement, in groups of
-ten (two scan flip-flops, two NAND2, two NOR2, two inverters and two AO22), four
-groups at the middle of the solver and two in each lane. The clock leaves near
-the solver and the lane control keep spare fanout. New flip-flops join existing
-clock leaves and scan chains.
+For both changes, spare cells are placed after global placement. A group holds
+two scan flip-flops, two NAND2, two NOR2, two inverters and two AO22, with a tie
+cell that holds their inputs low. Each lane has two groups at the middle of its
+multiply-accumulate unit, and the top has four near the solver. The spare
+flip-flops hang on their unit's clock before the tree is built, so the tree's
+leaves there keep room for the flip-flops of the late changes. New flip-flops
+join existing clock leaves and scan chains.
 
 
 Sizes and margins
@@ -842,10 +1018,17 @@ iteration loop                   84 cycles         96 cycles          12 cycles
 lane accumulator                 2^36              2^39               3 bits
 derivative magnitude             43.3              64 (Q6.9)          1.48×
 κ as an integer                  1,286,958         2^21               1.6×
-core width for calibration rows  248.6 µm          266 µm (planned)   17 µm
-utilization at start             55.8%             56%
+cells in one sign-off level      35,084 (top)      about 110,000      about 75,000 cells
+three lanes across the core      325.296 µm        326.322 µm         1.026 µm
+calibration row in a lane        86.86 µm          106.272 µm (lane)  19.4 µm
+spine height                     36.18 µm          36 µm (planned)    0.18 µm
+utilization at start             56.0%             56%
+IR drop, lane and top            1% and 2%         3% per rail
 ingress port budget              570 ps            1000 ps period
 result port budget               388 ps            833 ps period
+lane input budget                508 ps            833 ps period
+lane output budget               408 ps            833 ps period
+lane snapshot write budget       470 ps            1000 ps period
 stream FIFO                      8 entries
 macro power at full rate         48 mW
 ===============================  ================  =================  ====================

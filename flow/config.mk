@@ -27,6 +27,7 @@ export VIEWS_SDC = constraints/lane_views.sdc
 export BLOCK_LEFS =
 export BLOCK_LIBS_SLOW =
 export BLOCK_LIBS_FAST =
+export BLOCK_LIBS_TYPICAL =
 else
 export DESIGN = aoa_estimator
 export CLOCK_PORTS = core_clk in_clk
@@ -37,6 +38,7 @@ export FLOW_SDC = constraints/flow.sdc
 export BLOCK_LEFS = $(LANE_BUILD_DIR)/lane.lef
 export BLOCK_LIBS_SLOW = $(LANE_BUILD_DIR)/lane_slow.lib
 export BLOCK_LIBS_FAST = $(LANE_BUILD_DIR)/lane_fast.lib
+export BLOCK_LIBS_TYPICAL = $(LANE_BUILD_DIR)/lane_typical.lib
 endif
 
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -82,7 +84,8 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Power grid
-export GRID_STRAP_PITCH = 20
+# M7 straps of each rail every 10 um, VDD and VSS 5 um apart; the SoC's M8 straps of each rail every 20 um
+export GRID_STRAP_PITCH = 10
 export SOC_STRAP_PITCH = 20
 
 # Taps
@@ -133,3 +136,9 @@ export ROUTE_ITERATIONS = 64
 # Finish
 export FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# IR drop of the top to the lanes' pins, at the typical corner's supply, against its share of the limit
+export SUPPLY_VOLTS = 0.7
+export TOP_IR_LIMIT = 2.0
+export SOURCES = signoff/aoa_estimator.sources.toml
+export LANE_REPORT = build/signoff/lane/report.json

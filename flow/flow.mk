@@ -20,7 +20,7 @@ PINS_SCRIPT = pins
 GRID_SCRIPT = grid
 endif
 
-.PHONY: synth floorplan place cts route final views check-floorplan equiv picture clean-flow
+.PHONY: synth floorplan place cts route final views check-floorplan equiv picture top-ir clean-flow
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD_DIR)/6_scan.odb
@@ -80,14 +80,17 @@ check-floorplan: $(BUILD_DIR)/10_place.odb
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
-OPENROAD ?= openroad
 KLAYOUT ?= klayout
-PICTURE_WIDTH ?= 1600
-PICTURE_STAGE ?= final
+PICTURE_WIDTH ?= 1200
 picture: $(BUILD_DIR)/layout.png
-$(BUILD_DIR)/layout.png: $(BUILD_DIR)/$(PICTURE_STAGE).def flow/picture.tcl
-	PICTURE_DEF=$(BUILD_DIR)/$(PICTURE_STAGE).def PICTURE=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -gui -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.gds flow/picture.py
+	PICTURE_GDS=$(BUILD_DIR)/final.gds PICTURE=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(KLAYOUT) -zz -r flow/picture.py > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
 equiv: $(BUILD_DIR)/15_final.odb
 	$(EQUIV_COMMAND) $(BUILD_DIR)/final.v
+
+# The top's IR drop to the lanes' pins, with each lane at its own measured power
+top-ir: $(BUILD_DIR)/15_final.odb
+	$(LAYOUT_COMMAND) flow/top_ir.tcl > $(LOGS)/top_ir.log 2>&1 || (tail -20 $(LOGS)/top_ir.log; exit 1)
+	grep "IR drop of" $(LOGS)/top_ir.log

@@ -37,5 +37,8 @@ for cell in list(layout.top_cells()):
 
 empty = sorted(layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty())
 print(f"cells without geometry: {' '.join(empty) if empty else 'none'}")
-layout.write(os.environ["STREAM_GDS"])
+# No time stamps, so that the same layout always streams to the same bytes
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.environ["STREAM_GDS"], save)
 print(f"wrote {os.environ['STREAM_GDS']}: top cell {top.name}, {layout.cells()} cells")

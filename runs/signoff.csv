@@ -1,0 +1,18 @@
+name,figure,value
+lane,bench_cycles_per_detection,6718
+lane,bench_idle_end_ns,75662
+lane,bench_idle_start_ns,73663
+lane,bench_load_end_ns,73444
+lane,bench_load_start_ns,17481
+lane,cell_area_um2,3644.3
+lane,core_area_um2,11190.4
+lane,die_area_um2,11652.1
+lane,excepted_endpoints,0
+lane,exceptions,2
+lane,hold_slack_ns,0.01173
+lane,period_ns,0.833
+lane,power_mw,52.238
+lane,setup_slack_ns,0.022715
+lane,synth_cells,22856
+lane,timed_endpoints,14126
+lane,wire_length_um,132364
