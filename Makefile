@@ -6,7 +6,7 @@ LEVEL_FLOW = $(MAKE) -f flow/flow.mk
 include tools/tools.mk
 
 .PHONY: ci model-test cases bench lane top layout check-floorplan check-route check-targets early equiv \
-  signoff signoff-lane signoff-top check-idle-power pictures early-lane early-top equiv-lane equiv-top
+  signoff signoff-lane signoff-top check-idle-power pictures early-lane early-top equiv-lane equiv-top flat-timing
 
 # Reference model and its vectors
 model-test:
@@ -92,7 +92,11 @@ check-idle-power: signoff-top
 	  --out build/signoff/aoa_estimator.idle
 	python3 flow/check_idle_power.py
 
-signoff: signoff-top check-targets check-idle-power four-state scan-shift
+# Flat timing of the top with its six lanes, on both levels' sign-off results
+flat-timing: signoff-top
+	$(LEVEL_FLOW) LEVEL=top flat-timing
+
+signoff: signoff-top check-targets check-idle-power flat-timing four-state scan-shift
 
 pictures: top
 	$(LEVEL_FLOW) LEVEL=lane picture

@@ -111,8 +111,8 @@ the fix holds.
        registers, write drivers and hold buffers at the channel mouths. The rows
        need at least 249 µm of core width, and a narrower frozen outline
        rearranges them.
-     - floorplan check in CI, sign-off placement check (taps) at the first
-       placement
+     - floorplan check of each level in CI, sign-off placement check (taps)
+       at both levels (runs r04 and r05)
    * - DR-11
      - With scan_en held at 1 the timer passes no clock edge through the clock
        gates, so the flow does not repair shift hold behind the unit gates, which
@@ -120,7 +120,8 @@ the fix holds.
      - high
      - The flow's constraints leave scan_en free, so shift paths get hold repair.
        The sign-off modes hold it by case analysis.
-     - sign-off shift hold at the fast corner after the clock tree
+     - sign-off shift hold at the fast corner after the clock tree, at both
+       levels (run r05)
 
 Second review
 =============
@@ -202,3 +203,99 @@ planned for it.
        with.
      - order
      - fixed
+
+Review of the two-level split
+=============================
+
+The lane became a level of its own after the first synthesis (see the
+specification's Hierarchy section). That change was reviewed in the same way, by
+reading the specification, the constraints, the flow's scripts and the first
+runs' reports. HR-1 and HR-6 are fixed, HR-8 was covered again, and the rest are
+open or planned for the late changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 12 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - HR-1
+     - The top's M7 straps had been widened to 2 µm to meet its share of the IR
+       limit. The kit allows no M7 wider than 640 nm (rule M7.W.2), which is not
+       a class that stock blocks break, and the first windows of the deck
+       already showed 15 markers.
+     - high
+     - Straps of 0.544 µm, each rail every 3 µm. The top's own drop run reads
+       1.32% and 1.36% against its 2%.
+     - sign-off DRC of the top, run r05
+     - fixed
+   * - HR-2
+     - The locked limits give a power for each memory, and the memories now
+       stand inside the lane, so sign-off's power and drop checks do not start at
+       the top, and the idle-power check, which needs them, cannot run.
+     - high
+     - Listed as a fault of the command. The flow's drop run stands in for the
+       top's drop, with each lane at its measured power and the spine's cells at
+       the timer's default activity. The top's power is not measured.
+     - ``signoff/pending``, ``make -f flow/flow.mk LEVEL=top top-ir``
+     - open
+   * - HR-3
+     - The second late change needs a register that a configuration write sets
+       and that every lane reads. No lane pin is free. A write through an unused
+       calibration lane code (6 or 7) arrives while the lane's clock gate is
+       closed and is lost, and each lane has only four spare flip-flops against
+       the six or seven that the change needs.
+     - high
+     - For the change: broadcast the write with code 7 after the sequencer's
+       division into lane and local channel, keep {enable and lane match, local
+       channel} in each lane, open the lane's clock gate on code 7, and add two
+       more spare groups to each lane before the base is closed.
+     - the change's own bench run and frozen check
+     - planned for ECO 2
+   * - HR-4
+     - The change's bound of 400 cells covers the whole block. Made as planned
+       in every lane (8-bit index, enable and a 6m + index compare) it costs
+       about 70 cells a lane, about 440 in all.
+     - medium
+     - The precomputed encoding of HR-3 costs about 44 cells a lane, about 284
+       with the spine's part.
+     - the frozen check's added cells at both levels, the lane's six times
+     - planned for ECO 2
+   * - HR-5
+     - The lane has no in_clk register, so its 500 ps budget on the snapshot
+       inputs counts from its pin at zero latency. In the flow's timing of one
+       top layout, u_ingress.write_addr reached lane 5 568.5 ps after the lane's
+       in_clk edge, 68.5 ps over the budget. The top met timing only because the
+       lane's own paths there had 148.6 ps to spare.
+     - medium
+     - Budget the snapshot inputs from what the top delivers when the lane is
+       next built, and keep the flat timing run on these paths meanwhile.
+     - flat timing (``make flat-timing``)
+     - open
+   * - HR-6
+     - Sign-off times the top through the lane's timing view and does not judge
+       whether the two levels' budgets agree, and no flat timing run existed.
+     - medium
+     - ``flow/flat_timing.tcl`` times the top with its six lanes from both
+       levels' final netlists and parasitics, in each mode at SS and FF.
+     - ``make flat-timing``
+     - fixed
+   * - HR-7
+     - The scan stitch moves each scan pin to its chain's end, which put the
+       lane's scan_in[0] 0.98 µm from the steering store, against the 2 µm the
+       pin window keeps.
+     - low
+     - None in the layout, which routes clean. The specification states it.
+     - lane sign-off routing and DRC
+     - open
+   * - HR-8
+     - The scan shift record predated the last top layout (chain 15 at 1,736
+       flops against 1,729 now).
+     - low
+     - The scan shift run repeated on the current netlists: 16 chains pass.
+     - ``make scan-shift``
+     - covered

@@ -62,8 +62,8 @@ into 4 fF, with inputs driven by a BUFx4 cell. In shift mode all ports have
 Power grid
 ==========
 
-The block's supply pins are its vertical M7 straps, VDD and VSS alternating
-10 µm apart. They run over the whole core, the six lanes included, and feed each
+The block's supply pins are its vertical M7 straps, 0.544 µm wide, VDD and VSS
+alternating 1.5 µm apart. They run over the whole core, the six lanes included, and feed each
 lane's own grid from above. The block uses M1 to M7 for signals and leaves M8
 and M9 to the SoC grid. The SoC must run one horizontal M8 strap of each rail
 across the block every 20 µm, VDD and VSS half a pitch apart, with vias down to

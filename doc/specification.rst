@@ -811,8 +811,10 @@ in_clk, in_rst_n              south edge, under the ingress   M5      2
 scan_en, scan_in, scan_out    south edge                      M5      33
 ============================  ==============================  ======  =====
 
-All of a lane's signal pins are on its spine edge, between its two stores and
-2 µm clear of each. Its supply pins are its M6 straps.
+All of a lane's signal pins are on its spine edge, placed between its two stores
+and 2 µm clear of each. The scan stitch then moves each scan pin to the end of its
+chain, which can bring it closer to a store (scan_in[0] stands 0.98 µm from the
+steering store). The lane's supply pins are its M6 straps.
 
 ====================  ====================================  ======  =====
 lane pins             place                                 layer   count
@@ -838,20 +840,27 @@ lane   M5       straps on a 2.7 µm pitch
 lane   M6       straps on a 5.4 µm pitch, which are the lane's supply pins
 lane   M5       straps on a 2.4 µm pitch across each memory, to take up its M4 bars
 top    M1, M2   rails under the spine's cells
-top    M5, M6   straps on a 5.4 µm pitch in the spine
-top    M7       straps over the whole core, VDD and VSS alternating 10 µm apart,
-                which are the block's supply pins
+top    M5       straps on a 2.7 µm pitch in the spine
+top    M6       straps on a 5.4 µm pitch in the spine
+top    M7       straps 0.544 µm wide over the whole core, VDD and VSS alternating
+                1.5 µm apart, which are the block's supply pins
 =====  =======  ==================================================================
 
-Each rail of the M7 straps repeats every 20 µm. The straps run on over the lanes
-and connect down to each lane's M6 straps where they cross. A lane's M5 straps
-are at half the top's pitch, because the rails between straps 5.4 µm apart
-dropped just over the lane's share of the IR limit.
+Each rail of the M7 straps repeats every 3 µm. The straps run on over the lanes
+and connect down to each lane's M6 straps where they cross. The M5 straps are on
+a 2.7 µm pitch in both levels, because in the lane the rails between straps
+5.4 µm apart dropped just over its share of the IR limit. The M7 straps are set
+close because they carry the lanes' current to the feed points, and the kit
+allows no M7 wider than 0.64 µm. With each rail every 20 µm, the top's drop with
+each lane at its measured power was 3.4%, most of it along M7, and every 3 µm it
+is 1.32% on VDD and 1.36% on VSS. The straps take about half of M7's tracks,
+which the top hardly uses for signals.
 
 The SoC grid crosses the block with one horizontal M8 strap of each rail every
 20 µm, VDD and VSS half a pitch apart. The IR analysis feeds each rail where such
 an M8 strap crosses the block's M7 straps of the same rail, which gives 12 or 13
-rows of feed points per rail over the block's height. The grid stage writes the
+rows of feed points per rail over the block's height, 1,416 points on VDD and
+1,308 on VSS. The grid stage writes the
 feed points, and they are committed in ``signoff/aoa_estimator.sources.toml``.
 The limit is 3% per rail, with 1.5 mW for each calibration macro and 1.0 mW for
 each two-clock macro at full rate (48 mW of macros in all). The drops of the two

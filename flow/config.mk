@@ -84,8 +84,8 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Power grid
-# M7 straps of each rail every 10 um, VDD and VSS 5 um apart; the SoC's M8 straps of each rail every 20 um
-export GRID_STRAP_PITCH = 10
+# M7 straps of each rail every 3 um, VDD and VSS 1.5 um apart; the SoC's M8 straps of each rail every 20 um
+export GRID_STRAP_PITCH = 3
 export SOC_STRAP_PITCH = 20
 
 # Taps

@@ -20,7 +20,7 @@ PINS_SCRIPT = pins
 GRID_SCRIPT = grid
 endif
 
-.PHONY: synth floorplan place cts route final views check-floorplan equiv picture top-ir clean-flow
+.PHONY: synth floorplan place cts route final views check-floorplan equiv picture top-ir flat-timing clean-flow
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD_DIR)/6_scan.odb
@@ -94,3 +94,13 @@ equiv: $(BUILD_DIR)/15_final.odb
 top-ir: $(BUILD_DIR)/15_final.odb
 	$(LAYOUT_COMMAND) flow/top_ir.tcl > $(LOGS)/top_ir.log 2>&1 || (tail -20 $(LOGS)/top_ir.log; exit 1)
 	grep "IR drop of" $(LOGS)/top_ir.log
+
+# Flat timing of the top with its lanes, from both levels' sign-off runs, one mode and corner a session
+FLAT_OUT = build/flat
+flat-timing:
+	mkdir -p $(FLAT_OUT)
+	for mode in func shift; do for corner in SS FF; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT) TOP_SIGNOFF=build/signoff/aoa_estimator \
+	  LANE_SIGNOFF=build/signoff/lane $(LAYOUT_COMMAND) flow/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 \
+	  || { tail -5 $(FLAT_OUT)/$${mode}_$$corner.log; exit 1; }; grep "^flat " $(FLAT_OUT)/$${mode}_$$corner.log; \
+	done; done

@@ -16,9 +16,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # M5 straps at 2.7 um, as in the lanes: the spine's cells draw the most current per area.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 2.7 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 5.4 -offset 1.08
-# M7 straps 2 um wide: at 0.544 um the drop along the M7 straps alone took the top past its
-# share of the IR limit.
-add_pdn_stripe -grid core -layer M7 -width 2.0 -spacing [expr {$strap_pitch / 2.0 - 2.0}] \
+# M7 straps at the kit's widest legal width (640 nm at most), set close: at a 20 um pitch the drop along
+# them alone took the top past its share of the IR limit.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2.0 - 0.544}] \
     -pitch $strap_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -3,11 +3,17 @@ Runs
 
 One line for each run that decided something; its record is beside this file.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the locked
-uncertainty, ideal clocks, after the placement stage's repair. Hold, overflow and
-DRC need the clock tree and routing, which no run has reached yet.
+uncertainty. Up to r03 it is the placement stage's, with ideal clocks. From r04
+on it is sign-off's on the routed design, worst over modes and corners, with the
+lane's figure first and the top's second; hold is the worst over the corners.
+Overflow is the global router's, DRC the detailed router's violations.
+``signoff.csv`` holds the figures of the last recorded sign-off runs.
 
 .. csv-table::
    :header: run, commit, stage, WNS core, TNS core, WNS in, hold, overflow, DRC, core um2, cells, decided
 
    r01, 147fa3d, placement, -61.0 ps, -45.1 ns, +191.8 ps, not run, not run, not run, "78,643", "161,039", which RTL paths to cut
    r02, 0b0b282, placement, +26.9 ps, 0, +200.7 ps, not run, not run, not run, "82,544", "175,807", placed timing met; base for the first full pass
+   r03, 5da248b, "placement, CI", +19.0 ps, 0, +221.3 ps, not run, not run, not run, "82,544", "175,930", flat equivalence out of budget: harden the lane
+   r04, ae3a3cc, sign-off, "+28.7 ps; -2,062 ps (shift, reset port)", "0; -8.1 ns (shift)", "in the setup figure", "+9.6 ps; +5.2 ps", not recorded, "0; 0", "82,544", "23,029 a lane; 35,395 top (synthesis)", "reset bounds, crossings, lane grid and port buffers mended"
+   r05, 275f7e5, sign-off, "+22.7 ps; TOP_SETUP", "0; 0", "in the setup figure", "+11.7 ps; TOP_HOLD", "1; 2,364", "0; 0", "81,939", "25,615 a lane; 47,060 top (placed)", "lane signed off; outline frozen; top's M7 straps widened for IR"
