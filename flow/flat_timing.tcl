@@ -40,13 +40,20 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5} {
 # Worst setup and hold over every path, and the paths that cross a lane's edge
 set failures 0
 foreach {kind delay} {setup max hold min} {
+    # One path a group comes back, so the worst is looked for among them.
     set paths [find_timing_paths -path_delay $delay -group_path_count 1]
     if {[llength $paths] == 0} {
         error "no $kind path was timed"
     }
-    set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
-    set start [get_full_name [[lindex $paths 0] startpoint]]
-    set end [get_full_name [[lindex $paths 0] endpoint]]
+    set worst [lindex $paths 0]
+    foreach path $paths {
+        if {[sta::time_sta_ui [$path slack]] < [sta::time_sta_ui [$worst slack]]} {
+            set worst $path
+        }
+    }
+    set slack [sta::time_sta_ui [$worst slack]]
+    set start [get_full_name [$worst startpoint]]
+    set end [get_full_name [$worst endpoint]]
     puts [format "flat %s %s %s: worst slack %.1f ps, %s to %s" $mode $corner $kind $slack $start $end]
     if {$slack < 0} {
         incr failures
