@@ -526,7 +526,7 @@ test and clocking           both       clock gates, reset synchronizers, spare c
 total                                                                                           80,000       180,021
 ==========================  =========  =======================================================  ===========  ===============
 
-The placed design has 200,750 cells, 47,060 in the top and 25,615 in each of the
+The placed design has 200,419 cells, 46,729 in the top and 25,615 in each of the
 six lanes. The growth over synthesis is the clock trees, hold buffers, port
 buffers and timing repair.
 

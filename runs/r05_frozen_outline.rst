@@ -1,8 +1,11 @@
 r05: frozen outline, both levels to sign-off
 ============================================
 
-Inputs: the frozen RTL and outline (core 326.322 x 251.100 um), the lane of
-commit 275f7e5 and the top of commit COMMIT_R05 (M7 straps every 3 um).
+Inputs: the frozen RTL and outline (core 326.322 x 251.100 um) at commit
+6d9ffc5, with the top's M7 straps every 3 um. The lane's sign-off run was made
+on the lane of commit 275f7e5. CI on a clean checkout of 6d9ffc5 streamed both
+levels to the same bytes as the layouts that were signed off (equal SHA-256 of
+each final.gds).
 Commands: ``make top`` (4 min 35 s for both levels, 8 threads), then
 ``signoff run signoff/lane.toml -j 4 --record`` and ``signoff run
 signoff/aoa_estimator.toml -j 4 --record``, one after the other, and
@@ -34,15 +37,15 @@ Results
 .. csv-table::
    :header: figure, lane, top
 
-   sign-off verdict, SIGNOFF PASS, TOP_VERDICT
-   "setup slack, worst mode and corner", +22.7 ps (func SS), TOP_SETUP
-   "hold slack, worst mode and corner", +11.7 ps (func FF), TOP_HOLD
+   sign-off verdict, SIGNOFF PASS, "SIGNOFF OPEN (power, ir, goals pending)"
+   "setup slack, worst mode and corner", +22.7 ps (func SS), +47.1 ps (func SS)
+   "hold slack, worst mode and corner", +11.7 ps (func FF), +13.8 ps (func FF)
    router violations, 0, 0
-   global route overflow, 1 track, "2,364 tracks, cleared by the detailed router"
+   global route overflow, 1 track, "2,266 tracks, cleared by the detailed router"
    IR drop VDD / VSS, 0.66% / 0.58% (sign-off), 1.32% / 1.36% (flow's own run)
    power on the workload (TT), 52.24 mW, not measured
-   idle cell power against full load, LANE_IDLE, not measured
-   cells placed, "25,615", "47,060"
+   idle cell power against full load, "0.87% (0.158 mW against 18.13 mW)", not measured
+   cells placed, "25,615", "46,729"
    die (um), 108.432 x 107.460, 330.642 x 255.420
 
 From the lane's report::
@@ -52,7 +55,19 @@ From the lane's report::
             drop/VDD pass 0.658 % (at most 1), 4.61 mV at u_snapshot.u_macro
     SIGNOFF PASS lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-TOP_EXCERPT
+From the top's report::
+
+    PASS  slack        36 of 36 items passed
+            setup/func/SS pass 0.047112 ns, u_angle_update.u_theta_cordic.ring[2][79] to ring[0][66]
+            hold/func/FF pass 0.013811 ns, u_formatter.m_axis_tdata[12] to u_order_test.candidate[0][31]/SI
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed (build/signoff/lane/report.json says PASS)
+    OPEN  power, ir    power.macro_mw: fakeram_256x64 must be a macro of the layout
+    SIGNOFF OPEN aoa_estimator (not signed off): 27 passed; open: power, ir, goals
+
+The flat timing run (``make flat-timing``) on both levels' sign-off netlists and
+parasitics gives +22.6 ps of setup at SS (inside lane 5) and +13.8 ps of hold at
+FF in func, and the shift mode meets both.
 
 Not checked, or open
 --------------------

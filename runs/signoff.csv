@@ -1,4 +1,21 @@
 name,figure,value
+aoa_estimator,bench_cycles_per_detection,6718
+aoa_estimator,bench_idle_end_ns,75662
+aoa_estimator,bench_idle_start_ns,73663
+aoa_estimator,bench_load_end_ns,73444
+aoa_estimator,bench_load_start_ns,17481
+aoa_estimator,cell_area_um2,6570.84
+aoa_estimator,core_area_um2,11101.5
+aoa_estimator,die_area_um2,84452.6
+aoa_estimator,excepted_endpoints,1036
+aoa_estimator,exceptions,8
+aoa_estimator,hold_slack_ns,0.013811
+aoa_estimator,max_delays_ns,0.833
+aoa_estimator,period_ns,0.833
+aoa_estimator,setup_slack_ns,0.047112
+aoa_estimator,synth_cells,35084
+aoa_estimator,timed_endpoints,33340
+aoa_estimator,wire_length_um,356050
 lane,bench_cycles_per_detection,6718
 lane,bench_idle_end_ns,75662
 lane,bench_idle_start_ns,73663
