@@ -15,5 +15,5 @@ Overflow is the global router's, DRC the detailed router's violations.
    r01, 147fa3d, placement, -61.0 ps, -45.1 ns, +191.8 ps, not run, not run, not run, "78,643", "161,039", which RTL paths to cut
    r02, 0b0b282, placement, +26.9 ps, 0, +200.7 ps, not run, not run, not run, "82,544", "175,807", placed timing met; base for the first full pass
    r03, 5da248b, "placement, CI", +19.0 ps, 0, +221.3 ps, not run, not run, not run, "82,544", "175,930", flat equivalence out of budget: harden the lane
-   r04, ae3a3cc, sign-off, "+28.7 ps; -2,062 ps (shift, reset port)", "0; -8.1 ns (shift)", "in the setup figure", "+9.6 ps; +5.2 ps", not recorded, "0; 0", "82,544", "23,029 a lane; 35,395 top (synthesis)", "reset bounds, crossings, lane grid and port buffers mended"
-   r05, 6d9ffc5, sign-off, "+22.7 ps; +47.1 ps", "0; 0", "in the setup figure", "+11.7 ps; +13.8 ps", "1; 2,266", "0; 0", "81,939", "25,615 a lane; 46,729 top (placed)", "lane signed off; outline frozen; top's M7 straps widened for IR"
+   r04, 8d5337f, sign-off, "+28.7 ps; -2,062 ps (shift, reset port)", "0; -8.1 ns (shift)", "in the setup figure", "+9.6 ps; +5.2 ps", not recorded, "0; 0", "82,544", "23,029 a lane; 35,395 top (synthesis)", "reset bounds, crossings, lane grid and port buffers mended"
+   r05, bdf81b0, sign-off, "+22.7 ps; +47.1 ps", "0; 0", "in the setup figure", "+11.7 ps; +13.8 ps", "1; 2,266", "0; 0", "81,939", "25,615 a lane; 46,729 top (placed)", "lane signed off; outline frozen; top's M7 straps widened for IR"

@@ -1,7 +1,7 @@
 r04: first full pass of both levels to GDS and sign-off
 =======================================================
 
-Inputs: commits 653280b to ae3a3cc, the lane hardened as a level of its own and
+Inputs: commits 653280b to 8d5337f, the lane hardened as a level of its own and
 placed six times in the top (see the specification's Hierarchy section), core
 327.7 x 251.9 um as in r02. Commands: ``make top`` (lane, then top, 8 threads,
 about 6 minutes for both levels), then ``signoff run signoff/lane.toml`` and

@@ -2,8 +2,8 @@ r05: frozen outline, both levels to sign-off
 ============================================
 
 Inputs: the frozen RTL and outline (core 326.322 x 251.100 um) at commit
-6d9ffc5, with the top's M7 straps every 3 um. The lane's sign-off run was made
-on the lane of commit 275f7e5. CI on a clean checkout of 6d9ffc5 streamed both
+bdf81b0, with the top's M7 straps every 3 um. The lane's sign-off run was made
+on the lane of commit 8cc1146. CI on a clean checkout of bdf81b0 streamed both
 levels to the same bytes as the layouts that were signed off (equal SHA-256 of
 each final.gds).
 Commands: ``make top`` (4 min 35 s for both levels, 8 threads), then
