@@ -9,6 +9,11 @@ SYNTH_COMMAND = $(SYNTH_TOOL) tools/synth.tcl
 # Layout: each stage is an OpenROAD Tcl script run in a fresh session
 LAYOUT_COMMAND = $(LAYOUT_TOOL) -exit -no_init
 
+# Layout commands of the tool's own, sourced by the stages that need them
+export ROUTED_REPAIR_SCRIPT = tools/routed_repair.tcl
+export WIRING_CHECK_SCRIPT = tools/wiring_check.tcl
+export TIMING_EXTRACTION_SCRIPT = tools/timing_extraction.tcl
+
 # Equivalence of the last netlist against the RTL
 EQUIV_COMMAND = tools/equiv.sh
 

@@ -1,0 +1,2 @@
+# Setup, hold and slew repair on the routed database, with the layout tool's own extraction between rounds
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $::env(HOLD_MARGIN)
