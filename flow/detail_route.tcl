@@ -5,6 +5,6 @@ load_stage 12_groute {slow fast} 1
 
 detailed_route -output_drc [stage_file route_drc rpt] -droute_end_iter $::env(ROUTE_ITERATIONS) \
     -or_seed 1 -verbose 1
-check_wiring
+source $::env(WIRING_CHECK_SCRIPT)
 
 save_stage 13_route

@@ -36,7 +36,7 @@ save_stage 15_final
 write_def [stage_file final def]
 write_verilog -remove_cells [concat $::env(TAPCELL_MASTER) $::env(FILL_CELLS)] [stage_file final v]
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+source $::env(TIMING_EXTRACTION_SCRIPT)
 report_clock_slack final 1
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > [stage_file final_paths txt]
 report_checks -path_delay min -group_path_count 5 -digits 1 >> [stage_file final_paths txt]

@@ -59,6 +59,11 @@ $(eval $(call STAGE_RULE,13_route,$(BUILD_DIR)/12_groute.odb,detail_route))
 $(eval $(call STAGE_RULE,14_eco,$(BUILD_DIR)/13_route.odb,route_eco))
 $(eval $(call STAGE_RULE,15_final,$(BUILD_DIR)/14_eco.odb,finish))
 
+# Stages that source commands kept in the tool layer
+$(BUILD_DIR)/13_route.odb: $(WIRING_CHECK_SCRIPT)
+$(BUILD_DIR)/14_eco.odb: $(ROUTED_REPAIR_SCRIPT) $(TIMING_EXTRACTION_SCRIPT)
+$(BUILD_DIR)/15_final.odb: $(TIMING_EXTRACTION_SCRIPT)
+
 $(BUILD_DIR)/final.def: $(BUILD_DIR)/15_final.odb
 	test -s $@ && touch $@
 

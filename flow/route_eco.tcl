@@ -4,9 +4,9 @@ source flow/common.tcl
 load_stage 13_route {slow fast} 1
 
 set_dont_use $::env(DONT_USE_CELLS)
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $::env(HOLD_MARGIN)
+source $::env(ROUTED_REPAIR_SCRIPT)
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+source $::env(TIMING_EXTRACTION_SCRIPT)
 report_clock_slack eco 1
 
 save_stage 14_eco

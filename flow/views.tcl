@@ -22,6 +22,6 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 source $::env(RC_FILE)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+source $::env(TIMING_EXTRACTION_SCRIPT)
 write_timing_model -library_name $::env(DESIGN)_$::env(VIEW) -cell_name $::env(DESIGN) \
     [stage_file $::env(DESIGN)_$::env(VIEW) lib]
