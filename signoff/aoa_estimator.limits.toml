@@ -2,19 +2,15 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 80,000 cells
-cells = 160000
+# ceiling: twice the spine's own 35,000 cells; the six lanes are a level of their own
+cells = 70000
 
+# top's share of the 3% drop, from its supply pins to the lanes' pins
 [limits]
-ir_drop_pct = 3.0
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
-
-[power.macro_mw]
-fakeram_256x64 = 1.5
-fakeregfile_64x64 = 1.0
-fakeregfile_128x64 = 1.0
 
 [timing]
 max_delay_ns = 0.833
@@ -80,3 +76,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_detection"
 max = 8192
+
+# outline frozen at RTL freeze: core 326.322 x 251.100 um at 56% start utilization, aspect 1.3
+[[goal]]
+figure = "die_area_um2"
+max = 84452.6

@@ -8,17 +8,6 @@ synth = "build/top/synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
-# The outline frozen at RTL freeze never grows
-[[goal]]
-figure = "die_area_um2"
-max = 84452.6
-
-# The specification's 3% of IR drop is shared out, because the drops of the levels add: 2% from the supply
-# pins to the lanes' pins, 1% inside a lane.
-[[goal]]
-figure = "ir_drop_pct"
-max = 2.0
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

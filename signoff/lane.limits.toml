@@ -1,17 +1,19 @@
-# Lane: budgets at its edge, from the top's spine
+# Steering lane, hardened once and placed six times: limits from the specification
 kind = "block"
 kit = "asap7"
 
-# planned size of one lane, corrected at the first synthesis
-cells = 24000
+# ceiling: twice the lane's own 23,000 cells
+cells = 46000
 
-# The specification's 3% is shared out: 1% inside the lane, 2% from the top's pins to the lane's
+# lane's share of the 3% drop, inside the lane from its supply pins
 [limits]
 ir_drop_pct = 1.0
 
+# M7 stays free over the lanes for the top's buses and straps
 [routing]
 top_layer = "M6"
 
+# memories at full rate
 [power.macro_mw]
 fakeram_256x64 = 1.5
 fakeregfile_64x64 = 1.0
@@ -20,6 +22,7 @@ fakeregfile_128x64 = 1.0
 [timing]
 max_delay_ns = 0.833
 
+# functional clocks
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
@@ -32,32 +35,9 @@ modes = ["func"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
 
+# scan shift, both clocks
 [[timing.clock]]
 name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
-
-# snapshot writes from the ingress
-[[timing.port]]
-name = "snap_*"
-modes = ["func"]
-input_ns = [0.0, 0.500]
-
-# commands, parameters and sums to and from the spine
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0

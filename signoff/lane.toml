@@ -8,6 +8,31 @@ synth = "build/lane/synth.v"
 def = "build/lane/final.def"
 gds = "build/lane/final.gds"
 
+# The lane's port budgets, from what the top's spine delivers and takes (the project's own, not locked)
+# snapshot writes from the ingress
+[[timing.port]]
+name = "snap_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+# commands, parameters and sums to and from the spine
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lane_func.sdc"]
