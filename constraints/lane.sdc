@@ -63,7 +63,9 @@ if {$sdc_mode eq "shift"} {
 } else {
     set input_delay 300
     set output_delay 400
-    set snapshot_delay 500
+    # The lane has no in_clk register, so the snapshot budget counts from its pin. It is set to what the top
+    # delivers, 568.5 ps in one top layout (Design review, HR-5), with 31.5 ps to spare.
+    set snapshot_delay 600
 }
 
 # Commands, parameters, amplitudes, calibration writes and control from the spine

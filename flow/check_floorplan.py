@@ -13,6 +13,8 @@ CHAIN_BALANCE = 0.10
 DENSITY_LIMIT = 75
 ROW_HEIGHT = 0.27
 PLACE_TOLERANCE = 0.01
+LANE_PIN_CLEARANCE = 2.0
+TOP_PIN_CORNER = 5.0
 LANES = 6
 BUFFERING = re.compile(r"^(BUF|INV|HB\d|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -296,10 +298,21 @@ def pin_side(place, die, unit):
     return edge[min(edge)] if min(edge) < 1.0 else "inside"
 
 
-def check_pins(layout, settings, level, die, check):
+def check_pins(layout, settings, level, die, macros, check):
     supply = LEVELS[level]["supply_layer"]
     routing = [f"M{index}" for index in range(metal(settings["MIN_ROUTING_LAYER"]),
                                               metal(settings["MAX_ROUTING_LAYER"]) + 1)]
+    # Pin windows along each edge: the lane's lie 2 um clear of the two stores beside its pin edge, the
+    # top's 5 um from the corners.
+    if level == "lane":
+        stores = {layout["components"][name][0]: box for name, box in macros.items()}
+        windows = {"south": (stores["fakeregfile_128x64"][2] + LANE_PIN_CLEARANCE,
+                             stores["fakeregfile_64x64"][0] - LANE_PIN_CLEARANCE)}
+    else:
+        windows = {"south": (die[0] + TOP_PIN_CORNER, die[2] - TOP_PIN_CORNER),
+                   "north": (die[0] + TOP_PIN_CORNER, die[2] - TOP_PIN_CORNER),
+                   "west": (die[1] + TOP_PIN_CORNER, die[3] - TOP_PIN_CORNER),
+                   "east": (die[1] + TOP_PIN_CORNER, die[3] - TOP_PIN_CORNER)}
     for name, (layers, place, _) in layout["pins"].items():
         if name in ("VDD", "VSS"):
             check.expect(layers == {supply}, f"supply pin {name} on {'/'.join(sorted(layers))}, wanted {supply}")
@@ -314,6 +327,10 @@ def check_pins(layout, settings, level, die, check):
         check.expect(side == rule[0] and len(layers) == 1 and layers <= set(rule[1]),
                      f"pin {name} on the {side} edge on {'/'.join(sorted(layers))}, "
                      f"wanted {rule[0]} on {'/'.join(rule[1])}")
+        along = place[0] / layout["units"] if side in ("south", "north") else place[1] / layout["units"]
+        low, high = windows.get(side, (None, None))
+        check.expect(low is None or low - PLACE_TOLERANCE <= along <= high + PLACE_TOLERANCE,
+                     f"pin {name} at {along:.3f} um along the {side} edge, outside its window {low:.3f} to {high:.3f}")
 
 
 def check_keepouts(macros, cells, layout, settings, core, check):
@@ -493,7 +510,7 @@ def main():
         check_lanes(macros, layout, masters, settings, core, check)
     check_keepouts(macros, cells, layout, settings, core, check)
 
-    check_pins(layout, settings, level, die, check)
+    check_pins(layout, settings, level, die, macros, check)
     check_layers(layout, vias, settings, level, check)
     check_chains(layout, masters, settings, level, recorded, lane_chains, check)
 
@@ -538,7 +555,7 @@ def check_chains(layout, masters, settings, level, recorded, lane_chains, check)
         found = source(net_of.get((inst, pin)))
         return found[1] if found and found[0] == "port" else None
 
-    flops = {name for name, item in components.items() if SCAN_FLOP.match(item[0]) and not name.startswith("spare_")}
+    flops = {name for name, item in components.items() if SCAN_FLOP.match(item[0])}
     lanes = {name for name, item in components.items() if item[0] == "lane"}
     lane_clock = {chain["clock"] for chain in lane_chains.values()}
     if level == "top":

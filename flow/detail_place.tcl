@@ -1,7 +1,7 @@
 # Repair of slew and load, legal placement, setup repair, and timing at placement
 
 source flow/common.tcl
-load_stage 9_spares
+load_stage 9_stitch
 
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -1,7 +1,7 @@
 # Scan chains stitched by location: in the top, chain 0 is in_clk alone and chains 1 to 15 run on core_clk
 
 source flow/common.tcl
-load_stage 7_global
+load_stage 8_spares
 
 set block [ord::get_db_block]
 
@@ -123,16 +123,37 @@ proc free_output {name} {
     }
 }
 
-# Each scan port moves along the south edge to below the flop it serves, so that the port paths stay short.
+# Each scan port moves along the south edge to below the flop it serves, so that the port paths stay short,
+# but never out of the level's pin window: the lane keeps its pins 2 um clear of the two stores beside its
+# pin edge, and the top keeps them 5 um from the corners.
+if {$::env(LEVEL) eq "lane"} {
+    foreach inst [$block getInsts] {
+        switch [[$inst getMaster] getName] {
+            fakeregfile_128x64 { set window_low [expr {[[$inst getBBox] xMax] + [microns 2.0]}] }
+            fakeregfile_64x64 { set window_high [expr {[[$inst getBBox] xMin] - [microns 2.0]}] }
+        }
+    }
+} else {
+    set window_low [expr {[[$block getDieArea] xMin] + [microns 5.0]}]
+    set window_high [expr {[[$block getDieArea] xMax] - [microns 5.0]}]
+}
 set used_tracks {}
 proc move_pin {name flop} {
     set block [ord::get_db_block]
     set pin [lindex [[$block findBTerm $name] getBPins] 0]
     set box [lindex [$pin getBoxes] 0]
     set track [microns 0.048]
+    set half_width [expr {([$box xMax] - [$box xMin]) / 2}]
+    set low [expr {(($::window_low + $half_width + $track - 1) / $track) * $track + [microns 0.012]}]
+    set high [expr {(($::window_high - $half_width) / $track) * $track + [microns 0.012] - $track}]
     set x [expr {([[$flop getBBox] xMin] / $track) * $track + [microns 0.012]}]
+    set x [expr {min(max($x, $low), $high)}]
+    set step [expr {4 * $track}]
     while {[lsearch -exact $::used_tracks $x] >= 0} {
-        set x [expr {$x + 4 * $track}]
+        if {$x + $step > $high} {
+            set step [expr {-$step}]
+        }
+        set x [expr {$x + $step}]
     }
     lappend ::used_tracks $x
     set width [expr {[$box xMax] - [$box xMin]}]
@@ -259,4 +280,4 @@ if {$::env(LEVEL) eq "lane"} {
 }
 close $chain_file
 
-save_stage 8_stitch
+save_stage 9_stitch

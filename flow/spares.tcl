@@ -1,11 +1,12 @@
-# Spare cells for later metal changes, near the solver and in every lane
+# Spare cells for later metal changes, placed before the stitch so that their flops join the scan chains
 
 source flow/common.tcl
-load_stage 8_stitch
+load_stage 7_global
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tie_master [$db findMaster $::env(TIE_LOW_CELL)]
+set scan_enable [[$block findBTerm scan_en] getNet]
 
 foreach {unit groups} $::env(SPARE_UNITS) {
     # Middle of the unit's placed cells
@@ -46,7 +47,8 @@ foreach {unit groups} $::env(SPARE_UNITS) {
         error "no clock net among the flops of $unit"
     }
 
-    # Each group has its own tie cell; every input is tied low and no output is connected.
+    # Each group has its own tie cell. Every data input is tied low and no output is connected, except that
+    # the flops shift with scan_en and the stitch puts them into the chains.
     for {set group 0} {$group < $groups} {incr group} {
         set prefix spare_${unit}_$group
         set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
@@ -57,8 +59,11 @@ foreach {unit groups} $::env(SPARE_UNITS) {
         foreach master_name $::env(SPARE_GROUP) {
             set spare [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}_$index]
             foreach iterm [$spare getITerms] {
-                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "CLK"} {
                     $iterm connect $unit_clock
+                } elseif {$pin eq "SE"} {
+                    $iterm connect $scan_enable
                 } elseif {[$iterm isInputSignal]} {
                     $iterm connect $tie_net
                 }
@@ -81,4 +86,4 @@ foreach {unit groups} $::env(SPARE_UNITS) {
 }
 global_connect
 
-save_stage 9_spares
+save_stage 8_spares

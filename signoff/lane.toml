@@ -9,11 +9,11 @@ def = "build/lane/final.def"
 gds = "build/lane/final.gds"
 
 # The lane's port budgets, from what the top's spine delivers and takes (the project's own, not locked)
-# snapshot writes from the ingress
+# snapshot writes from the ingress, budgeted at what the top delivers (Design review, HR-5)
 [[timing.port]]
 name = "snap_*"
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.600]
 
 # commands, parameters and sums to and from the spine
 [[timing.port]]
