@@ -86,11 +86,19 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 KLAYOUT ?= klayout
+
+# README picture of the level, drawn from its routed DEF (the top's also from the lane's)
 PICTURE_WIDTH ?= 1200
-picture: $(BUILD_DIR)/layout.png
-$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.gds flow/picture.py
-	PICTURE_GDS=$(BUILD_DIR)/final.gds PICTURE=$(abspath $@) PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	  $(KLAYOUT) -zz -r flow/picture.py > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+PICTURE_DIR ?= doc
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE = $(PICTURE_DIR)/$(if $(filter lane,$(LEVEL)),lane_layout,layout).png
+PICTURE_BLOCK_DEF = $(if $(filter top,$(LEVEL)),$(LANE_BUILD_DIR)/final.def)
+picture: $(PICTURE)
+$(PICTURE): $(BUILD_DIR)/final.def $(PICTURE_BLOCK_DEF) flow/picture.py
+	mkdir -p $(PICTURE_DIR) $(LOGS)
+	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_BLOCK_DEF=$(PICTURE_BLOCK_DEF) PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(PICTURE_PYTHON) flow/picture.py > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
+	tail -1 $(LOGS)/picture.log
 
 equiv: $(BUILD_DIR)/15_final.odb
 	$(EQUIV_COMMAND) $(BUILD_DIR)/final.v
