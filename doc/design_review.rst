@@ -201,7 +201,8 @@ planned for it.
        ρ·R1), and testing goes on after a rejected or flagged order. An order
        after a flagged one starts from the angles that the flagged order started
        with.
-     - order
+     - order (three equal targets with ρ = 0.4, and bins 20, 19 and 22, where
+       order 2 is flagged after one update and order 3 is kept), model tests
      - fixed
 
 Review of the two-level split

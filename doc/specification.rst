@@ -1074,8 +1074,9 @@ edges          coarse bins at 0, ±64, ±110, ±127 and −128, coincident targe
 malformed      bin count 0, truncated and too-long packets, an unknown packet
                type and an empty configuration between good detections
 order          a three-bin detection followed by a one-bin detection that
-               finishes first, three equal targets with ρ = 0.4, and two equal
-               targets one bin apart and 90° apart in phase
+               finishes first, three equal targets with ρ = 0.4, two equal
+               targets one bin apart and 90° apart in phase, and an order 2
+               that is flagged after one update, followed by a valid order 3
 calibration    a detection, then calibration and STEP_TOL writes, then the same
                snapshot again, which must use the new table
 reset          six detections of one to three bins for the reset runs

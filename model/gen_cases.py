@@ -324,7 +324,18 @@ def order_case():
     case.notes.append(("detect", "another three-bin, one-bin pair", 98))
     case.detect([30, 31], [(degrees_of_bin(30.0), 3000), (degrees_of_bin(31.0), 3000j)], noise=10, seed=35)
     case.notes.append(("detect", "two equal targets one FFT bin apart, 90 degrees apart at the array centre", 49))
+    bins, targets = flagged_second_order()
+    case.detect(bins, targets, noise=30, seed=36)
+    case.notes.append(("detect", "order 2 flagged after one update, then order 3 from order 2's start angles", 49))
     return case
+
+
+def flagged_second_order():
+    # Bin 19 puts the second target of order 2 in the first null of the first, on no source, so its amplitude
+    # is small and its first step long. The stronger source near bin 22 is not fitted yet, and that step lands
+    # the second target a few LSB from the first, where the next amplitude solve fails its pivot test. Order 3
+    # starts again from order 2's start angles, and its third target takes the source near bin 22.
+    return [20, 19, 22], [(degrees_of_bin(20.3), 3000), (degrees_of_bin(22.3), 6000j)]
 
 
 def calibration_case():

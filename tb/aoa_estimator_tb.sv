@@ -405,6 +405,32 @@ module aoa_estimator_tb;
                      beat[14:12], beat[17:15], beat[20:18]);
   endfunction
 
+  // Where the model flags order 2 after an update and keeps order 3 valid, the result must show that
+  // sequence itself: flag bits 010, an update before the flag, no residual for order 2, and order 3 run
+  // with a residual. The order run must hold at least one such detection.
+  int flagged_second_orders = 0;
+
+  function automatic void check_flagged_second_order(int d);
+    logic [63:0] expected;
+    logic [63:0] head;
+    logic [63:0] residuals;
+    bit shown;
+
+    expected = out_beat[RESULT_BEATS * d][63:0];
+    if (expected[29] || expected[25:24] != 2'd3 || expected[28:26] != 3'b010 || expected[17:15] == 3'd0) return;
+    head = got[0][63:0];
+    residuals = got[1][63:0];
+    shown = 1'b0;
+    if (head[28:26] != 3'b010) fail($sformatf("detection %0d: flagged orders %b, expected order 2 alone", d, head[28:26]));
+    else if (head[17:15] == 3'd0) fail($sformatf("detection %0d: order 2 was flagged before its first update", d));
+    else if (residuals[41:21] != 21'd0) fail($sformatf("detection %0d: flagged order 2 reports a residual", d));
+    else if (head[20:18] == 3'd0 || residuals[62:42] == 21'd0)
+      fail($sformatf("detection %0d: order 3 did not run to a residual after the flagged order 2", d));
+    else if (head[31:30] == 2'd0 || head[31:30] == 2'd2) fail($sformatf("detection %0d: kept order %0d", d, head[31:30]));
+    else shown = 1'b1;
+    if (shown) flagged_second_orders++;
+  endfunction
+
   function automatic void check_result();
     int d;
     bit match;
@@ -457,6 +483,7 @@ module aoa_estimator_tb;
       $display("  expected %s", beat0_fields(out_beat[RESULT_BEATS * d][63:0]));
       fail($sformatf("detection %0d result mismatch", d));
     end
+    check_flagged_second_order(d);
     det_seen[d] = 1'b1;
     result_cycle[results_seen] = packet_cycle;
     result_time[results_seen] = packet_time;
@@ -590,6 +617,8 @@ module aoa_estimator_tb;
   task automatic finish_run();
     core_cycles(600);
     if (beat_count != 0) fail($sformatf("result packet left unfinished after %0d beats", beat_count));
+    if (test_name == "order" && flagged_second_orders == 0)
+      fail("no result showed order 2 flagged after an update and a valid order 3");
     $display("%s: %0d results checked, %0d of %0d detections, %0d core cycles", test_name, results_seen,
              next_detection, detections, core_cycle);
     if (errors == 0) $display("BENCH PASS");
