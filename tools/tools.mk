@@ -13,6 +13,7 @@ LAYOUT_COMMAND = $(LAYOUT_TOOL) -exit -no_init
 export ROUTED_REPAIR_SCRIPT = tools/routed_repair.tcl
 export WIRING_CHECK_SCRIPT = tools/wiring_check.tcl
 export TIMING_EXTRACTION_SCRIPT = tools/timing_extraction.tcl
+export ECO_NETLIST_SCRIPT = tools/eco_netlist.tcl
 
 # Equivalence of the last netlist against the RTL
 EQUIV_COMMAND = tools/equiv.sh
