@@ -101,6 +101,12 @@ export LANE_SCAN_CHAINS = 2
 
 # Placement
 export PLACE_DENSITY = 0.70
+# The top's solver microprogram gets a region of its own at the east end of the spine, its cells padded by a
+# site each side, and the spine's cells are kept sparse along the lanes' edges during global placement.
+export MICROPROGRAM_PADDING = 1
+export MICROPROGRAM_UTILIZATION = 0.60
+export LANE_EDGE_WIDTH = 6.48
+export LANE_EDGE_DENSITY = 40
 export MAX_WIRE_LENGTH = 100
 # The lane routes up to M6, under the top's M7 straps and wires.
 export MIN_ROUTING_LAYER = M2
@@ -129,8 +135,14 @@ export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 30
 export HOLD_MARGIN = 10
 
-# Routing: capacity held back on each layer for the router's detours
+# Routing: capacity held back on each layer for the router's detours. The top holds back the platform's 25% on
+# M2 and M4 and 20% on the other layers: its detailed router routed the spine clean where the global router
+# had seen it overflow at more, and the lane keeps the values it was signed off with.
+ifeq ($(LEVEL),lane)
 export ROUTING_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2
+else
+export ROUTING_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.25 M5 0.2 M6 0.2 M7 0.2
+endif
 export ROUTE_ITERATIONS = 64
 
 # Finish

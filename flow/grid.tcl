@@ -14,8 +14,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # M5 straps at 2.7 um, as in the lanes: the spine's cells draw the most current per area.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 2.7 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 5.4 -offset 1.08
+# M6 straps only every 10.8 um, which leaves the spine's horizontal tracks to the lanes' buses. The M5 straps
+# are wider instead, because they now carry the current twice as far to the nearest M6 strap.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.6 -pitch 2.7 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 10.8 -offset 6.48
 # M7 straps at the kit's widest legal width (640 nm at most), set close: at a 20 um pitch the drop along
 # them alone took the top past its share of the IR limit.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2.0 - 0.544}] \
