@@ -116,14 +116,17 @@ else
 export MAX_ROUTING_LAYER = M7
 endif
 
-# Spare cells: one group is the list below, placed at the middle of each unit's cells (unit and groups)
+# Spare cells for the late changes, after global placement and before the stitch: one group is the list
+# below, placed at the middle of each unit's cells (unit and groups). The specification's Late changes section
+# derives the counts from the two changes' own cells.
 export TIE_LOW_CELL = TIELOx1_ASAP7_75t_L
 export SPARE_GROUP = SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
-  NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L AO22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L
+  NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L AO22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L \
+  XNOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L
 ifeq ($(LEVEL),lane)
-export SPARE_UNITS = u_mac 2
+export SPARE_UNITS = u_mac 6
 else
-export SPARE_UNITS = u_solver 4
+export SPARE_UNITS = u_solver 8 u_angle_update 4 u_order_test 6 u_sequencer.u_config 3
 endif
 
 # Clock tree
