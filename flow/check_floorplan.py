@@ -298,7 +298,7 @@ def pin_side(place, die, unit):
     return edge[min(edge)] if min(edge) < 1.0 else "inside"
 
 
-def check_pins(layout, settings, level, die, macros, check):
+def check_pins(layout, settings, level, die, check, macros=None):
     supply = LEVELS[level]["supply_layer"]
     routing = [f"M{index}" for index in range(metal(settings["MIN_ROUTING_LAYER"]),
                                               metal(settings["MAX_ROUTING_LAYER"]) + 1)]
@@ -510,7 +510,7 @@ def main():
         check_lanes(macros, layout, masters, settings, core, check)
     check_keepouts(macros, cells, layout, settings, core, check)
 
-    check_pins(layout, settings, level, die, macros, check)
+    check_pins(layout, settings, level, die, check, macros)
     check_layers(layout, vias, settings, level, check)
     check_chains(layout, masters, settings, level, recorded, lane_chains, check)
 

@@ -83,6 +83,7 @@ def main():
                         help="points that the start utilization may differ from the plan once the outline is frozen")
     parser.add_argument("--settings", default="flow/config.mk")
     parser.add_argument("--limits", default="signoff/aoa_estimator.limits.toml")
+    parser.add_argument("--lane-limits", default="signoff/lane.limits.toml")
     arguments = parser.parse_args()
 
     # Inputs: every flavour of the kit's cells is read, so that an SLVT cell is counted rather than unknown
@@ -95,8 +96,10 @@ def main():
         lane = read_def(arguments.lane_def)
         top_netlist = read_netlist(arguments.top_netlist or os.path.join(settings["TOP_BUILD_DIR"], "synth.v"))
         lane_netlist = read_netlist(arguments.lane_netlist or os.path.join(settings["LANE_BUILD_DIR"], "synth.v"))
-        with open(arguments.limits, "rb") as limits:
-            ceiling = int(tomllib.load(limits)["cells"])
+        ceilings = {}
+        for name, path in (("top", arguments.limits), ("lane", arguments.lane_limits)):
+            with open(path, "rb") as limits:
+                ceilings[name] = int(tomllib.load(limits)["cells"])
     except (OSError, ValueError, KeyError, IndexError, tomllib.TOMLDecodeError, subprocess.CalledProcessError) as error:
         print(f"FAIL cannot read the inputs: {error}")
         return 1
@@ -170,8 +173,8 @@ def main():
     # Cells against the plan, and against the ceiling of a level
     for name, cells, synth in (("top", top_cells, top_synth), ("lane", lane_cells, lane_synth)):
         count = sum(cells.values())
-        report(f"cells, {name}", str(count), f"synthesized {synth}, ceiling {ceiling} a level")
-        check.expect(count <= ceiling, f"the {name} holds {count} cells, above the ceiling of {ceiling}")
+        report(f"cells, {name}", str(count), f"synthesized {synth}, ceiling {ceilings[name]}")
+        check.expect(count <= ceilings[name], f"the {name} holds {count} cells, above the ceiling of {ceilings[name]}")
     report("cells, total", str(total), f"{total / PLANNED_CELLS:.2f} times the planned {PLANNED_CELLS}, "
            f"synthesized {top_synth + lanes * lane_synth}")
 
