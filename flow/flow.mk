@@ -117,3 +117,15 @@ flat-timing:
 	  LANE_SIGNOFF=build/signoff/lane $(LAYOUT_COMMAND) flow/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 \
 	  || { tail -5 $(FLAT_OUT)/$${mode}_$$corner.log; exit 1; }; grep "^flat " $(FLAT_OUT)/$${mode}_$$corner.log; \
 	done; done
+
+# Congestion map of the global route, a panel a routing layer, drawn with KLayout's Python
+.PHONY: congestion-map
+CONGESTION_MAP = $(BUILD_DIR)/congestion_map.png
+congestion-map: $(CONGESTION_MAP)
+$(BUILD_DIR)/congestion_map.txt: $(BUILD_DIR)/12_groute.odb flow/congestion_map.tcl $(STAGE_SCRIPTS)
+	$(LAYOUT_COMMAND) flow/congestion_map.tcl > $(LOGS)/congestion_map.log 2>&1 \
+	  || (tail -20 $(LOGS)/congestion_map.log; exit 1)
+$(CONGESTION_MAP): $(BUILD_DIR)/congestion_map.txt flow/congestion_map.py
+	CONGESTION_DUMP=$< CONGESTION_REPORT=$(BUILD_DIR)/congestion.rpt \
+	  CONGESTION_REPAIRED_REPORT=$(BUILD_DIR)/congestion_repaired.rpt CONGESTION_MAP=$@ \
+	  $(PICTURE_PYTHON) flow/congestion_map.py
