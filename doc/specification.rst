@@ -757,6 +757,13 @@ east end of each half is narrower than the rows' halo around a lane and holds no
 cells.
 
 The spine runs through the middle of the core and holds all of the top's logic.
+Two placement rules keep its routing inside the global router's capacity. The
+solver's microprogram, about 2,600 gates of decode between the program counter and
+the fetch register, needs far more wire than its cells take, so it is placed with
+those two registers in a region of its own at the east end of the spine, where few
+of the lanes' buses pass, sized so that its cells, padded by a site on each side,
+fill 60% of it. During global placement a band 6.48 µm deep along each lane edge is
+held to 40% density, because the lanes' buses run along it.
 From west to east it holds the ingress, the sequencer, the reduction and solver
 with the angle update beside them, and the formatter at the east end. The
 accumulator outputs and the broadcast of angles and amplitudes cross only the
@@ -812,9 +819,10 @@ scan_en, scan_in, scan_out    south edge                      M5      33
 ============================  ==============================  ======  =====
 
 All of a lane's signal pins are on its spine edge, placed between its two stores
-and 2 µm clear of each. The scan stitch then moves each scan pin to the end of its
-chain, which can bring it closer to a store (scan_in[0] stands 0.98 µm from the
-steering store). The lane's supply pins are its M6 straps.
+and 2 µm clear of each. The scan stitch then moves each scan pin toward the end of
+its chain, but never out of that window, and the top's pins stay 5 µm from the
+corners in the same way. The floorplan check fails a pin outside its window. The
+lane's supply pins are its M6 straps.
 
 ====================  ====================================  ======  =====
 lane pins             place                                 layer   count
@@ -840,8 +848,8 @@ lane   M5       straps on a 2.7 µm pitch
 lane   M6       straps on a 5.4 µm pitch, which are the lane's supply pins
 lane   M5       straps on a 2.4 µm pitch across each memory, to take up its M4 bars
 top    M1, M2   rails under the spine's cells
-top    M5       straps on a 2.7 µm pitch in the spine
-top    M6       straps on a 5.4 µm pitch in the spine
+top    M5       straps 0.216 µm wide on a 2.7 µm pitch in the spine
+top    M6       straps on a 10.8 µm pitch in the spine
 top    M7       straps 0.544 µm wide over the whole core, VDD and VSS alternating
                 1.5 µm apart, which are the block's supply pins
 =====  =======  ==================================================================
@@ -852,9 +860,14 @@ a 2.7 µm pitch in both levels, because in the lane the rails between straps
 5.4 µm apart dropped just over its share of the IR limit. The M7 straps are set
 close because they carry the lanes' current to the feed points, and the kit
 allows no M7 wider than 0.64 µm. With each rail every 20 µm, the top's drop with
-each lane at its measured power was 3.4%, most of it along M7, and every 3 µm it
-is 1.32% on VDD and 1.36% on VSS. The straps take about half of M7's tracks,
-which the top hardly uses for signals.
+each lane at its measured power was 3.4%, most of it along M7. The straps take
+about half of M7's tracks, which the top hardly uses for signals. The spine's M6
+straps stand only every 10.8 µm, because the lanes' buses need the spine's
+horizontal tracks (run r07), and its M5 straps are wider to carry the current
+twice as far to them. The flow's own drop run, with each lane at its measured
+power and the spine's cells at the timer's default activity, reads 1.45% on VDD
+and 1.43% on VSS. Sign-off's drop on the workload is 1.24% on VDD and 1.39% on
+VSS at the top, and 0.66% and 0.72% inside a lane (run r08).
 
 The SoC grid crosses the block with one horizontal M8 strap of each rail every
 20 µm, VDD and VSS half a pitch apart. The IR analysis feeds each rail where such
@@ -903,13 +916,18 @@ every bus on both sides of the lanes, so an input delay covers the spine
 register and its wire to the lane, and an output delay the wire back to the
 spine register. Each budget counts from the mean clock arrival at the lane's
 registers, and the time left inside the lane includes the setup uncertainty.
+The snapshot writes are the exception. The lane has no in_clk register, so their
+budget counts from the lane's pin at zero latency, and it is set to what the top
+delivers. In one top layout the ingress's write address reached lane 5 568.5 ps
+after the lane's in_clk edge, so the budget is 600 ps, and the flat timing run
+checks these paths across both levels.
 
 ============================  ========  ==============  =======  ===========
 lane ports                    clock     external delay  period   left inside
 ============================  ========  ==============  =======  ===========
 inputs from the spine         core_clk  300 ps          833 ps   508 ps
 outputs to the spine          core_clk  400 ps          833 ps   408 ps
-snapshot writes (snap_*)      in_clk    500 ps          1000 ps  470 ps
+snapshot writes (snap_*)      in_clk    600 ps          1000 ps  370 ps
 all ports in shift mode       both      2.5 ns          10 ns
 ============================  ========  ==============  =======  ===========
 
@@ -936,15 +954,16 @@ exception in the constraints carries its reason.
 Test and clock gating
 =====================
 
-All functional flip-flops are scanned. Each lane has two chains of 1,643
-flip-flops, and the top has 16 chains. No chain mixes clocks.
+All functional flip-flops and the spare flip-flops are scanned. Each lane has two
+chains of 1,649 flip-flops (six spares in each), and the top has 16 chains. No
+chain mixes clocks.
 
 =========  ========  ==============================================  ==============
 chains     clock     flip-flops                                      per chain
 =========  ========  ==============================================  ==============
 0          in_clk    all in_clk flip-flops                           1,326
-1 to 12    core_clk  one lane chain of 1,643, then 92 in the spine   1,735
-13 to 15   core_clk  spine flip-flops alone                          1,729 to 1,736
+1 to 12    core_clk  one lane chain of 1,649, then 93 in the spine   1,742
+13 to 15   core_clk  spine flip-flops alone                          1,742 to 1,745
 =========  ========  ==============================================  ==============
 
 Chain 2l + 1 + k enters lane l's chain k straight from its scan_in pin, and
@@ -958,7 +977,11 @@ Clock gates are ASAP7 ICG cells behind a wrapper, with scan_en on the test
 enable. Each lane, the solver, the reduction and the ingress datapath have a gate
 of their own, and synthesis infers more gates on register enables below them.
 Standard-cell power with clocks running and no detections must be 15% of full
-load or less, so the clock trunk above the unit gates is kept short.
+load or less, so the clock trunk above the unit gates is kept short. Measured on
+the workload's idle and load windows, the whole block's cells draw 9.2% (run r08).
+The lanes, each behind its gate, draw under 1% of their load power when idle, and
+the spine 61%, because the angle update, order test, sequencer, formatter and
+crossing have no gate of their own.
 
 
 RTL freeze
@@ -1005,13 +1028,64 @@ included. Configuration writes go to registers by address, so the change needs
 one register and a comparison in each lane. The lane that owns the channel is
 ``n mod 6`` at local channel ``n div 6``.
 
-For both changes, spare cells are placed after global placement. A group holds
-two scan flip-flops, two NAND2, two NOR2, two inverters and two AO22, with a tie
-cell that holds their inputs low. Each lane has two groups at the middle of its
-multiply-accumulate unit, and the top has four near the solver. The spare
-flip-flops hang on their unit's clock before the tree is built, so the tree's
-leaves there keep room for the flip-flops of the late changes. New flip-flops
-join existing clock leaves and scan chains.
+Both changes were written as patches on the frozen RTL before the base closed
+(``eco/eco1.patch`` and ``eco/eco2.patch``, with the model's and the testbench's
+changes), so that the base could be made ready for them. Synthesized on their
+own, their new logic is:
+
+======  =====  ==================================  =========  ==========
+change  level  unit                                cells      flip-flops
+======  =====  ==================================  =========  ==========
+ECO 1   top    solver                              about 110  11
+ECO 1   top    order test                          about 140  0
+ECO 1   top    angle update                        43         6
+ECO 1   top    sequencer                           17         0
+ECO 2   lane   lane control and MAC operand gates  37 a lane  6 a lane
+ECO 2   top    sequencer's register decode         38         1
+======  =====  ==================================  =========  ==========
+
+ECO 1 is about 310 cells and ECO 2 is 6 · 37 + 38 = 260 cells, each inside the
+bound of 400. A whole new synthesis of either patch changes thousands of cells,
+because synthesis maps the flat level anew, so a change must go in as an edit of
+the routed database that keeps every cell that still serves. ECO 1 keeps its half
+steps in the order test's candidate words, which are free while a context
+iterates. A first form with 72 new flip-flops for them came close to the bound.
+
+ECO 2 needs a path that the base lacks, a configuration write that reaches every
+lane while its clock gate is closed. The change adds it itself, inside its own
+cells. The sequencer sends the write as a calibration write with the unused lane
+code 7, and each lane's clock-gate enable gains one term for that code, so the
+base's RTL keeps its freeze.
+
+Spare cells are placed after global placement, before the scan stitch. A group
+holds two scan flip-flops, two NAND2, two NOR2, two inverters, two AO22 and two
+XNOR2, with a tie cell that holds their inputs low. The counts follow from the
+table above with about a factor of two for margin:
+
+===============================  =======  =================================
+unit                             groups   for
+===============================  =======  =================================
+lane, multiply-accumulate unit   6        ECO 2's six flip-flops and compares
+top, solver                      8        ECO 1's eleven flip-flops
+top, angle update                4        ECO 1's six flip-flops
+top, order test                  6        ECO 1's gates
+top, sequencer's configuration   3        both changes' decode, ECO 2's flip-flop
+===============================  =======  =================================
+
+The spare flip-flops hang on the clock that most of their unit's flip-flops use
+before the tree is built, so the tree's leaves there keep room for them. They
+shift with scan_en and sit in the scan chains from the start. A late change then
+only connects their D and Q and leaves every chain and its routing as it is,
+where a new flip-flop in a chain would cut a chain net and move a scan pin's
+timing. The price is two to three flip-flops in each chain that capture nothing
+useful until a change uses them. A new flip-flop that no spare serves is
+stitched in beside the chain flip-flop nearest to it.
+
+A trial of the change stage on the earlier base (``runs/eco_stage_trial.rst``)
+put ECO 1's netlist into the routed top with 487 new cells before repair,
+because the layout tool added inverters and tie cells of its own, and missed
+setup in the order test. Mapping the change onto the spare gates and shared tie
+cells is left to the change itself.
 
 
 Sizes and margins

@@ -19,3 +19,4 @@ Overflow is the global router's, DRC the detailed router's violations.
    r05, bdf81b0, sign-off, "+22.7 ps; +47.1 ps", "0; 0", "in the setup figure", "+11.7 ps; +13.8 ps", "1; 2,266", "0; 0", "81,939", "25,615 a lane; 46,729 top (placed)", "lane signed off; outline frozen; top's M7 straps widened for IR"
    r06, 3abcf0a, "sign-off power and drop only, on the r05 layouts", in r05, in r05, in r05, in r05, in r05, in r05, "81,939", in r05, "limits corrected: the top's power and drop run and pass (1.24%, 1.39%); idle share 9.3%"
    r07, b2cba3c, "global route, top", "+29.1 ps (top, flow)", 0, "+91.4 ps (top, flow)", "+10.2 ps (top, flow)", "7 (each with free tracks)", 0, "81,939", "46,729 top (placed, r05)", "microprogram region, sparse lane edges, M6 straps every 10.8 um, platform adjustments"
+   r08, d767359, sign-off, "+23.9 ps; +41.6 ps", "0; 0", "in the setup figure", "+12.2 ps; +9.3 ps", "0; 7 (each with free tracks)", "0; 0", "81,939", "25,707 a lane; 47,590 top (placed)", "both levels SIGNOFF PASS; base ready for the late changes"

@@ -4,32 +4,33 @@ aoa_estimator,bench_idle_end_ns,75662
 aoa_estimator,bench_idle_start_ns,73663
 aoa_estimator,bench_load_end_ns,73444
 aoa_estimator,bench_load_start_ns,17481
-aoa_estimator,cell_area_um2,6570.84
+aoa_estimator,cell_area_um2,6640.96
 aoa_estimator,core_area_um2,11101.5
 aoa_estimator,die_area_um2,84452.6
 aoa_estimator,excepted_endpoints,1036
 aoa_estimator,exceptions,8
-aoa_estimator,hold_slack_ns,0.013811
+aoa_estimator,hold_slack_ns,0.009323
 aoa_estimator,max_delays_ns,0.833
 aoa_estimator,period_ns,0.833
-aoa_estimator,setup_slack_ns,0.047112
-aoa_estimator,synth_cells,35084
-aoa_estimator,timed_endpoints,33340
-aoa_estimator,wire_length_um,356050
+aoa_estimator,power_mw,331.011
+aoa_estimator,setup_slack_ns,0.041565
+aoa_estimator,synth_cells,34976
+aoa_estimator,timed_endpoints,33424
+aoa_estimator,wire_length_um,367668
 lane,bench_cycles_per_detection,6718
 lane,bench_idle_end_ns,75662
 lane,bench_idle_start_ns,73663
 lane,bench_load_end_ns,73444
 lane,bench_load_start_ns,17481
-lane,cell_area_um2,3644.3
+lane,cell_area_um2,3657.99
 lane,core_area_um2,11190.4
 lane,die_area_um2,11652.1
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.01173
+lane,hold_slack_ns,0.012162
 lane,period_ns,0.833
-lane,power_mw,52.238
-lane,setup_slack_ns,0.022715
-lane,synth_cells,22856
-lane,timed_endpoints,14126
-lane,wire_length_um,132364
+lane,power_mw,52.2827
+lane,setup_slack_ns,0.023914
+lane,synth_cells,22881
+lane,timed_endpoints,14150
+lane,wire_length_um,131500
