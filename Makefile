@@ -6,7 +6,8 @@ LEVEL_FLOW = $(MAKE) -f flow/flow.mk
 include tools/tools.mk
 
 .PHONY: ci model-test cases bench lane top layout check-floorplan check-route check-targets early equiv \
-  signoff signoff-lane signoff-top check-idle-power pictures early-lane early-top equiv-lane equiv-top flat-timing
+  signoff signoff-lane signoff-top check-idle-power pictures early-lane early-top equiv-lane equiv-top flat-timing \
+  handoff
 
 # Reference model and its vectors
 model-test:
@@ -97,6 +98,10 @@ flat-timing: signoff-top
 	$(LEVEL_FLOW) LEVEL=top flat-timing
 
 signoff: signoff-top check-targets check-idle-power flat-timing four-state scan-shift
+
+# Views of the whole estimator for chip integration, into build/handoff/base
+handoff: top
+	$(LEVEL_FLOW) LEVEL=top handoff
 
 pictures: top
 	$(LEVEL_FLOW) LEVEL=lane picture

@@ -1,4 +1,4 @@
-# Estimator constraints (ps, fF), read through func.sdc, shift.sdc or flow.sdc
+# Estimator constraints (ps, fF), read through func.sdc, shift.sdc, flow.sdc or views.sdc
 
 if {![info exists sdc_mode]} {
     set sdc_mode flow
@@ -45,8 +45,11 @@ if {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
-# Outside drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Outside drivers and loads. The timing views are written without the driver, so that its delay cannot
+# enter the model's arcs, the clocks' included. The SoC times its own cells into each pin.
+if {$sdc_mode ne "views"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 set_load 10.0 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 

@@ -131,25 +131,79 @@ latencies are estimates from the pass schedule.
 Hand-off views
 ==============
 
-The build (``make top``) writes these views of the block.
+``make handoff`` writes the views that chip integration needs into
+``build/handoff/base``, from the final databases of both levels, and then checks
+them. The views are built and never committed. The GDS is a copy of the top's
+final stream, which already holds the lanes. Each corner's timing model and each
+mode's constraints come from a layout session of their own, on the routed top
+with the lanes' own Liberty of the same corner loaded.
 
-=======================================  ==================================================
-view                                     file
-=======================================  ==================================================
-layout, with the lanes' own GDS merged   ``build/top/final.gds``
-routed DEF                               ``build/top/final.def``
-netlist of the top                       ``build/top/final.v``
-netlist of the lane                      ``build/lane/final.v``
-abstract of the lane (LEF)               ``build/lane/lane.lef``
-timing of the lane, slow corner          ``build/lane/lane_slow.lib``
-timing of the lane, typical corner       ``build/lane/lane_typical.lib``
-timing of the lane, fast corner          ``build/lane/lane_fast.lib``
-constraints by mode                      ``constraints/`` (func and shift for each level)
-=======================================  ==================================================
+=================================  ===========================================  ====================================
+view                               file                                         corner or mode
+=================================  ===========================================  ====================================
+layout, lanes merged               ``aoa_estimator.gds``                        none
+abstract                           ``aoa_estimator.lef``                        none
+netlist, lane module first         ``aoa_estimator.v``                          none
+timing model                       ``aoa_estimator_slow.lib``                   SS, 0.63 V, 100 °C
+timing model                       ``aoa_estimator_typical.lib``                TT, 0.70 V, 25 °C
+timing model                       ``aoa_estimator_fast.lib``                   FF, 0.77 V, 0 °C
+parasitics of the top              ``aoa_estimator_{slow,typical,fast}.spef``   one RC corner, see below
+parasitics of one lane             ``lane_{slow,typical,fast}.spef``            one RC corner, see below
+constraints                        ``aoa_estimator_func.sdc``                   functional, scan_en held at 0
+constraints                        ``aoa_estimator_shift.sdc``                  scan shift, scan_en held at 1
+=================================  ===========================================  ====================================
+
+The abstract has the block's 235 signal pins where the routed DEF has them (131
+on the west edge, 67 on the east and 37 on the south) and its VDD and VSS pins
+on the M7 straps. It obstructs M1 to M7 over the whole block and leaves M8 and
+M9 free for the SoC grid.
+
+The timing models are written from ``constraints/views.sdc``. That is the
+functional mode with scan_en left free and without the BUFx4 driver on the
+inputs, so that no driver's delay can enter the arcs, the clocks' included. The
+SoC times its own cells into each pin. Only one corner is loaded in each
+session. With two loaded, the fast model was seen to take the slow corner's
+minimum period (799.5 ps instead of 434.1 ps for core_clk). Each lane is a cell
+of its own Liberty inside the model, so a port whose path ends at a lane is
+timed to that lane's own setup and hold. This holds for scan_in[1] to
+scan_in[12], which feed the lanes' chains directly, and for scan_en. Paths
+inside a lane are not in the model. They are covered by the lane's own
+sign-off and by the flat timing run. No output is driven from a lane.
+
+The models count every arc from the clock pins, including the block's own
+clock tree. At the slow corner, the tree is about 344 ps on core_clk and 222 ps
+on in_clk (``max_clock_tree_path``), so the clock-to-output of m_axis_tvalid is
+595 ps slow, 431 ps typical and 336 ps fast. The SoC's tree must be balanced
+against these latencies. The model gives scan_en the setup that its fanout
+needs (2.1 ns before core_clk at the slow corner), so scan_en must be timed in
+the shift mode and held constant in functional use.
+
+The kit's extraction rules have one RC corner, so the three SPEF of a level
+come from the same extraction and differ only in rounding. They carry grounded
+capacitance only, without coupling. Their total is about 10% above that of the
+sign-off extraction (71.6 pF against 65.3 pF over the top's nets, and 22.1 pF
+against 20.1 pF in a lane). The lane's SPEF is read once for each instance,
+u_lane0 to u_lane5.
+
+The two SDC files are written by the timer from the sign-off modes on the routed
+top at the slow corner. Each port budget keeps its reference pin, the register
+clock pin nearest the mean arrival of its clock, so the files must be read with
+the netlist given here. They also carry the BUFx4 driver and the 4 fF and 10 fF
+loads of the sign-off modes.
+
+The memories have a typical Liberty model only. Every corner's model therefore
+times them with their typical delays, derated by 10% either way, and the
+figures of the slow and fast models that rest on them are estimates.
+
+``flow/check_handoff.py``, run by the target, compares the abstract's pins
+(name, layer, edge and position) and size with the routed DEF. It checks that
+each Liberty has every port and the expected arcs for each one, that each
+output's clock-to-output and each clock's minimum period fall from slow to
+typical to fast, and that the netlist, SPEF and SDC files are complete. It was seen to
+fail on a fast model written with two corners loaded, a moved and a missing
+pin in the abstract, a missing hold arc and a swapped mode.
 
 Open items
 ==========
 
-A LEF and a Liberty view of the whole estimator for the SoC are not written yet,
-and neither are its parasitics (SPEF). Sign-off results, and what is not signed
-off yet, are in the README.
+Sign-off results, and what is not signed off yet, are in the README.

@@ -129,3 +129,51 @@ $(CONGESTION_MAP): $(BUILD_DIR)/congestion_map.txt flow/congestion_map.py
 	CONGESTION_DUMP=$< CONGESTION_REPORT=$(BUILD_DIR)/congestion.rpt \
 	  CONGESTION_REPAIRED_REPORT=$(BUILD_DIR)/congestion_repaired.rpt CONGESTION_MAP=$@ \
 	  $(PICTURE_PYTHON) flow/congestion_map.py
+
+# Hand-off views of the whole estimator from both levels' final layouts, one view, corner or mode a session.
+# The lane's SPEF is written in a session of its own, since the top's database holds the lane as a block.
+ifneq ($(LEVEL),lane)
+export HANDOFF_DIR ?= build/handoff/base
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+HANDOFF_TOP = $(TOP_BUILD_DIR)/15_final.odb flow/handoff.tcl flow/common.tcl $(TIMING_EXTRACTION_SCRIPT)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/aoa_estimator,.gds .lef .v) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/aoa_estimator_$(corner).lib \
+    $(HANDOFF_DIR)/aoa_estimator_$(corner).spef $(HANDOFF_DIR)/lane_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/aoa_estimator_$(mode).sdc)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	python3 flow/check_handoff.py $(HANDOFF_DIR) $(TOP_BUILD_DIR)/final.def
+
+$(HANDOFF_DIR)/aoa_estimator.gds: $(TOP_BUILD_DIR)/final.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# The netlist holds the lane's module ahead of the top's, so that the six instances link.
+$(HANDOFF_DIR)/aoa_estimator.v: $(LANE_BUILD_DIR)/final.v $(TOP_BUILD_DIR)/final.v
+	mkdir -p $(HANDOFF_DIR)
+	cat $^ > $@
+
+$(HANDOFF_DIR)/aoa_estimator.lef: $(HANDOFF_TOP)
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_VIEW=lef $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 \
+	  || (tail -20 $(HANDOFF_LOGS)/lef.log; exit 1)
+
+$(HANDOFF_DIR)/aoa_estimator_%.lib $(HANDOFF_DIR)/aoa_estimator_%.spef: $(HANDOFF_TOP) $(LANE_BUILD_DIR)/lane_%.lib \
+  constraints/views.sdc constraints/aoa_estimator.sdc
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_VIEW=corner HANDOFF_CORNER=$* $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF_LOGS)/corner_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_LOGS)/corner_$*.log; exit 1)
+
+$(HANDOFF_DIR)/aoa_estimator_%.sdc: $(HANDOFF_TOP) constraints/%.sdc constraints/aoa_estimator.sdc $(BLOCK_LIBS_SLOW)
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_VIEW=mode HANDOFF_MODE=$* $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF_LOGS)/mode_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_LOGS)/mode_$*.log; exit 1)
+
+$(HANDOFF_DIR)/lane_%.spef: $(LANE_BUILD_DIR)/15_final.odb flow/handoff.tcl $(TIMING_EXTRACTION_SCRIPT)
+	mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_VIEW=lane HANDOFF_CORNER=$* $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF_LOGS)/lane_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_LOGS)/lane_$*.log; exit 1)
+endif
