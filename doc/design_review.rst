@@ -386,3 +386,18 @@ cause or a reason for none.
        the spare gates and the existing tie cells (``runs/eco_stage_trial.rst``).
      - the change's frozen check
      - open, for ECO 1
+   * - FR-7
+     - Two mutants survived every run of the bench: a partial-product bit of
+       the lane's formation multiplier (``rtl/lane_formation.sv``, line 95) and
+       stages 1 to 6 dropped from the lane's busy term (``rtl/lane.sv``, line
+       146), which holds its clock gate open.
+     - medium
+     - The first now fails a detection added to the edges run, whose calibration
+       word puts one channel's derivative just below a rounding point, so the
+       bit moves the result. The second cannot be seen at any port: the pass
+       walker issues commands in unbroken runs of at least 32, so whenever
+       stages 1 to 6 hold a command with no new one arriving, the later stages
+       hold the gate open too. A proof on the real pass walker says so, and it
+       fails when the arriving command is left free.
+     - edges run, ``model/tests/test_derivative_edge.py``, ``make proofs``
+     - fixed; the second is equivalent

@@ -1144,7 +1144,8 @@ mixed          one-, two- and three-bin detections with register and
                calibration writes in mid-stream
 edges          coarse bins at 0, ±64, ±110, ±127 and −128, coincident targets,
                an all-zero snapshot, a strong and a weak target, gains at the
-               16-bit bound
+               16-bit bound, and one channel whose derivative lies just below
+               a rounding point
 malformed      bin count 0, truncated and too-long packets, an unknown packet
                type and an empty configuration between good detections
 order          a three-bin detection followed by a one-bin detection that

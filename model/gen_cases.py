@@ -272,6 +272,20 @@ def edges_case():
         case.detect([coarse], [(scene.grid_degrees(u), strong)], samples=element_snapshot(tiny, u, strong))
         case.saturating.add(case.key_of_last)
     case.notes.append(("detect", "two strong detections on the one-LSB table", 98))
+
+    # A derivative at its rounding point. At bin 10's start angle this word puts channel 93's unrounded
+    # derivative (Q part) less than 128 above a multiple of 2^21, with bit 7 set in e_i times the low four
+    # bits of kappa, so a fault in lane 3's low partial-product sum moves the derivative by one LSB. The
+    # snapshot has signal on that channel alone, so the sums keep that LSB.
+    channel = 93
+    interval = angle.bin_to_u(10) >> 11
+    case.configure([(channel * 32 + interval, lane.pack_cal_word(22320, -1888, 22322, 758))],
+                   "configuration: channel %d, interval %d at the derivative's rounding point" % (channel, interval))
+    samples_i = np.zeros(lane.CHANNELS, dtype=np.int64)
+    samples_i[channel] = 4096
+    case.detect([10], [], samples=(samples_i, np.zeros(lane.CHANNELS, dtype=np.int64)))
+    case.rounding_edge = (case.key_of_last, channel)
+    case.notes.append(("detect", "one detection with signal on channel %d alone" % channel, 49))
     return case
 
 
