@@ -18,6 +18,14 @@ cases:
 	python3 -m model.gen_bin_table
 	python3 -m model.gen_solver_program
 
+# Formal proofs of the project's own (mutants that no port can see)
+.PHONY: proofs
+proofs:
+	mkdir -p build/formal
+	sby -f -d build/formal/lane_busy tests/formal/lane_busy.sby > build/formal/lane_busy.log 2>&1 \
+	  || { tail -5 build/formal/lane_busy.log; exit 1; }
+	tail -1 build/formal/lane_busy.log
+
 # Testbench on the RTL, with coverage and mutants
 bench:
 	signoff run signoff/aoa_estimator.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
@@ -76,7 +84,7 @@ equiv-top: top
 	$(LEVEL_FLOW) LEVEL=top equiv
 
 # The README's test command; its parts are independent once the layout is built, so it runs with make -j
-ci: model-test bench check-floorplan check-targets check-route early equiv
+ci: model-test proofs bench check-floorplan check-targets check-route early equiv
 
 # Every check of both levels, the lane first
 signoff-lane: lane

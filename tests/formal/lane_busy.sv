@@ -1,0 +1,64 @@
+// Proof that the lane's busy term needs no stage 1 to 6: the clock gate never depends on them (mutant 101)
+module busy_harness
+  import aoa_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       start,
+  input  logic       start_ctx,
+  input  logic       start_slot,
+  input  logic [1:0] start_phase,
+  input  logic [1:0] start_order,
+  input  logic       other_enable,
+  input  logic       read_first
+);
+  localparam int DEPTH = 21;
+
+  logic cmd_valid, cmd_ctx, cmd_slot, tag_valid, busy_walker, phase_end, phase_end_ctx;
+  logic [2:0] cmd_type;
+  logic [1:0] cmd_j, cmd_k;
+  logic [4:0] cmd_m;
+  logic [12:0] tag;
+
+  sequencer_issue u_issue (
+    .clk(clk), .rst(rst), .start(start), .start_ctx(start_ctx), .start_slot(start_slot),
+    .start_phase(start_phase), .start_order(start_order), .busy(busy_walker), .phase_end(phase_end),
+    .phase_end_ctx(phase_end_ctx), .cmd_valid(cmd_valid), .cmd_ctx(cmd_ctx), .cmd_type(cmd_type),
+    .cmd_j(cmd_j), .cmd_k(cmd_k), .cmd_m(cmd_m), .cmd_slot(cmd_slot), .tag_valid(tag_valid), .tag(tag)
+  );
+
+  // channel pipeline valid bits and table_first as lane.sv has them; the gate is a clock enable here
+  logic [DEPTH:1] valid;
+  logic table_first;
+  logic busy, busy_late, clock_enable;
+
+  assign busy_late = |valid[DEPTH:7];
+  assign busy = table_first || (|valid[6:1]) || busy_late;
+  assign clock_enable = rst || busy || cmd_valid || other_enable;
+
+  // start in reset, as the core reset synchronizer does
+  logic first = 1'b1;
+  always_ff @(posedge clk) first <= 1'b0;
+  always_comb if (first) assume (rst);
+
+  initial valid = '0;
+  initial table_first = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (clock_enable) begin
+      valid <= {valid[DEPTH - 1:1], cmd_valid};
+      table_first <= valid[7] && read_first;
+      if (rst) begin
+        valid <= '0;
+        table_first <= 1'b0;
+      end
+    end
+  end
+
+  // Wherever the dropped term would decide the gate, the late stages already hold it open.
+  always_comb begin
+    if (!rst && !cmd_valid && !other_enable) begin
+      assert (busy == busy_late);
+    end
+  end
+endmodule
