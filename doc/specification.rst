@@ -1030,7 +1030,8 @@ one register and a comparison in each lane. The lane that owns the channel is
 
 Both changes were written as patches on the frozen RTL before the base closed
 (``eco/eco1.patch`` and ``eco/eco2.patch``, with the model's and the testbench's
-changes), so that the base could be made ready for them. Synthesized on their
+changes), so that the base could be made ready for them. ECO 2's patch applies on
+top of ECO 1's, because the delivered revision holds both. Synthesized on their
 own, their new logic is:
 
 ======  =====  ==================================  =========  ==========

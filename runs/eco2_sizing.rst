@@ -181,3 +181,66 @@ so the figures above are synthesized cells, and the spare-cell mapping is by
 hand. Sign-off's gate-level runs were not part of this run. The specification's
 list of cases and its Late changes section still describe the change as
 planned.
+
+On top of ECO 1
+---------------
+
+The delivered revision holds both changes, so ``eco/eco2.patch`` is now defined
+against the base with ``eco/eco1.patch`` applied, and it no longer applies to
+the base alone. Its first lines say so. The two patches go on a copy of the
+tree in that order, each with ``patch -p1``, and each change keeps its own patch.
+
+Only one hunk had clashed, the import line of ``model/gen_cases.py``, to which
+ECO 1 adds ``worst_case_passes``. The RTL, testbench, interface and model hunks
+are otherwise the ones written against the base. The vectors were made again by
+``model/gen_cases.py`` on the combined tree. The calibration case's stimulus and
+expected results did not change. Only the pass counts in its description grew,
+by ECO 1's residual passes (144 to 166 for the three-bin fit, 19 to 25 for the
+one-bin fits).
+
+Function on the combined tree, with 3 threads:
+
+.. csv-table::
+   :header: check, command, result
+
+   model, ``python3 -m pytest -q model/tests``, 66 passed
+   "lock, design, bench", "``signoff run signoff/aoa_estimator.toml --only lock,design,bench -j 3``", "PASS, 12 runs (at most 12)"
+   calibration run, the same, "28 of 28 detections checked, 61,638 core cycles"
+   sustained workload, the same, "7,866 cycles per detection, against 8,192"
+
+Review of the change's cases
+----------------------------
+
+The cases were then read against the interface (EXCLUDED_CHANNEL, register
+writes and resets) and the specification's Late changes section, without the
+RTL. All of them stay in the calibration run.
+
+.. csv-table::
+   :header: required case, as written, added
+
+   "interferer on one channel, that channel excluded, equal to the fit with the channel removed", "channel 77 on a three-bin and a one-bin detection, each fit checked against the model with that channel's sample and calibration zeroed", none
+   reset value, "two detections before any write, each shown to differ with channel 77 excluded, and a write before the core reset of the reset run", "the one-bin detection must differ with any of the 192 channels excluded, so a register that comes out of reset with any channel excluded fails"
+   "a write while detections are in flight", "the testbench fails if either detection ahead of the write has left before the write was taken, and the model shows both would differ with the write applied", none
+   "channels 0, 31, 32 and 191", "each excluded in turn (with 100 and 129), each fit equal to the fit with that channel removed", "each fit must also differ from the fit with the previous channel still removed, because every write replaces the one before it"
+   enable off, "index 192, and channel 77 with the enable clear, each shown to differ from an exclusion", none
+
+The testbench compares every result with the model, so the two added checks live
+on the model's side: ``model/gen_cases.py`` refuses to write the vectors if a
+detection cannot tell the difference. Each was seen to fail once on bad input.
+Marking the detection that already has channel 77 excluded for the first check
+stops the generator with "result does not show channel 77 excluded", and naming
+the channel itself as the previous one stops it with "result does not show the
+earlier exclusion gone". On two broken copies of the lane RTL the bench fails
+where the checks say it must:
+
+.. csv-table::
+   :header: broken copy, failing detections of the calibration run (of 28)
+
+   "lane 0 leaves reset with its local channel 0 excluded (channel 0)", "all 18 fitted before the first write, the two reset-value detections of the change included"
+   "a lane takes an excluded-channel write only when it owns the channel, so an earlier exclusion stays in its own lane", "from the channel 0 detection on, where channel 77 was still out (stopped after 5 errors)"
+
+The core reset of the reset run holds as well: each of its six detections
+would differ with the write it receives before the reset (channel 100) still in
+force. Coverage and mutants were not run on the combined tree, and neither was
+the late-change stage. That stage applies one patch to the committed tree, so
+for this change it must apply ``eco/eco1.patch`` first.
