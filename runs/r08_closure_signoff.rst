@@ -89,3 +89,11 @@ reads the same 9.3 ps. The snapshot writes (HR-5) are covered
 by the flat run's worst setup path of +23.4 ps, which lies inside lane 3. The
 DRC check ran on 177 of the top's 884 windows, as sign-off chooses them. The
 memories' power rests on their typical-only models and is an estimate.
+
+``make signoff`` from a clean checkout of commit 254567c (SIGNOFF_JOBS=6) then
+rebuilt both levels and repeated all of the above in 69 minutes: SIGNOFF PASS at
+the lane (28 passed) and the top (31 passed), the record check within 2% of the
+figures above, idle share 9.16%, the same flat timing to the picosecond, and the
+four-state, scan shift and target checks passing. A CI run on a clean checkout
+of d767359 took 22.5 minutes and streamed both levels to the same bytes as the
+layouts signed off here.
