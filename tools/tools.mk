@@ -14,6 +14,7 @@ export ROUTED_REPAIR_SCRIPT = tools/routed_repair.tcl
 export WIRING_CHECK_SCRIPT = tools/wiring_check.tcl
 export TIMING_EXTRACTION_SCRIPT = tools/timing_extraction.tcl
 export ECO_NETLIST_SCRIPT = tools/eco_netlist.tcl
+export ECO_ROUTED_REPAIR_SCRIPT = tools/eco_repair.tcl
 
 # Equivalence of the last netlist against the RTL
 EQUIV_COMMAND = tools/equiv.sh
