@@ -68,6 +68,198 @@ close $spare_file
 
 source $::env(ECO_NETLIST_SCRIPT)
 
+# New gates go onto free cells where one stands near: a base cell of the same function that the change
+# removed, which keeps its name and place, or a spare gate, which keeps its own. Spare AO22 cells serve as
+# AND2 (second pair left tied low) and as OR2 (inputs doubled).
+set reuse_distance [microns $::env(ECO_REUSE_DISTANCE)]
+set spare_pins {
+    INV {INVx2 {A A Y Y}}
+    NAND2 {NAND2x1 {A A B B Y Y}}
+    NOR2 {NOR2x1 {A A B B Y Y}}
+    XNOR2 {XNOR2x1 {A A B B Y Y}}
+    AO22 {AO22x1 {A1 A1 A2 A2 B1 B1 B2 B2 Y Y}}
+    AND2 {AO22x1 {A A1 B A2 Y Y}}
+    OR2 {AO22x1 {A {A1 A2} B {B1 B2} Y Y}}
+}
+
+proc function_of {master} {
+    regsub {x[0-9p]+(f|_ASAP7).*$} $master {} function
+    return $function
+}
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set free_cells {}
+dict for {name cell} $base_cells {
+    if {[$block findInst $name] eq "NULL" && ![string match SDF* [lindex $cell 0]]} {
+        dict set free_cells $name [list removed [function_of [lindex $cell 0]] {*}$cell]
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_* $name] && ![string match *_tie $name] && [[output_pin $inst] getNet] eq "NULL"
+            && ![string match SDF* [[$inst getMaster] getName]]} {
+        dict set free_cells $name [list spare [[$inst getMaster] getName] [$inst getLocation]]
+    }
+}
+
+set pairs {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_cells $name]} {
+        continue
+    }
+    set function [function_of [[$inst getMaster] getName]]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    dict for {free cell} $free_cells {
+        lassign $cell kind free_function
+        if {$kind eq "removed"} {
+            if {$free_function ne $function || $width > [[[ord::get_db] findMaster [lindex $cell 2]] getWidth]} {
+                continue
+            }
+            lassign [lindex $cell 3] fx fy
+        } else {
+            if {![dict exists $spare_pins $function]
+                    || ![string match "[lindex [dict get $spare_pins $function] 0]_*" $free_function]} {
+                continue
+            }
+            lassign [lindex $cell 2] fx fy
+        }
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance <= $reuse_distance} {
+            lappend pairs [list $distance $name $free]
+        }
+    }
+}
+
+set reused {removed 0 spare 0}
+set done {}
+foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance name free
+    if {[dict exists $done $name] || [dict exists $done $free]} {
+        continue
+    }
+    dict set done $name 1
+    dict set done $free 1
+    set inst [$block findInst $name]
+    set cell [dict get $free_cells $free]
+    if {[lindex $cell 0] eq "removed"} {
+        lassign $cell kind function master location orient
+        $inst rename $free
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+    } else {
+        set spare [$block findInst $free]
+        $spare setDoNotTouch 0
+        foreach {pin spare_pins_of} [lindex [dict get $spare_pins [function_of [[$inst getMaster] getName]]] 1] {
+            set net [[$inst findITerm $pin] getNet]
+            [$inst findITerm $pin] disconnect
+            foreach spare_pin $spare_pins_of {
+                [$spare findITerm $spare_pin] disconnect
+                if {$net ne "NULL"} {
+                    [$spare findITerm $spare_pin] connect $net
+                }
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    dict incr reused [lindex $cell 0]
+}
+puts "Reuse: [dict get $reused removed] removed base cells and [dict get $reused spare] spare gates take new gates"
+
+# A register that the change reads far from its own place gets a copy on a free spare flop of its unit, the
+# one nearest the new cells that read it. The copy shares the register's D and clock, so it holds the same
+# value, and it takes over those new cells, which else hang behind the base's buffers at the end of a long
+# wire. The spare keeps its name and its place in the chain.
+proc clock_root {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|CKINV|HB\d)} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+foreach register $::env(ECO_COPY_REGISTERS) {
+    set flop [$block findInst $register]
+    if {$flop eq "NULL"} {
+        error "no register $register to copy"
+    }
+    set readers {}
+    set nets [list [[$flop findITerm QN] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || $inst eq $flop} {
+                continue
+            }
+            if {![dict exists $base_cells [$inst getName]] || [string match spare_* [$inst getName]]} {
+                lappend readers $iterm
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[output_pin $inst] getNet]
+            }
+        }
+    }
+    if {[llength $readers] == 0} {
+        continue
+    }
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $readers {
+        lassign [[$iterm getInst] getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+    set x [expr {$x_sum / [llength $readers]}]
+    set y [expr {$y_sum / [llength $readers]}]
+    set unit [lindex [split $register .] 0]
+    set copy NULL
+    set best inf
+    foreach inst [$block getInsts] {
+        if {![string match spare_${unit}_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]
+                || ![string match spare_* [[[$inst findITerm D] getNet] getName]]
+                || [clock_root $inst] ne [clock_root $flop]} {
+            continue
+        }
+        lassign [$inst getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best} {
+            set copy $inst
+            set best $distance
+        }
+    }
+    if {$copy eq "NULL"} {
+        puts "Copy: no free spare flop for $register"
+        continue
+    }
+    [$copy findITerm D] disconnect
+    [$copy findITerm D] connect [[$flop findITerm D] getNet]
+    set output [[$copy findITerm QN] getNet]
+    foreach iterm $readers {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    puts "Copy: [$copy getName] holds $register for [llength $readers] new pins"
+}
+
 # The change replaced some constrained cells, so the constraints are read again.
 read_constraints
 set_propagated_clock [all_clocks]
@@ -201,12 +393,13 @@ close $chain_in
 close $chain_out
 
 # The change ties every constant pin with a tie cell of its own. A new tie within ECO_TIE_SHARE of a tie of
-# the same kind hands its loads over and goes, which saves most of them. Spare ties stay with their spares.
+# the same kind, spare ties included, hands its loads over and goes, which saves most of them. A tie takes
+# at most ECO_TIE_LOADS pins, so that its wire stays short.
 set share_distance [microns $::env(ECO_TIE_SHARE)]
 set ties {}
 set new_ties {}
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
         continue
     }
     if {[dict exists $base_cells [$inst getName]]} {
@@ -215,6 +408,17 @@ foreach inst [$block getInsts] {
         lappend new_ties $inst
     }
 }
+# Loads of a tie, leaving out the spare cells beside it
+proc tie_loads {tie} {
+    set loads 0
+    foreach iterm [[[output_pin $tie] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![string match spare_* [[$iterm getInst] getName]]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 set shared 0
 foreach tie $new_ties {
     set output [lindex [$tie getITerms] [lsearch -exact [lmap iterm [$tie getITerms] { $iterm isOutputSignal }] 1]]
@@ -222,7 +426,8 @@ foreach tie $new_ties {
     set nearest NULL
     set best $share_distance
     foreach candidate $ties {
-        if {[$candidate getMaster] ne [$tie getMaster]} {
+        if {[$candidate getMaster] ne [$tie getMaster]
+                || [tie_loads $candidate] >= $::env(ECO_TIE_LOADS)} {
             continue
         }
         lassign [centre $candidate] cx cy
@@ -250,7 +455,80 @@ foreach tie $new_ties {
 }
 puts "Ties: $shared of [llength $new_ties] new ties shared"
 
-# Only new and resized cells move: every other cell is held where the base had it.
+# The layout tool places some base cells that it gave a new function near their new loads. Those that still
+# fit go back to their own place when that is within ECO_REUSE_DISTANCE, since a moved cell counts against
+# the change's bound.
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} {
+        continue
+    }
+    lassign [dict get $base_cells $name] master location orient
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    if {$location ne [$inst getLocation] && [$inst getPlacementStatus] ne "FIXED"
+            && abs($new_x - $x) + abs($new_y - $y) <= $reuse_distance
+            && [[$inst getMaster] getWidth] <= [[[ord::get_db] findMaster $master] getWidth]} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr restored
+    }
+}
+puts "Restored: $restored base cells back at their own places"
+
+# Base cells that the change left as they were, in master and place, and that share no signal net with a
+# new cell. Repairs hold them under dont_touch, so that only the change and the cells at its edge are sized.
+proc held_cells {} {
+    upvar ::base_cells base_cells
+    set block [ord::get_db_block]
+    set edge {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $base_cells [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                foreach other [$net getITerms] {
+                    dict set edge [[$other getInst] getName] 1
+                }
+            }
+        }
+    }
+    set cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $base_cells $name] && ![dict exists $edge $name] && ![$inst isDoNotTouch]} {
+            lassign [dict get $base_cells $name] master location
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+                lappend cells $inst
+            }
+        }
+    }
+    return $cells
+}
+
+# The change's logic comes unbuffered and at the smallest sizes. It is sized on estimated wires before it is
+# placed for good. Setup repair only sizes, swaps pins and changes threshold voltage, and never sizes down,
+# because each buffer it adds counts against the change's bound.
+if {$::env(ECO_REPAIR)} {
+    set held [held_cells]
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+    set_dont_use $::env(DONT_USE_CELLS)
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 1
+    repair_design
+    repair_timing -setup -sequence size,swap,vt_swap -skip_size_down -setup_margin $::env(ECO_SETUP_MARGIN)
+    report_worst_slack -max -digits 1
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+}
+
+# Only new cells and cells that grew move: every other cell is held where the base had it.
 set held 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -258,8 +536,8 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [dict get $base_cells $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
-            && [$inst getPlacementStatus] ne "FIXED"} {
+    if {[[$inst getMaster] getWidth] <= [[[ord::get_db] findMaster $master] getWidth]
+            && $location eq [$inst getLocation] && [$inst getPlacementStatus] ne "FIXED"} {
         $inst setPlacementStatus LOCKED
         incr held
     }
@@ -306,6 +584,11 @@ proc count_changes {stage} {
     }
     puts [format "%s cells %-8s %6d" $stage removed [dict get $changes removed]]
     puts $summary [format "cells %-8s %6d" removed [dict get $changes removed]]
+    # Sign-off pairs cells by name, so a spare flop renamed to its register counts as added as well.
+    set bound [expr {[llength [dict get $changes added]] + [dict size $::spare_names]
+        + [llength [dict get $changes moved]]}]
+    puts [format "%s cells %-8s %6d of %d" $stage bound $bound $::env(ECO_CELL_BOUND)]
+    puts $summary [format "cells %-8s %6d of %d" bound $bound $::env(ECO_CELL_BOUND)]
     foreach kind {added resized moved} {
         foreach inst [dict get $changes $kind] {
             puts $summary "$kind [$inst getName] [[$inst getMaster] getName]"
@@ -346,12 +629,21 @@ detailed_route -output_drc [stage_file ${eco}_route_drc rpt] -droute_end_iter $:
     -or_seed 1 -verbose 1
 source $::env(WIRING_CHECK_SCRIPT)
 
-# The change's new logic comes unbuffered, so the routed repair of the base runs on it too.
+# Routed repair of the change's own cells, the rest of the base held as before
 if {$::env(ECO_REPAIR)} {
     set_dont_use $::env(DONT_USE_CELLS)
     source $::env(TIMING_EXTRACTION_SCRIPT)
     report_clock_slack ${eco}_routed 1
-    source $::env(ROUTED_REPAIR_SCRIPT)
+    set held [held_cells]
+    foreach inst $held {
+        $inst setDoNotTouch 1
+        $inst setPlacementStatus LOCKED
+    }
+    source $::env(ECO_ROUTED_REPAIR_SCRIPT)
+    foreach inst $held {
+        $inst setDoNotTouch 0
+        $inst setPlacementStatus [lindex [dict get $base_cells [$inst getName]] 3]
+    }
 }
 
 # Filler, supplies and a last check that every signal net is wired

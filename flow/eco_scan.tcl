@@ -37,36 +37,45 @@ if {$scan_enable eq "NULL"} {
 }
 
 # New registers by unit, and the clock net that most flops of each unit use
+proc unit_flops {unit} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match DFFHQN* [[$inst getMaster] getName]] && [string match "$unit.*" [$inst getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
 set new_registers {}
-set clock_users {}
-foreach inst [$block getInsts] {
-    if {![string match DFFHQN* [[$inst getMaster] getName]]} {
-        continue
+set unit_clocks {}
+foreach {unit groups} $::env(SPARE_UNITS) {
+    set clock_users {}
+    foreach inst [unit_flops $unit] {
+        dict incr clock_users [[$inst findITerm CLK] getNet]
+        if {![dict exists $base_flops [$inst getName]]} {
+            dict lappend new_registers $unit [$inst getName]
+        }
     }
-    set name [$inst getName]
-    set unit [lindex [split $name .] 0]
-    dict incr clock_users $unit,[[$inst findITerm CLK] getNet]
-    if {![dict exists $base_flops $name]} {
-        dict lappend new_registers $unit $name
+    set unit_clock NULL
+    set most 0
+    dict for {net users} $clock_users {
+        if {$users > $most} {
+            set unit_clock $net
+            set most $users
+        }
     }
+    dict set unit_clocks $unit $unit_clock
 }
 
 # New registers on their unit's main clock take the unit's spare flops, which sit on that clock. Each such
 # register gets the spare's master, so that the pair differs only in name.
 set spare_file [open [stage_file eco_spares txt] w]
 set spare_masters {}
+set taken {}
 foreach {unit groups} $::env(SPARE_UNITS) {
     if {![dict exists $new_registers $unit]} {
         continue
-    }
-    set unit_clock NULL
-    set most 0
-    dict for {key users} $clock_users {
-        lassign [split $key ,] user_unit net
-        if {$user_unit eq $unit && $users > $most} {
-            set unit_clock $net
-            set most $users
-        }
     }
     set spares {}
     for {set group 0} {$group < $groups} {incr group} {
@@ -82,12 +91,13 @@ foreach {unit groups} $::env(SPARE_UNITS) {
         if {[llength $spares] == 0} {
             break
         }
-        if {[[[$block findInst $name] findITerm CLK] getNet] ne $unit_clock} {
+        if {[[[$block findInst $name] findITerm CLK] getNet] ne [dict get $unit_clocks $unit]} {
             continue
         }
         lassign [lindex $spares 0] spare master_name
         set spares [lrange $spares 1 end]
         dict set spare_masters $name $master_name
+        dict set taken $spare $name
         puts $spare_file "$spare $name"
     }
 }
@@ -125,6 +135,36 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 close $register_file
+
+# Spare cells that the change leaves free stay in its netlist as the base has them, tied low, flops on their
+# unit's clock and in their chains, so that the layout tool keeps them and the chains keep their order.
+foreach {unit groups} $::env(SPARE_UNITS) {
+    for {set group 0} {$group < $groups} {incr group} {
+        set prefix spare_${unit}_$group
+        set tie [odb::dbInst_create $block [$db findMaster $::env(TIE_LOW_CELL)] ${prefix}_tie]
+        set low [odb::dbNet_create $block ${prefix}_low]
+        [$tie findITerm L] connect $low
+        set index 0
+        foreach master_name $::env(SPARE_GROUP) {
+            set name ${prefix}_$index
+            incr index
+            if {[dict exists $taken $name]} {
+                continue
+            }
+            set spare [odb::dbInst_create $block [$db findMaster $master_name] $name]
+            foreach iterm [$spare getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "CLK"} {
+                    $iterm connect [dict get $unit_clocks $unit]
+                } elseif {$pin eq "SE"} {
+                    $iterm connect $scan_enable
+                } elseif {$pin ne "SI" && [$iterm isInputSignal]} {
+                    $iterm connect $low
+                }
+            }
+        }
+    }
+}
 
 proc output_net {flop} {
     set qn [$flop findITerm QN]
