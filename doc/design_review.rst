@@ -382,8 +382,10 @@ cause or a reason for none.
        cells, over the bound of 400, because the layout tool added 91 inverters
        and 77 tie cells of its own, and missed setup in the order test.
      - high
-     - None in the base beyond its spares. The change must map its logic onto
-       the spare gates and the existing tie cells (``runs/eco_stage_trial.rst``).
+     - None in the base beyond its spares. The change stage now maps new gates
+       onto spare and freed cells, shares tie cells and repairs by sizing alone:
+       385 cells added or moved on the closed top, but setup at SS misses by
+       118 ps in the solver's operand read (``runs/eco1_fit.rst``).
      - the change's frozen check
      - open, for ECO 1
    * - FR-7
