@@ -21,9 +21,19 @@ link_design $::env(DESIGN)
 
 read_sdc -read_dir $::env(SDC_DIR) -read_dir /opt/signoff $::env(FLOW_SDC)
 
-synthesize -stages $::env(SYNTH_STAGES)
+# A late change builds its operators as the base's run did, from the choices that run wrote (synthesize -like)
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -stages $::env(SYNTH_STAGES) {*}$like
 
 report_cell_usage -flat
 report_wns
 report_tns
 write_netlist -flat -paths $::env(SYNTH_NETLIST)
+
+# How the operators were built, for a later change's run (report_choices)
+if {[info exists ::env(SYNTH_CHOICES)] && $::env(SYNTH_CHOICES) ne ""} {
+    report_choices > $::env(SYNTH_CHOICES)
+}
