@@ -1,10 +1,16 @@
-# A late change on a routed base, run from the project's root: make -f flow/eco.mk ECO=eco1 eco
-# The patched RTL is synthesized in a copy of the tree, and the base's database is never written.
+# A late change on a routed base, run from the project's root:
+#   make -f flow/eco.mk ECO=eco1                  ECO 1 on the base's top
+#   make -f flow/eco.mk ECO=eco2 ECO_LEVEL=lane   ECO 2 on the base's lane, with the lane's views
+#   make -f flow/eco.mk ECO=eco2                  ECO 2 on the ECO 1 top, which then holds the changed lanes
+# The patched RTL is synthesized in a copy of the tree, and the base's databases are never written.
+
+ECO ?= eco1
+ECO_LEVEL ?= top
+export LEVEL = $(ECO_LEVEL)
 
 include flow/config.mk
 include tools/tools.mk
 
-ECO ?= eco1
 # ECO 2 goes on the ECO 1 revision, so its copy takes both patches in turn
 ifeq ($(ECO),eco2)
 ECO_PATCHES = eco/eco1.patch eco/eco2.patch
@@ -12,10 +18,24 @@ else
 ECO_PATCHES = eco/$(ECO).patch
 endif
 export ECO
+ifeq ($(ECO_LEVEL),lane)
+export BUILD_DIR = build/$(ECO)_lane
+export ECO_BASE_DIR ?= $(LANE_BUILD_DIR)
+export ECO_BASE_STAGE ?= 15_final
+else ifeq ($(ECO),eco2)
+export BUILD_DIR = build/$(ECO)
+export ECO_BASE_DIR ?= build/eco1
+export ECO_BASE_STAGE ?= 16_eco1
+# the top of ECO 2 holds the lanes that ECO 2 changed
+export LANE_BUILD_DIR = build/eco2_lane
+else
+export BUILD_DIR = build/$(ECO)
 export ECO_BASE_DIR ?= $(TOP_BUILD_DIR)
 export ECO_BASE_STAGE ?= 15_final
-ECO_TREE ?= build/$(ECO)_tree
-export BUILD_DIR = build/$(ECO)
+endif
+ECO_TREE ?= $(BUILD_DIR)_tree
+# Synthesis builds the operators as the base level's own synthesis did, so that the netlists differ little
+ECO_SYNTH_LIKE ?= $(ECO_BASE_DIR)/synth_choices.txt
 export SYNTH_NETLIST = $(BUILD_DIR)/synth.v
 export ECO_NETLIST = $(BUILD_DIR)/eco_netlist.v
 # Cells that a change may add or move, from the specification's Late changes section
@@ -25,30 +45,31 @@ export ECO_TIE_SHARE ?= 10
 export ECO_TIE_LOADS ?= 8
 # New gates take a free cell of their function (removed from the base, or a spare) within this many um
 export ECO_REUSE_DISTANCE ?= 20
-# Registers whose new readers stand far from them, each copied on a spare flop near those readers
-ifeq ($(ECO),eco1)
-export ECO_COPY_REGISTERS ?= u_solver.context_id$$_DFFE_PP_
-else
+# Registers whose new readers stand far from them, each copied on a spare flop near those readers (none)
 export ECO_COPY_REGISTERS ?=
-endif
 # Repair of the change's own cells, before and after routing (1), or none (0)
 export ECO_REPAIR ?= 1
 # Setup slack in ps that the repair on estimated wires aims for, as the routed wires will take some
 export ECO_SETUP_MARGIN ?= 40
 LOGS = $(BUILD_DIR)/logs
+# the top's stream takes the lanes' own
+BLOCK_GDS = $(if $(filter top,$(ECO_LEVEL)),$(LANE_BUILD_DIR)/final.gds)
+BLOCK_VIEWS = $(if $(filter top,$(ECO_LEVEL)),$(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST) $(BLOCK_LIBS_TYPICAL) $(BLOCK_LEFS))
 
-.PHONY: eco eco-synth
-eco: $(BUILD_DIR)/final.def
+.PHONY: eco eco-synth eco-views
+eco: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 eco-synth: $(SYNTH_NETLIST)
+eco-views: $(BUILD_DIR)/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN)_slow.lib $(BUILD_DIR)/$(DESIGN)_fast.lib \
+  $(BUILD_DIR)/$(DESIGN)_typical.lib
 
-# Patched copy of the committed tree, synthesized by its own flow against the base's lane views
-$(SYNTH_NETLIST): $(ECO_PATCHES) $(RTL_FILES) tools/synth.tcl flow/config.mk
+# Patched copy of the committed tree, synthesized by its own flow (a top against the lane views it holds)
+$(SYNTH_NETLIST): $(ECO_PATCHES) $(RTL_FILES) tools/synth.tcl flow/config.mk $(BLOCK_VIEWS) $(ECO_SYNTH_LIKE)
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE) $(LOGS)
 	git archive HEAD | tar -x -C $(ECO_TREE)
 	for patch_file in $(ECO_PATCHES); do patch -d $(ECO_TREE) -p1 < $$patch_file || exit 1; done > $(LOGS)/patch.log
-	$(MAKE) -C $(ECO_TREE) -f flow/flow.mk LEVEL=top BUILD_DIR=$(abspath $(BUILD_DIR)) \
-	  LANE_BUILD_DIR=$(abspath $(LANE_BUILD_DIR)) THREADS=$(THREADS) synth
+	$(MAKE) -C $(ECO_TREE) -f flow/flow.mk LEVEL=$(ECO_LEVEL) BUILD_DIR=$(abspath $(BUILD_DIR)) \
+	  LANE_BUILD_DIR=$(abspath $(LANE_BUILD_DIR)) SYNTH_LIKE=$(abspath $(ECO_SYNTH_LIKE)) THREADS=$(THREADS) synth
 
 # The change's netlist with the base's scan flops and chains
 $(ECO_NETLIST): $(SYNTH_NETLIST) $(ECO_BASE_DIR)/final.v $(ECO_BASE_DIR)/scan_chains.txt flow/eco_scan.tcl \
@@ -56,8 +77,23 @@ $(ECO_NETLIST): $(SYNTH_NETLIST) $(ECO_BASE_DIR)/final.v $(ECO_BASE_DIR)/scan_ch
 	$(LAYOUT_COMMAND) flow/eco_scan.tcl > $(LOGS)/eco_scan.log 2>&1 || (tail -20 $(LOGS)/eco_scan.log; exit 1)
 
 $(BUILD_DIR)/16_$(ECO).odb: $(ECO_NETLIST) $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb flow/eco_change.tcl \
-  $(ECO_NETLIST_SCRIPT) $(WIRING_CHECK_SCRIPT) $(ECO_ROUTED_REPAIR_SCRIPT) $(TIMING_EXTRACTION_SCRIPT) flow/common.tcl
+  $(ECO_NETLIST_SCRIPT) $(WIRING_CHECK_SCRIPT) $(ECO_ROUTED_REPAIR_SCRIPT) $(TIMING_EXTRACTION_SCRIPT) flow/common.tcl \
+  $(BLOCK_VIEWS)
 	$(LAYOUT_COMMAND) flow/eco_change.tcl > $(LOGS)/16_$(ECO).log 2>&1 || (tail -20 $(LOGS)/16_$(ECO).log; exit 1)
 
 $(BUILD_DIR)/final.def: $(BUILD_DIR)/16_$(ECO).odb
 	test -s $@ && touch $@
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/stream.py $(BLOCK_GDS)
+	STREAM_DEF=$(BUILD_DIR)/final.def STREAM_GDS=$@ STREAM_BLOCKS="$(BLOCK_GDS)" \
+	  $(KLAYOUT) -zz -r flow/stream.py > $(LOGS)/stream.log 2>&1 || (tail -20 $(LOGS)/stream.log; exit 1)
+
+# The changed lane's abstract and timing views, one corner a session
+$(BUILD_DIR)/$(DESIGN).lef: $(BUILD_DIR)/16_$(ECO).odb flow/views.tcl
+	VIEWS_STAGE=16_$(ECO) VIEW=lef $(LAYOUT_COMMAND) flow/views.tcl > $(LOGS)/view_lef.log 2>&1 \
+	  || (tail -20 $(LOGS)/view_lef.log; exit 1)
+$(BUILD_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/16_$(ECO).odb flow/views.tcl
+	VIEWS_STAGE=16_$(ECO) VIEW=$* $(LAYOUT_COMMAND) flow/views.tcl > $(LOGS)/view_$*.log 2>&1 \
+	  || (tail -20 $(LOGS)/view_$*.log; exit 1)
+
+KLAYOUT ?= klayout

@@ -73,6 +73,7 @@ foreach {unit groups} $::env(SPARE_UNITS) {
 set spare_file [open [stage_file eco_spares txt] w]
 set spare_masters {}
 set taken {}
+set free_spares {}
 foreach {unit groups} $::env(SPARE_UNITS) {
     if {![dict exists $new_registers $unit]} {
         continue
@@ -99,6 +100,49 @@ foreach {unit groups} $::env(SPARE_UNITS) {
         dict set spare_masters $name $master_name
         dict set taken $spare $name
         puts $spare_file "$spare $name"
+    }
+    dict set free_spares $unit $spares
+}
+# A new register outside every spare unit takes a free spare flop of a unit on its own clock.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match DFFHQN* [[$inst getMaster] getName]] || [dict exists $base_flops $name]
+            || [dict exists $spare_masters $name]} {
+        continue
+    }
+    set in_unit 0
+    foreach {unit groups} $::env(SPARE_UNITS) {
+        if {[string match "$unit.*" $name]} {
+            set in_unit 1
+        }
+    }
+    if {$in_unit} {
+        continue
+    }
+    foreach {unit groups} $::env(SPARE_UNITS) {
+        if {![dict exists $free_spares $unit]} {
+            set spares {}
+            for {set group 0} {$group < $groups} {incr group} {
+                set index 0
+                foreach master_name $::env(SPARE_GROUP) {
+                    if {[string match SDF* $master_name]} {
+                        lappend spares [list spare_${unit}_${group}_$index $master_name]
+                    }
+                    incr index
+                }
+            }
+            dict set free_spares $unit $spares
+        }
+        set spares [dict get $free_spares $unit]
+        if {[llength $spares] == 0 || [[$inst findITerm CLK] getNet] ne [dict get $unit_clocks $unit]} {
+            continue
+        }
+        lassign [lindex $spares 0] spare master_name
+        dict set free_spares $unit [lrange $spares 1 end]
+        dict set spare_masters $name $master_name
+        dict set taken $spare $name
+        puts $spare_file "$spare $name"
+        break
     }
 }
 close $spare_file

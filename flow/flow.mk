@@ -5,6 +5,8 @@ include tools/tools.mk
 
 export SYNTH_NETLIST = $(BUILD_DIR)/synth.v
 export SYNTH_STAGES = $(BUILD_DIR)/synth_stages
+# how synthesis built its operators, which a late change's synthesis follows
+export SYNTH_CHOICES = $(BUILD_DIR)/synth_choices.txt
 LOGS = $(BUILD_DIR)/logs
 SDC_FILES = $(wildcard constraints/*.sdc)
 STAGE_SCRIPTS = flow/common.tcl flow/config.mk

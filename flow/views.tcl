@@ -3,7 +3,8 @@
 
 source flow/common.tcl
 set_thread_count $::env(THREADS)
-read_db [stage_file 15_final odb]
+# A late change's level gives its own final stage
+read_db [stage_file [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "15_final"}] odb]
 
 if {$::env(VIEW) eq "lef"} {
     write_abstract_lef -bloat_occupied_layers [stage_file $::env(DESIGN) lef]
