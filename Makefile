@@ -105,7 +105,7 @@ check-idle-power: signoff-top
 flat-timing: signoff-top
 	$(LEVEL_FLOW) LEVEL=top flat-timing
 
-signoff: signoff-top check-targets check-idle-power flat-timing four-state scan-shift
+signoff: signoff-top check-targets check-idle-power flat-timing four-state scan-shift signoff-eco
 
 # Views of the whole estimator for chip integration, into build/handoff/base
 handoff: top
@@ -122,3 +122,64 @@ SCAN_SHIFT_LANE ?= build/lane
 .PHONY: scan-shift
 scan-shift:
 	$(SCAN_SHIFT_COMMAND) $(SCAN_SHIFT_TOP) $(SCAN_SHIFT_LANE)
+
+# Late changes on the base's routed databases: ECO 1 on the top, ECO 2 on the lane and then on the ECO 1 top.
+# The revision with late changes is build/eco2 with six of build/eco2_lane.
+ECO_FLOW = $(MAKE) -f flow/eco.mk
+.PHONY: eco eco1 eco2 eco2-lane equiv-eco signoff-eco signoff-eco1 signoff-eco2 signoff-eco2-lane \
+  check-targets-eco check-idle-power-eco flat-timing-eco four-state-eco scan-shift-eco handoff-eco
+
+eco1: top
+	$(ECO_FLOW) ECO=eco1 eco
+
+eco2-lane: lane
+	$(ECO_FLOW) ECO=eco2 ECO_LEVEL=lane eco eco-views
+
+eco2: eco1 eco2-lane
+	$(ECO_FLOW) ECO=eco2 eco
+
+eco: eco2
+
+# Each changed level's netlist against its patched RTL
+equiv-eco: eco
+	$(ECO_FLOW) ECO=eco1 eco-equiv
+	$(ECO_FLOW) ECO=eco2 ECO_LEVEL=lane eco-equiv
+	$(ECO_FLOW) ECO=eco2 eco-equiv
+
+signoff-eco1: eco1
+	signoff run signoff/eco1.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco1
+
+signoff-eco2-lane: eco2-lane
+	signoff run signoff/eco2_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco2_lane
+
+signoff-eco2: eco2 signoff-eco2-lane
+	signoff run signoff/eco2.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco2
+
+check-targets-eco: eco
+	python3 flow/check_targets.py build/eco2/final.def build/eco2_lane/final.def
+
+check-idle-power-eco: signoff-eco2
+	signoff run signoff/eco2_lane.toml --only power $(IDLE_WINDOW) -j $(SIGNOFF_JOBS) --out build/signoff/eco2_lane.idle
+	signoff run signoff/eco2.toml --only power $(IDLE_WINDOW) -j $(SIGNOFF_JOBS) --out build/signoff/eco2.idle
+	python3 flow/check_idle_power.py --top-load build/signoff/eco2/report.json \
+	  --top-idle build/signoff/eco2.idle/report.json --lane-load build/signoff/eco2_lane/report.json \
+	  --lane-idle build/signoff/eco2_lane.idle/report.json
+
+flat-timing-eco: signoff-eco2
+	$(LEVEL_FLOW) LEVEL=top flat-timing FLAT_OUT=build/flat_eco FLAT_TOP_SIGNOFF=build/signoff/eco2 \
+	  FLAT_LANE_SIGNOFF=build/signoff/eco2_lane
+
+# four-state reset on the patched RTL of the revision
+four-state-eco: eco
+	cd build/eco2_tree && $(MAKE) four-state
+
+scan-shift-eco: eco
+	SCAN_SHIFT_OUT=build/scan_eco $(SCAN_SHIFT_COMMAND) build/eco2 build/eco2_lane
+
+signoff-eco: signoff-eco1 signoff-eco2 check-targets-eco check-idle-power-eco flat-timing-eco four-state-eco \
+  scan-shift-eco equiv-eco
+
+# Views of the revision with late changes, into build/handoff/eco
+handoff-eco: eco
+	$(LEVEL_FLOW) LEVEL=top handoff HANDOFF_DIR=build/handoff/eco TOP_BUILD_DIR=build/eco2 HANDOFF_TOP_STAGE=16_eco2 \
+	  LANE_BUILD_DIR=build/eco2_lane HANDOFF_LANE_STAGE=16_eco2

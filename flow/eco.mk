@@ -45,6 +45,8 @@ export ECO_TIE_SHARE ?= 10
 export ECO_TIE_LOADS ?= 8
 # New gates take a free cell of their function (removed from the base, or a spare) within this many um
 export ECO_REUSE_DISTANCE ?= 20
+# ... when it drives at most this many pins
+export ECO_REUSE_FANOUT ?= 4
 # Registers whose new readers stand far from them, each copied on a spare flop near those readers (none)
 export ECO_COPY_REGISTERS ?=
 # Repair of the change's own cells, before and after routing (1), or none (0)
@@ -97,3 +99,8 @@ $(BUILD_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/16_$(ECO).odb flow/views.tcl
 	  || (tail -20 $(LOGS)/view_$*.log; exit 1)
 
 KLAYOUT ?= klayout
+
+# The change's final netlist against its patched RTL
+.PHONY: eco-equiv
+eco-equiv: $(BUILD_DIR)/final.def
+	RTL_FILES="$(addprefix $(ECO_TREE)/,$(RTL_FILES))" $(EQUIV_COMMAND) $(BUILD_DIR)/final.v

@@ -117,6 +117,12 @@ foreach inst [$block getInsts] {
         continue
     }
     set function [function_of [[$inst getMaster] getName]]
+    # A gate that drives many pins keeps a cell of its own, which the repair may size up freely.
+    set output [output_pin $inst]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"
+            && [llength [[$output getNet] getITerms]] - 1 > $::env(ECO_REUSE_FANOUT)} {
+        continue
+    }
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     dict for {free cell} $free_cells {

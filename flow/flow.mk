@@ -111,12 +111,14 @@ top-ir: $(BUILD_DIR)/15_final.odb
 	grep "IR drop of" $(LOGS)/top_ir.log
 
 # Flat timing of the top with its lanes, from both levels' sign-off runs, one mode and corner a session
-FLAT_OUT = build/flat
+FLAT_OUT ?= build/flat
+FLAT_TOP_SIGNOFF ?= build/signoff/aoa_estimator
+FLAT_LANE_SIGNOFF ?= build/signoff/lane
 flat-timing:
 	mkdir -p $(FLAT_OUT)
 	for mode in func shift; do for corner in SS FF; do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT) TOP_SIGNOFF=build/signoff/aoa_estimator \
-	  LANE_SIGNOFF=build/signoff/lane $(LAYOUT_COMMAND) flow/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT) TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) \
+	  LANE_SIGNOFF=$(FLAT_LANE_SIGNOFF) $(LAYOUT_COMMAND) flow/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 \
 	  || { tail -5 $(FLAT_OUT)/$${mode}_$$corner.log; exit 1; }; grep "^flat " $(FLAT_OUT)/$${mode}_$$corner.log; \
 	done; done
 
@@ -136,10 +138,13 @@ $(CONGESTION_MAP): $(BUILD_DIR)/congestion_map.txt flow/congestion_map.py
 # The lane's SPEF is written in a session of its own, since the top's database holds the lane as a block.
 ifneq ($(LEVEL),lane)
 export HANDOFF_DIR ?= build/handoff/base
+# final stage of each level: the base's, or a late change's (16_eco2)
+export HANDOFF_TOP_STAGE ?= 15_final
+export HANDOFF_LANE_STAGE ?= 15_final
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
-HANDOFF_TOP = $(TOP_BUILD_DIR)/15_final.odb flow/handoff.tcl flow/common.tcl $(TIMING_EXTRACTION_SCRIPT)
+HANDOFF_TOP = $(TOP_BUILD_DIR)/$(HANDOFF_TOP_STAGE).odb flow/handoff.tcl flow/common.tcl $(TIMING_EXTRACTION_SCRIPT)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/aoa_estimator,.gds .lef .v) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/aoa_estimator_$(corner).lib \
     $(HANDOFF_DIR)/aoa_estimator_$(corner).spef $(HANDOFF_DIR)/lane_$(corner).spef) \
@@ -174,7 +179,7 @@ $(HANDOFF_DIR)/aoa_estimator_%.sdc: $(HANDOFF_TOP) constraints/%.sdc constraints
 	HANDOFF_VIEW=mode HANDOFF_MODE=$* $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF_LOGS)/mode_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_LOGS)/mode_$*.log; exit 1)
 
-$(HANDOFF_DIR)/lane_%.spef: $(LANE_BUILD_DIR)/15_final.odb flow/handoff.tcl $(TIMING_EXTRACTION_SCRIPT)
+$(HANDOFF_DIR)/lane_%.spef: $(LANE_BUILD_DIR)/$(HANDOFF_LANE_STAGE).odb flow/handoff.tcl $(TIMING_EXTRACTION_SCRIPT)
 	mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_VIEW=lane HANDOFF_CORNER=$* $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF_LOGS)/lane_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_LOGS)/lane_$*.log; exit 1)

@@ -19,13 +19,13 @@ proc read_corner_libraries {corner} {
 
 # Parasitics of the lane
 if {$view eq "lane"} {
-    read_db [file join $::env(LANE_BUILD_DIR) 15_final.odb]
+    read_db [file join $::env(LANE_BUILD_DIR) $::env(HANDOFF_LANE_STAGE).odb]
     source $::env(TIMING_EXTRACTION_SCRIPT)
     write_spef [file join $out lane_$::env(HANDOFF_CORNER).spef]
     exit
 }
 
-read_db [file join $::env(TOP_BUILD_DIR) 15_final.odb]
+read_db [file join $::env(TOP_BUILD_DIR) $::env(HANDOFF_TOP_STAGE).odb]
 
 # Abstract
 if {$view eq "lef"} {
