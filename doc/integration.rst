@@ -7,39 +7,95 @@ lanes and 36 SRAM macros. Its die is 330.642 × 255.420 µm (84,452.6 µm²), a
 1.3:1 rectangle frozen at RTL freeze. It connects to the range-Doppler
 detector on its west edge, to the point-cloud tracker on its east edge, and to
 clocks, resets and test on its south edge. Ports, packets and registers are in
-the interface specification.
+the interface specification. Two revisions are delivered, the base and the
+revision with late changes. They differ in function only, and the last section
+says how.
+
+Pins
+====
+
+The block has 235 signal pins and none on its north edge. Positions below are
+from the die's lower left corner. Each pin is a rectangle of 0.084 × 0.024 µm on
+M4 on the west and east edges and 0.024 × 0.084 µm on M5 on the south edge.
+Within a window the bits do not follow their index, because the pin placer put
+each pin where its wire is shortest, so the place of each pin must be taken from
+the abstract.
+
+=====  =======================================  ====  =====  =========================  =========================
+edge   ports                                    pins  layer  window                     pins as placed
+=====  =======================================  ====  =====  =========================  =========================
+west   s_axis_tdata[127:0], s_axis_tvalid,      131   M4     y = 109.71 to 145.71 µm,   y = 122.32 to 135.08 µm,
+       s_axis_tlast, s_axis_tready                           beside the spine           pitch 0.096 µm
+east   m_axis_tdata[63:0], m_axis_tvalid,       67    M4     y = 109.71 to 145.71 µm,   y = 114.06 to 129.90 µm,
+       m_axis_tlast, m_axis_tready                           beside the spine           pitch 0.096 µm or more
+south  core_clk, core_rst_n                     2     M5     x = 155.32 to 175.32 µm    x = 160.14 and 175.31 µm
+south  in_clk, in_rst_n                         2     M5     x = 22.16 to 42.16 µm      x = 42.16 and 42.06 µm
+south  scan_en, scan_in[15:0], scan_out[15:0]   33    M5     whole edge, 5 µm clear     x = 5.05 to 312.68 µm
+                                                             of the corners
+=====  =======================================  ====  =====  =========================  =========================
+
+The stream windows are the 36 µm of the spine's height, so the detector's and the
+tracker's wires go straight into the ingress at the west end of the spine and the
+formatter at its east end. The pitch of 0.096 µm is every second M4 track. All
+but three gaps on the west edge have that pitch, and the east pins stand looser,
+up to 0.96 µm apart. core_clk enters under the middle of the core and in_clk
+under the ingress end of the spine. Each scan_in pin stands near the first flip-flop of its chain and each
+scan_out pin near the last one, where the scan stitch moved it.
 
 Clocks and resets
 =================
 
-=========  =========  =====================================================
-clock      frequency  use
-=========  =========  =====================================================
-core_clk   1.2 GHz    lanes, solver, sequencer, result stream
-in_clk     1.0 GHz    ingress stream and snapshot writes
-=========  =========  =====================================================
+=========  =========  ======  =================  ================  ===========================================
+clock      frequency  period  setup uncertainty  hold uncertainty  use
+=========  =========  ======  =================  ================  ===========================================
+core_clk   1.2 GHz    833 ps  25 ps              8 ps              lanes, solver, sequencer, result stream
+in_clk     1.0 GHz    1.0 ns  30 ps              8 ps              ingress stream and snapshot writes
+=========  =========  ======  =================  ================  ===========================================
 
-The two clocks are asynchronous, and every crossing between them is inside the
-block. In scan shift both clocks run at 100 MHz with scan_en high. scan_en is 0
-in functional use. There are 16 scan chains. Chain 0 (scan_in[0] to
-scan_out[0]) runs on in_clk and chains 1 to 15 on core_clk.
+Setup is met at SS (0.63 V, 100 °C) and hold at FF, both with 5% OCV. The two
+clocks are asynchronous, and every crossing between them is inside the block. In
+scan shift both clocks run at 100 MHz with scan_en high. scan_en is 0 in
+functional use.
 
-core_rst_n and in_rst_n are active low and synchronized inside. The block resets
-synchronously, so the clock of a domain must run while its reset is low, and the
-reset must last at least 16 cycles of that clock. Both reset inputs enter
-synchronizers and are timed only to arrive within one core period (833 ps).
-Reset the detector with in_rst_n and the tracker with core_rst_n. The first beat
-after an in_clk reset must be a packet header. Each reset may be applied alone,
-and the interface specification gives what each one drops and what continues.
+core_rst_n and in_rst_n are active low and synchronized inside, each into its
+own domain and into the other. The block resets synchronously, so the clock of a
+domain must run while its reset is low, and the reset must last at least 16
+cycles of that clock. Both reset inputs enter synchronizers and are timed only
+to arrive within one core period (833 ps). Reset the detector with in_rst_n and
+the tracker with core_rst_n.
+
+At power-up the SoC takes these steps.
+
+1. Start core_clk and in_clk, with scan_en low.
+2. Pull core_rst_n and in_rst_n low for at least 16 cycles of their own clocks.
+3. Release both, in either order, and wait for s_axis_tready. It rises once the
+   core's slot status has crossed to in_clk after the resets.
+4. Upload the calibration table and the registers (see Calibration upload
+   below), then send detections.
+
+Each reset may also be applied alone, at any time.
+
+====================  ============================================  ============================================
+                      in_rst_n alone                                core_rst_n alone
+====================  ============================================  ============================================
+dropped               the ingress packet being received, and the    every detection in flight or waiting, the
+                      detections and writes not yet taken by the    result packet being sent, and all writes not
+                      core                                          yet applied
+kept                  detections already in the core, which         the ingress state and the calibration table
+                      finish and are reported, the result stream,
+                      the registers and the calibration table
+registers             kept                                          back to their reset values
+s_axis_tready         low until the slot status has crossed again   low while the core is in reset
+m_axis_tvalid         unchanged, a stalled beat stays valid         low until a new result is ready
+first beat after it   a header, since the detector was reset too    the rest of a cut-off packet is taken and
+                                                                    dropped
+====================  ============================================  ============================================
+
 After a reset of either domain, configuration that was in the stream around the
-reset must be sent again.
+reset must be sent again. The interface specification (Resets) gives the cycles.
 
 Port timing
 ===========
-
-The ingress pins sit in the middle 36 µm of the west edge and the result pins in
-the middle 36 µm of the east edge, on M4. Clocks, resets and test pins are on the
-south edge on M5, with core_clk near the middle and in_clk under the ingress end.
 
 ==================================  ==========  ================  ===================
 ports                               clock       external delay    left inside the
@@ -59,23 +115,89 @@ an input. The result outputs are timed into a 10 fF load and the other outputs
 into 4 fF, with inputs driven by a BUFx4 cell. In shift mode all ports have
 2.5 ns in and out of the 10 ns period.
 
+Scan chains
+===========
+
+All functional flip-flops and the spare flip-flops are scanned, in 16 chains
+between scan_in[c] and scan_out[c]. No chain mixes clocks. Top chain 2l + 1 + k
+(l = 0 to 5, k = 0 or 1) enters chain k of lane l straight from its scan_in pin
+and runs on through spine flip-flops to its scan_out pin.
+
+=======  ========  ==================================================  ==========
+chains   clock     flip-flops                                          per chain
+=======  ========  ==================================================  ==========
+0        in_clk    ingress and the in_clk side of the crossing         1,326
+1 to 12  core_clk  one lane chain of 1,649, then 93 in the spine       1,742
+13, 14   core_clk  spine                                               1,742
+15       core_clk  spine                                               1,745
+=======  ========  ==================================================  ==========
+
+That is 27,459 scan flip-flops, 19,788 of them in the lanes. The lengths are
+counted from the stitch records of the two levels. The top's record lists each
+chain's spine flip-flops in shift order, and for chains 1 to 12 the lane output
+that the chain leaves the lane through. The lane's record lists 1,649 flip-flops
+in each of its two chains, so a chain through a lane is 1,649 + 93. The scan
+shift run builds its chain table from both records, shifts a pattern through
+every chain of the routed netlists and passes only when each pattern comes out
+after exactly that many shifts. It passed on all 16 chains (run r08).
+
 Power grid
 ==========
 
-The block's supply pins are its vertical M7 straps, 0.544 µm wide, VDD and VSS
-alternating 1.5 µm apart. They run over the whole core, the six lanes included, and feed each
-lane's own grid from above. The block uses M1 to M7 for signals and leaves M8
-and M9 to the SoC grid. The SoC must run one horizontal M8 strap of each rail
-across the block every 20 µm, VDD and VSS half a pitch apart, with vias down to
-the block's M7 straps of the same rail where they cross. The block's static IR
-analysis assumes these feed points, so a sparser M8 pitch invalidates it.
+The block's supply pins are its vertical M7 straps, 0.544 µm wide, 108 of VDD
+and 109 of VSS, alternating 1.5 µm apart, so each rail repeats every 3 µm. They
+run the core's full height (y = 2.15 to 253.27 µm), with the first VSS strap
+centred at x = 4.16 µm and the first VDD strap at x = 5.66 µm. They run over the
+six lanes too and feed each lane's own grid from above. The abstract's VDD pin
+also holds a strap only 32 nm wide at x = 327.70 µm, by the east edge of the
+core. The block uses M1 to M7 for signals and leaves M8 and M9 to the SoC grid.
+
+The SoC must run one horizontal M8 strap of each rail across the block every
+20 µm, VDD at y = 5 + 20n µm (n = 0 to 12) and VSS at y = 15 + 20n µm (n = 0 to
+11), with vias down to the block's M7 straps of the same rail wherever they
+cross. The block's static IR analysis feeds each rail at exactly these crossings
+(1,416 points on VDD, 12 of them on the narrow strap, and 1,308 on VSS), so a
+sparser M8 pitch or other offsets invalidate it.
 
 The block keeps its drop within 3% per rail from those points. The drops of its
-two levels add, so 2% is allowed from the block's pins to the lanes' pins and 1%
-inside a lane. The drop of the SoC grid above M8 adds to the block's, so the
-SoC's share must be budgeted separately. The macros draw 1.5 mW for each of the
-24 calibration memories and 1.0 mW for each of the 12 two-clock memories at full
-rate, 48 mW in all.
+two levels add, so the limit is shared out between them.
+
+======================================  =========  =====  =====
+level                                   share      VDD    VSS
+======================================  =========  =====  =====
+top, from its pins to the lanes' pins   2%         1.24%  1.39%
+lane, from its pins to its cells        1%         0.66%  0.72%
+both levels                             3%         1.90%  2.11%
+======================================  =========  =====  =====
+
+The figures are sign-off's on the workload at TT (run r08). The analysis runs at
+the workload's full-load power, in which each memory counts with the power of its
+typical-only model plus the full-rate figure of the specification (1.5 mW for
+each of the 24 calibration memories and 1.0 mW for each of the 12 two-clock
+memories, 48 mW in all), so the drops are estimates. The drop of the SoC grid
+above M8 adds to the block's, so the SoC's share must be budgeted separately.
+
+Power
+=====
+
+Power is sign-off's on the testbench's sustained workload at TT (0.70 V, 25 °C),
+with both clocks at their functional periods. Idle is the end of the same run,
+with the clocks running and no detections. The idle limit of 15% covers the
+standard cells only.
+
+==========================  ==================  ==================  ===================  ==================  ==================  ===============
+revision                    workload            six lanes           memories in it       cells at full load  cells idle          idle share
+==========================  ==================  ==================  ===================  ==================  ==================  ===============
+base (run r08)              331.0 mW            313.7 mW            204.6 mW             126.4 mW            11.57 mW            9.16%
+with late changes           not yet measured    not yet measured    not yet measured     not yet measured    not yet measured    not yet measured
+==========================  ==================  ==================  ===================  ==================  ==================  ===============
+
+Each lane draws 52.28 mW on the workload, 34.11 mW of it its memories. Their
+figures rest on typical-only models, so the workload power is an estimate. Of
+the cells' power, the top's own take 17.32 mW at full load and 10.64 mW idle,
+and each lane 18.18 mW and 0.155 mW. The lanes sit behind their own clock gates,
+while the spine's angle update, order test, sequencer, formatter and crossing
+have none, which is why the spine's cells keep 61% of their power when idle.
 
 Result ordering
 ===============
@@ -98,7 +220,8 @@ detection. It is written through configuration packets on the ingress stream.
    per entry, at address ``channel · 32 + interval``. Several packets may share
    the writes.
 2. Write STEP_TOL, ITER_CAP and ORDER_RATIO if the reset values (16, 4 and 0.5)
-   do not suit.
+   do not suit. In the revision with late changes, write EXCLUDED_CHANNEL here
+   too if a receive channel has failed.
 3. Send detections. They may follow the last write at once.
 
 A later update may be sent at any time. The block finishes the detections in
@@ -107,7 +230,7 @@ each detection sees one consistent table. The lanes are idle while the writes
 are applied, so a full table of 6,144 writes (about 6 µs at one beat per in_clk
 cycle) costs close to one detection time, on top of the solve gaps of the last
 detections before it. The table keeps its contents through a reset of
-either domain, but a core reset returns the three other registers to their reset
+either domain, but a core reset returns the other registers to their reset
 values.
 
 Throughput and latency
@@ -117,9 +240,9 @@ The block sustains one worst-case detection (three coarse bins, an iteration cap
 of 4, a step tolerance of 0) per 8,192 core cycles or better, which is 146,000
 detections per second at 1.2 GHz. The plan gives 6,688 cycles of lane time per
 detection, and with two detections in flight the lanes are idle for only a few
-cycles more. The sustained figure
-needs a second detection waiting, because a detection alone takes up to about
-8,400 cycles. The measured figure is in the README.
+cycles more. The sustained workload measured 6,718 cycles per detection on the
+base (run r08). The sustained figure needs a second detection waiting, because a
+detection alone takes up to about 8,400 cycles.
 
 Latency from the last ingress beat to the first result beat is about one
 detection's lane time alone (up to about 8,400 cycles, 7 µs) and about two with
@@ -158,6 +281,9 @@ on the west edge, 67 on the east and 37 on the south) and its VDD and VSS pins
 on the M7 straps. It obstructs M1 to M7 over the whole block and leaves M8 and
 M9 free for the SoC grid.
 
+What the timing models rest on
+------------------------------
+
 The timing models are written from ``constraints/views.sdc``. That is the
 functional mode with scan_en left free and without the BUFx4 driver on the
 inputs, so that no driver's delay can enter the arcs, the clocks' included. The
@@ -174,9 +300,15 @@ The models count every arc from the clock pins, including the block's own
 clock tree. At the slow corner, the tree is about 344 ps on core_clk and 222 ps
 on in_clk (``max_clock_tree_path``), so the clock-to-output of m_axis_tvalid is
 595 ps slow, 431 ps typical and 336 ps fast. The SoC's tree must be balanced
-against these latencies. The model gives scan_en the setup that its fanout
-needs (2.1 ns before core_clk at the slow corner), so scan_en must be timed in
-the shift mode and held constant in functional use.
+against these latencies.
+
+The layout tool leaves out of a model every exception that is given with -to or
+-through. The bounds of one core period on the paths between core_clk and in_clk
+are such exceptions, so the models have none of them. Those paths lie inside the
+block and are closed by its own sign-off. Because scan_en is left free and keeps
+its setup check in ``constraints/views.sdc``, the models give it the setup that
+its whole fanout needs (2.1 ns before core_clk at the slow corner). scan_en must
+therefore be timed in the shift mode and held constant in functional use.
 
 The kit's extraction rules have one RC corner, so the three SPEF of a level
 come from the same extraction and differ only in rounding. They carry grounded
@@ -202,6 +334,45 @@ output's clock-to-output and each clock's minimum period fall from slow to
 typical to fast, and that the netlist, SPEF and SDC files are complete. It was seen to
 fail on a fast model written with two corners loaded, a moved and a missing
 pin in the abstract, a missing hold arc and a swapped mode.
+
+Revision with late changes
+==========================
+
+The revision with late changes holds ECO 1 and ECO 2. Pins, outline, clocks,
+supplies, port timing and the form of the hand-off views are identical in both
+revisions, so the SoC's floorplan, grid and clock tree serve both. Only the
+function behind the ports and one register differ.
+
+=================  ==========================================================  =======================================
+change             seen by the SoC                                             made in
+=================  ==========================================================  =======================================
+ECO 1, step        No port, pin or register change. When an angle update       solver, order test, angle update,
+halving            raises the residual, the next update goes back by half of   sequencer
+                   that step, and the retry counts against the iteration cap.
+                   Each iteration adds K + 1 residual passes, so results and
+                   iteration counts can differ from the base's, and the
+                   sustained workload takes 7,866 cycles per detection
+                   against 8,192.
+ECO 2, excluded    One register, EXCLUDED_CHANNEL, at the reserved address     lane control, sequencer
+channel            0x2003. While set, the chosen channel drops out of every    configuration
+                   product in every lane, the residual included.
+=================  ==========================================================  =======================================
+
+=======  ================  ============================================  ============  ===========================================
+address  name              data                                          reset value   a write takes effect
+=======  ================  ============================================  ============  ===========================================
+0x2003   EXCLUDED_CHANNEL  [8] enable, [7:0] channel (0 to 191, while    enable 0      between detections in stream order, as
+                           192 to 255 exclude nothing)                                 for STEP_TOL
+=======  ================  ============================================  ============  ===========================================
+
+A core reset returns EXCLUDED_CHANNEL to its reset value, and an in_clk reset
+keeps it. In the base a write to 0x2003 is accepted and has no effect. The
+interface specification (Revision with late changes) gives the exact rules.
+
+The new flip-flops of both changes are to take spare flip-flops that already sit
+in the chains, so that every chain keeps the length given above. In the draft
+layout of ECO 1 every chain kept its length. The revision's own scan shift run,
+its power figures and its hand-off views are not yet made.
 
 Open items
 ==========

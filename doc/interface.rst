@@ -342,3 +342,67 @@ output stage                      both contexts finished                 the ear
 stream FIFO                       full FIFO, next descriptor or write    the ingress stalls
 result port                       tracker stall, in_clk reset            the beat stays valid (only core_rst_n withdraws it)
 ================================  =====================================  ======================================================
+
+
+Revision with late changes
+==========================
+
+The revision with late changes holds two functional changes on top of the base
+described above. Ports, port timing and packet formats are the same in both
+revisions, and everything above applies to the revision unless this section says
+otherwise.
+
+Step halving (ECO 1)
+--------------------
+
+ECO 1 adds no register and changes no field of the result packet. It changes
+how the angles of an order are updated, so results can differ from the base's.
+
+Each iteration measures the residual at the angles it starts from, which is the
+residual that the previous update left. When the previous update was a
+Gauss-Newton step and this residual is above the one measured before that step,
+the iteration does not apply a new step. It is a retry instead. Each angle goes
+back by half of the previous step, rounded toward zero in u LSBs, and is clamped
+to the grid as before. A retry follows only a Gauss-Newton step, never another
+retry, and the first update of an order is always a step. A compare that shows
+no rise, a tie included, lets the new step go ahead.
+
+A retry is an angle update like any other. It is counted in the iteration fields
+of beat 0 and against ITER_CAP, and the order converges when every half step of
+the retry is below STEP_TOL. An order therefore has at most ITER_CAP div 2
+retries, two at the reset cap of 4. A small pivot or a curvature that is not
+positive still flags the order at once, in an iteration that would have retried
+as well. The result packet does not mark retries. A detection without a retry
+gives the same result as in the base, so every detection with ITER_CAP at 1 does.
+
+Every iteration of the revision adds K + 1 residual passes, so the worst-case
+detection (three coarse bins, ITER_CAP 4, STEP_TOL 0) takes 245 passes or 7,840
+cycles of lane time. On the sustained workload the revision measures 7,866 core
+cycles per detection, which meets the limit of 8,192. The latencies of a
+detection grow by about the same share as its passes (a sixth), which is an
+estimate from the pass schedule.
+
+Excluded-channel register (ECO 2)
+---------------------------------
+
+The revision takes address 0x2003, which the base reserves, for one more
+register. The reserved range then starts at 0x2004.
+
+=======  ================  ==============================================  ============
+address  name              data                                            reset value
+=======  ================  ==============================================  ============
+0x2003   EXCLUDED_CHANNEL  [8] enable, [7:0] channel left out of the fit   enable 0
+=======  ================  ==============================================  ============
+
+With the enable set and a channel of 0 to 191, that channel drops out of every
+product the lanes form, the residual included. The result is then the fit of the
+other 191 channels, exactly as if the channel's sample and its calibration
+entries were all zero. An index of 192 to 255, or a clear enable, excludes
+nothing. Only one channel can be excluded at a time, and each write replaces the
+previous one. Data bits [63:9] are ignored. For example, data 0x14D excludes
+channel 77, while 0x04D and 0x1C0 exclude none. There is no read path.
+
+A write takes effect as a STEP_TOL write does. It applies to every detection
+after it in the stream and to none before it, because the block applies it only
+when no detection is in flight. A core reset returns the register to its reset
+value, and an in_clk reset keeps it.

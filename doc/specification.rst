@@ -1089,6 +1089,124 @@ setup in the order test. Mapping the change onto the spare gates and shared tie
 cells is left to the change itself.
 
 
+Revision with late changes
+==========================
+
+The revision with late changes is the frozen design with ``eco/eco1.patch`` and
+then ``eco/eco2.patch`` applied, each to the RTL, the reference model and the
+testbench together. Its memories, ports, pins, clocks and supplies are the base's.
+The section above gives the plan as it stood before the changes were written.
+What follows is what the patches do.
+
+Step halving (ECO 1)
+--------------------
+
+Every iteration phase now ends with the residual passes at its own angles. The
+RES passes use the amplitudes that the phase's own amplitude solve gives, so the
+RR product is R at the angles the previous update left. The other phases do not
+change.
+
+=========  ===========================================================  ============  ==========
+phase      passes, in order                                             count         K = 1 to 3
+=========  ===========================================================  ============  ==========
+iteration  AX(0..K−1), AA, DA(j, k), DX(0..K−1), DD, RES(0..K−1), RR    2K² + 4K + 1  7, 17, 31
+=========  ===========================================================  ============  ==========
+
+The worst case then takes 4 · 7 + 2 + 2 = 32, 4 · 17 + 5 + 3 = 76 and
+4 · 31 + 9 + 4 = 137 passes for orders 1 to 3, 245 in all or 7,840 cycles, and the
+sustained workload measures 7,866 cycles per detection against 8,192. The step
+solve overlaps the residual passes, and the loop to the next phase now runs from
+the RR product through a compare and the angle update.
+
+Let R_i be the residual measured in iteration i of an order and d_{i−1} the
+update applied before it, in u LSBs after the clamp to ±2048. Iteration i applies
+
+* a retry, ``d_i = −sign(d_{i−1}) · (|d_{i−1}| >> 1)`` for each target, when
+  d_{i−1} was a Gauss-Newton step and ``R_{i−1} < R_i`` in the float compare,
+* the Gauss-Newton step of its own products otherwise.
+
+The first update of an order has no R_{i−1} and is always a step, and the update
+after a retry is always a step, whatever its residual shows. The new angle is
+clamped to the grid as before. A retry counts as an update for ITER_CAP and the
+iteration count, and the stop test reads its half steps against STEP_TOL. The
+step and its flags are still solved in a retry iteration, so a small pivot or a
+curvature that is not positive flags the order there too. For example, with two
+equal targets one coarse bin apart, order 2 can overshoot on its first step. Its
+second iteration measures a higher residual and goes back halfway, and its third
+and fourth take steps again.
+
+===============  ============================================================================
+unit             change
+===============  ============================================================================
+sequencer        The pass walker appends RES(0..K−1) and RR to every iteration phase, and the
+                 tag of that RR carries a fourth phase code (check). An iteration's amplitudes
+                 end in the same signal as an evaluation's, which now moves a context on only
+                 in the evaluation phase.
+solver           An iteration program sends its amplitudes to the lanes as it writes them, at
+                 the 2K results that a new column of the program ROM marks. The check runs the
+                 residual program, which gains two words: a compare of R_i with the context's
+                 own register and a copy of R_i into it. Programs name that register as 62,
+                 and the fetch register makes it 62 or 63 by the context. The compare goes to
+                 the angle update as the rise flag.
+angle update     A step waits for the check of its own phase. It is then applied, or on a rise
+                 after a step the stored half of the previous step is applied instead. The half
+                 of every applied update (sign and 11 bits a target) goes to the order test. A
+                 retry is allowed only after a step of the same order.
+order test       The half steps are kept in the context's candidate words, which hold
+                 amplitudes only from the end of an evaluation to its residual. An iteration's
+                 amplitudes are not taken as candidates.
+===============  ============================================================================
+
+The reference model states the rule in ``run_order`` of ``model/detection.py``,
+with the half step in ``model/angle.py``. The testbench's retry run holds close
+pairs with a rise, a retry whose residual stays above the one before the rise,
+retries on the last update at caps of 4 and 2, and two detections without a rise,
+whose results equal those of the base.
+
+Excluded channel (ECO 2)
+------------------------
+
+EXCLUDED_CHANNEL at 0x2003 holds an enable [8] and a channel index [7:0], and its
+enable resets to 0 with the core. While it is set, channel n (below 192) adds
+nothing to any product, so every product, the residual included, is the sum over
+the other 191 channels. The result equals the fit with that channel's sample and
+calibration entries set to zero, which is how the model states it. The write
+travels as a configuration write, so it takes effect between detections like the
+other registers.
+
+===============  ============================================================================
+unit             change
+===============  ============================================================================
+sequencer        The decode stage takes 0x2003 and forms the local channel ``n div 6``. The
+configuration    calibration stage forms the lane ``n − 6 · (n div 6)`` and sends the write to
+                 every lane as a calibration write with the lane code 7, which no lane has,
+                 and the data {enable, lane, local channel} in [8:0]. An index of 192 or more
+                 is sent with lane 7 and so excludes nothing. This division is separate from
+                 the table writes' own, which is the longest path at that point.
+lane control     On a code-7 write every lane loads the local channel, and sets its enable only
+                 when the enable is set and the lane field equals its lane_index. The lane's
+                 clock-gate enable gains a term for that write, because an idle lane's gate is
+                 closed. The register is six flip-flops, and the enable resets with the core.
+                 The local channel is compared with the channel of each command at the MAC
+                 input. On a match the command enters the MAC as a bubble, so it adds nothing
+                 to any sum and writes no residual, and the pass starts on channel 1 or ends
+                 on channel 30 when the excluded channel is its first or last. A pass that ends
+                 on channel 30 has its sum a cycle early, so the lane holds the sum's valid
+                 back by one flip-flop, because the reduction takes all six sums on lane 0's
+                 valid. The MAC itself is unchanged.
+===============  ============================================================================
+
+For example, channel 77 belongs to lane 5 (77 mod 6) as local channel 12. The
+write of 0x14D reaches all six lanes, lane 5 sets its enable, and from then on
+its MAC skips local channel 12 in every pass. The calibration case
+of the testbench excludes channels 77, 0, 31, 32, 100, 129, 191 and 186 in turn, each
+with an interferer on it, and the model holds each fit equal to the fit with that
+channel removed. The case also covers index 192, a clear enable and a write that
+reaches the core while two detections are in flight. The core reset run excludes
+channel 100 just before its reset, and the detections after the reset must show
+no exclusion.
+
+
 Sizes and margins
 =================
 
