@@ -37,6 +37,7 @@ ECO_TREE ?= $(BUILD_DIR)_tree
 # Synthesis builds the operators as the base level's own synthesis did, so that the netlists differ little
 ECO_SYNTH_LIKE ?= $(ECO_BASE_DIR)/synth_choices.txt
 export SYNTH_NETLIST = $(BUILD_DIR)/synth.v
+export SYNTH_STAGES = $(BUILD_DIR)/synth_stages
 export ECO_NETLIST = $(BUILD_DIR)/eco_netlist.v
 # Cells that a change may add or move, from the specification's Late changes section
 export ECO_CELL_BOUND ?= 400
@@ -51,6 +52,9 @@ export ECO_REUSE_FANOUT ?= 4
 export ECO_COPY_REGISTERS ?=
 # Repair of the change's own cells, before and after routing (1), or none (0)
 export ECO_REPAIR ?= 1
+# Slew and load repair on estimated wires ahead of the setup repair (1), or none (0): its buffers only kept
+# a margin for the wires, and the routed change meets the limits without them
+export ECO_REPAIR_DESIGN ?= 0
 # Setup slack in ps that the repair on estimated wires aims for, as the routed wires will take some
 export ECO_SETUP_MARGIN ?= 40
 LOGS = $(BUILD_DIR)/logs

@@ -526,7 +526,9 @@ if {$::env(ECO_REPAIR)} {
     set_dont_use $::env(DONT_USE_CELLS)
     estimate_parasitics -placement
     report_worst_slack -max -digits 1
-    repair_design
+    if {$::env(ECO_REPAIR_DESIGN)} {
+        repair_design
+    }
     repair_timing -setup -sequence size,swap,vt_swap -skip_size_down -setup_margin $::env(ECO_SETUP_MARGIN)
     report_worst_slack -max -digits 1
     foreach inst $held {
