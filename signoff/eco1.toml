@@ -1,0 +1,136 @@
+# Sign-off configuration of the estimator with the first late change (step halving)
+include = ["signoff/aoa_estimator.limits.toml", "signoff/aoa_estimator.sources.toml"]
+# The patched copy of the tree that the change stage writes. Sign-off reads a design file's paths from the
+# project's root, so designs/eco1.json names the copy's files (and the bench its cases with +cases).
+design = "designs/eco1.json"
+patience = 3
+
+[files]
+synth = "build/eco1/synth.v"
+def = "build/eco1/final.def"
+gds = "build/eco1/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Memories: the project's own behavioural models carry the LEF's pins and plain write semantics
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# The base's lane, placed six times: this change leaves it as it is
+[[macro]]
+name = "lane"
+lef = "build/lane/lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/lane_slow.lib", typical = "build/lane/lane_typical.lib", fast = "build/lane/lane_fast.lib" }
+
+# The change leaves the grid as it is, so the base's feed points still hold.
+[[rebuilt]]
+committed = "signoff/aoa_estimator.sources.toml"
+built = "build/top/power_sources.toml"
+
+# Crossings between in_clk and core_clk, and the two resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage0", "u_crossing.u_core_reset_at_in.stage0"]
+reason = "the core reset enters through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["in_rst_n"]
+to = ["u_in_reset_sync.stage0", "u_crossing.u_in_reset_at_core.stage0"]
+reason = "the ingress reset enters through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.u_fifo.wr_gray", "u_crossing.u_fifo.rd_gray"]
+reason = "Gray pointers of the command FIFO, one bit a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.u_fifo.wr_reset_q", "u_crossing.u_fifo.rd_reset_q"]
+reason = "each end's reset, registered, tells the other end to clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.core_busy"]
+reason = "slot status: a slot stays busy until its release has crossed back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.u_fifo.storage"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+# Scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chained by location after global placement"
+
+# The workload's window for power: full load by default, its idle end with
+# -D power_from=idle_start_ns -D power_to=idle_end_ns. The run named *workload* gives the activity,
+# as each run's name now carries the patched tree's cases folder.
+[vars]
+power_from = "load_start_ns"
+power_to = "load_end_ns"
+
+[power]
+from_ns = "$power_from"
+to_ns = "$power_to"
+
+# Cells added or moved by the change, from the specification (Late changes)
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 400
+
+# The change on the base's routed top. Spare cells are there for it: its registers take spare flops in
+# their units' clock leaves (renamed, so removed and added by name), and its gates may take spare gates.
+# The base cells listed are those that this layout of the change removed or moved, as the check printed
+# them: gates whose logic the change replaced, cells sized up and legalized beside the new cells, and
+# buffers on the nets that it rerouted. Every name must match a change, so the list follows the layout.
+[frozen]
+start = "build/top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the change's own registers and gates, on spare cells and in place of the base gates that it replaced"
+except = [
+    "spare_*",
+    # new registers
+    "u_angle_update.check_held_rise*", "u_angle_update.check_pending*", "u_angle_update.job_retry*",
+    "u_angle_update.launch_retry*", "u_angle_update.retry_allowed*", "u_solver.amplitude_op*",
+    "u_solver.amplitude_part*", "u_solver.amplitude_second*", "u_solver.amplitude_target*",
+    "u_solver.check_valid*", "u_solver.fetched_amplitude*", "u_solver.slot_amplitude*",
+    # base cells removed (this layout's, from the frozen check's own start and final records)
+    "load_slew10868", "load_slew10930", "load_slew13400", "load_slew9741", "u_angle_update._4212_",
+    "u_order_test._5006_", "u_sequencer.u_context0._226_", "u_sequencer.u_context1._217_",
+    "u_sequencer.u_context1._303_", "u_solver._10921_", "u_solver._11027_", "u_solver._11318_",
+    "u_solver._11619_", "u_solver._12261_", "u_solver._12324_", "u_solver._13574_", "u_solver._13575_",
+    "u_solver._13581_", "u_solver._13963_", "u_solver._19205_", "u_solver._19229_", "u_solver._19252_",
+    "u_solver._19275_", "u_solver._19481_", "u_solver._19680_", "u_solver.u_clock_gate._03_",
+    # base cells moved: sized up beside the new cells, or buffers on rerouted nets
+    "_4335_", "load_slew10876", "load_slew12010", "load_slew12285", "load_slew12636", "load_slew12638",
+    "load_slew12837", "load_slew12892", "load_slew8675", "load_slew9748", "rebuffer2031", "rebuffer2237",
+    "rebuffer2240", "rebuffer2735", "rebuffer2741", "rebuffer2743", "rebuffer2744", "rebuffer3073",
+    "rebuffer4650", "u_angle_update._4142_", "u_angle_update._4185_", "u_order_test._3391_",
+    "u_order_test._3441_", "u_order_test._3444_", "u_solver._10864_", "u_solver._11662_", "u_solver._11671_",
+    "u_solver._11678_", "u_solver._13580_", "u_solver._13643_", "u_solver._15187_", "u_solver._19326_",
+    "u_solver._19328_", "u_solver.u_clock_gate._04_",
+]
