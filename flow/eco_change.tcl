@@ -66,7 +66,67 @@ while {[gets $spare_file line] >= 0} {
 }
 close $spare_file
 
+# Port buffers of the base, which the netlist change may drop or bypass
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]
+                && (([$bterm getIoType] eq "INPUT" && [$iterm isInputSignal])
+                    || ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]))} {
+            dict set port_buffers [$bterm getName] [list [$inst getName] [$bterm getIoType]]
+        }
+    }
+}
+
 source $::env(ECO_NETLIST_SCRIPT)
+
+# Every port keeps its buffer: a dropped one comes back under its own name, master and place, and new
+# loads of an input port move behind its buffer, since the ports' rules want no logic at a pin.
+set restored_buffers 0
+set moved_loads 0
+dict for {port entry} $port_buffers {
+    lassign $entry name direction
+    set net [[$block findBTerm $port] getNet]
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+        lassign [dict get $base_cells $name] master location orient status
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        $buffer setOrient $orient
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus $status
+        set inner [odb::dbNet_create $block ${name}_eco]
+        if {$direction eq "INPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $inner
+                }
+            }
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+        }
+        incr restored_buffers
+    }
+    if {$direction eq "INPUT"} {
+        set inner [[$buffer findITerm Y] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $buffer && [$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $inner
+                incr moved_loads
+            }
+        }
+    }
+}
+puts "Port buffers: $restored_buffers restored, $moved_loads loads moved behind them"
 
 # New gates go onto free cells where one stands near: a base cell of the same function that the change
 # removed, which keeps its name and place, or a spare gate, which keeps its own. Spare AO22 cells serve as
