@@ -42,7 +42,7 @@ export ECO_NETLIST = $(BUILD_DIR)/eco_netlist.v
 # Cells that a change may add or move, from the specification's Late changes section
 export ECO_CELL_BOUND ?= 400
 # New tie cells within this many um of a tie of the same kind share it, up to this many pins a tie
-export ECO_TIE_SHARE ?= 10
+export ECO_TIE_SHARE ?= 20
 export ECO_TIE_LOADS ?= 8
 # New gates take a free cell of their function (removed from the base, or a spare) within this many um
 export ECO_REUSE_DISTANCE ?= 20

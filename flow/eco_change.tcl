@@ -578,8 +578,20 @@ proc held_cells {} {
 # The change's logic comes unbuffered and at the smallest sizes. It is sized on estimated wires before it is
 # placed for good. Setup repair only sizes, swaps pins and changes threshold voltage, and never sizes down,
 # because each buffer it adds counts against the change's bound.
+# Tie cells stay as shared: the repair would else give each tied pin a tie of its own, and a constant
+# net has no timing to gain.
+proc tie_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match TIE* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
 if {$::env(ECO_REPAIR)} {
-    set held [held_cells]
+    set held [concat [held_cells] [tie_cells]]
     foreach inst $held {
         $inst setDoNotTouch 1
     }
@@ -707,10 +719,17 @@ if {$::env(ECO_REPAIR)} {
         $inst setDoNotTouch 1
         $inst setPlacementStatus LOCKED
     }
+    set ties [tie_cells]
+    foreach inst $ties {
+        $inst setDoNotTouch 1
+    }
     source $::env(ECO_ROUTED_REPAIR_SCRIPT)
     foreach inst $held {
         $inst setDoNotTouch 0
         $inst setPlacementStatus [lindex [dict get $base_cells [$inst getName]] 3]
+    }
+    foreach inst $ties {
+        $inst setDoNotTouch 0
     }
 }
 
