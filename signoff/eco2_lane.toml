@@ -92,10 +92,7 @@ reason = "the change's own registers and gates, on spare cells and in place of t
 except = [
     "spare_*",
     # new registers
-    "exclude_channel*", "exclude_enable*", "late_acc_valid*",
-    # base cells removed: a buffer and a clock-gate enable gate that the change rebuilt, and the buffers of
-    # acc_valid and mac_last, which now come from the held-back valid
-    "_8400_", "u_clock_gate._16_", "output1748", "output1749",
-    # base cells moved: buffers sized up beside the new cells
-    "input1556", "input1573", "input1574", "input1625", "rebuffer5", "rebuffer13",
+    "exclude_channel*", "exclude_enable*", "last_excluded*", "late_acc_valid*",
+    # base cells moved: a buffer that the change took for a new one, and input buffers sized up
+    "_8400_", "input1572", "input1574",
 ]
