@@ -52,9 +52,14 @@ export ECO_REUSE_FANOUT ?= 4
 export ECO_COPY_REGISTERS ?=
 # Repair of the change's own cells, before and after routing (1), or none (0)
 export ECO_REPAIR ?= 1
-# Slew and load repair on estimated wires ahead of the setup repair (1), or none (0): its buffers only kept
-# a margin for the wires, and the routed change meets the limits without them
+# Slew and load repair on estimated wires ahead of the setup repair (1), or none (0). In the lane its buffers
+# only kept a margin for the wires, and the routed change meets the limits without them; at the top a new
+# load 140 um from its driver broke the slew limit without it.
+ifeq ($(ECO_LEVEL),lane)
 export ECO_REPAIR_DESIGN ?= 0
+else
+export ECO_REPAIR_DESIGN ?= 1
+endif
 # Setup slack in ps that the repair on estimated wires aims for, as the routed wires will take some
 export ECO_SETUP_MARGIN ?= 40
 LOGS = $(BUILD_DIR)/logs
@@ -82,7 +87,7 @@ $(ECO_NETLIST): $(SYNTH_NETLIST) $(ECO_BASE_DIR)/final.v $(ECO_BASE_DIR)/scan_ch
   flow/common.tcl
 	$(LAYOUT_COMMAND) flow/eco_scan.tcl > $(LOGS)/eco_scan.log 2>&1 || (tail -20 $(LOGS)/eco_scan.log; exit 1)
 
-$(BUILD_DIR)/16_$(ECO).odb: $(ECO_NETLIST) $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb flow/eco_change.tcl \
+$(BUILD_DIR)/16_$(ECO).odb: $(ECO_NETLIST) $(ECO_BASE_DIR)/$(ECO_BASE_STAGE).odb flow/eco_change.tcl flow/eco.mk \
   $(ECO_NETLIST_SCRIPT) $(WIRING_CHECK_SCRIPT) $(ECO_ROUTED_REPAIR_SCRIPT) $(TIMING_EXTRACTION_SCRIPT) flow/common.tcl \
   $(BLOCK_VIEWS)
 	$(LAYOUT_COMMAND) flow/eco_change.tcl > $(LOGS)/16_$(ECO).log 2>&1 || (tail -20 $(LOGS)/16_$(ECO).log; exit 1)

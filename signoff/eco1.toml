@@ -115,22 +115,30 @@ except = [
     "spare_*",
     # new registers
     "u_angle_update.check_held_rise*", "u_angle_update.check_pending*", "u_angle_update.job_retry*",
-    "u_angle_update.launch_retry*", "u_angle_update.retry_allowed*", "u_solver.amplitude_op*",
-    "u_solver.amplitude_part*", "u_solver.amplitude_second*", "u_solver.amplitude_target*",
-    "u_solver.check_valid*", "u_solver.fetched_amplitude*", "u_solver.slot_amplitude*",
+    "u_angle_update.launch_retry*", "u_angle_update.retry_allowed*", "u_solver.amp_iteration_valid*",
+    "u_solver.amplitude_op*", "u_solver.amplitude_part*", "u_solver.amplitude_second*",
+    "u_solver.amplitude_target*", "u_solver.check_valid*", "u_solver.fetched_amplitude*",
+    "u_solver.slot_amplitude*",
     # base cells removed (this layout's, from the frozen check's own start and final records)
-    "load_slew10868", "load_slew10930", "load_slew13400", "load_slew9741", "u_angle_update._4212_",
+    "load_slew10930", "load_slew11535", "load_slew11536", "load_slew11537", "load_slew11538",
+    "load_slew11919", "load_slew11920", "load_slew11921", "load_slew11979", "load_slew12175",
+    "load_slew12283", "load_slew12284", "load_slew12285", "load_slew12613", "load_slew12614",
+    "load_slew12615", "load_slew12885", "load_slew12886", "load_slew12934", "load_slew13432",
+    "load_slew8512", "load_slew8513", "load_slew8514", "rebuffer2094", "rebuffer2269", "rebuffer2270",
+    "rebuffer4126", "rebuffer4604", "remap5661", "u_angle_update._3066_", "u_angle_update._3068_",
+    "u_angle_update._3069_", "u_angle_update._3071_", "u_angle_update._3072_", "u_angle_update._3084_",
+    "u_angle_update._3085_", "u_angle_update._3087_", "u_angle_update._3088_", "u_angle_update._3090_",
+    "u_angle_update._3091_", "u_angle_update._3094_", "u_angle_update._3142_", "u_angle_update._3143_",
+    "u_angle_update._3148_", "u_angle_update._3170_", "u_angle_update._3205_", "u_angle_update._3206_",
+    "u_angle_update._3213_", "u_angle_update._3260_", "u_angle_update._3286_", "u_angle_update._4732_",
     "u_order_test._5006_", "u_sequencer.u_context0._226_", "u_sequencer.u_context1._217_",
-    "u_sequencer.u_context1._303_", "u_solver._10921_", "u_solver._11027_", "u_solver._11318_",
-    "u_solver._11619_", "u_solver._12261_", "u_solver._12324_", "u_solver._13574_", "u_solver._13575_",
-    "u_solver._13581_", "u_solver._13963_", "u_solver._19205_", "u_solver._19229_", "u_solver._19252_",
-    "u_solver._19275_", "u_solver._19481_", "u_solver._19680_", "u_solver.u_clock_gate._03_",
+    "u_sequencer.u_context1._303_", "u_solver._10921_", "u_solver._11027_", "u_solver._11619_",
+    "u_solver._12261_", "u_solver._12265_", "u_solver._12402_", "u_solver._12404_", "u_solver._12411_",
+    "u_solver._12453_", "u_solver._12473_", "u_solver._12519_", "u_solver._13635_", "u_solver._13657_",
+    "u_solver._19205_", "u_solver._19229_", "u_solver._19252_", "u_solver._19275_", "u_solver._19481_",
     # base cells moved: sized up beside the new cells, or buffers on rerouted nets
-    "_4335_", "load_slew10876", "load_slew12010", "load_slew12285", "load_slew12636", "load_slew12638",
-    "load_slew12837", "load_slew12892", "load_slew8675", "load_slew9748", "rebuffer2031", "rebuffer2237",
-    "rebuffer2240", "rebuffer2735", "rebuffer2741", "rebuffer2743", "rebuffer2744", "rebuffer3073",
-    "rebuffer4650", "u_angle_update._4142_", "u_angle_update._4185_", "u_order_test._3391_",
-    "u_order_test._3441_", "u_order_test._3444_", "u_solver._10864_", "u_solver._11662_", "u_solver._11671_",
-    "u_solver._11678_", "u_solver._13580_", "u_solver._13643_", "u_solver._15187_", "u_solver._19326_",
-    "u_solver._19328_", "u_solver.u_clock_gate._04_",
+    "_4335_", "load_slew11719", "load_slew12319", "load_slew12636", "load_slew12638", "load_slew8675",
+    "rebuffer2267", "rebuffer2678", "rebuffer2735", "rebuffer2743", "rebuffer3073", "rebuffer4650",
+    "u_angle_update._3305_", "u_angle_update._3334_", "u_solver._11325_", "u_solver._11678_",
+    "u_solver._12327_", "u_solver._12469_", "u_solver._12474_", "u_solver.u_clock_gate._03_",
 ]
