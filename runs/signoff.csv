@@ -17,6 +17,24 @@ aoa_estimator,setup_slack_ns,0.041565
 aoa_estimator,synth_cells,34976
 aoa_estimator,timed_endpoints,33424
 aoa_estimator,wire_length_um,367668
+eco2_lane,bench_cycles_per_detection,7866
+eco2_lane,bench_idle_end_ns,87091
+eco2_lane,bench_idle_start_ns,85092
+eco2_lane,bench_load_end_ns,84919
+eco2_lane,bench_load_start_ns,19393
+eco2_lane,cell_area_um2,3662.06
+eco2_lane,core_area_um2,11190.4
+eco2_lane,die_area_um2,11652.1
+eco2_lane,eco_cells_added_or_moved,45
+eco2_lane,excepted_endpoints,0
+eco2_lane,exceptions,2
+eco2_lane,hold_slack_ns,0.01015
+eco2_lane,period_ns,0.833
+eco2_lane,power_mw,52.1666
+eco2_lane,setup_slack_ns,0.023916
+eco2_lane,synth_cells,22798
+eco2_lane,timed_endpoints,14166
+eco2_lane,wire_length_um,132742
 lane,bench_cycles_per_detection,6718
 lane,bench_idle_end_ns,75662
 lane,bench_idle_start_ns,73663
