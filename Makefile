@@ -182,6 +182,6 @@ signoff-eco: signoff-eco1 signoff-eco2 check-targets-eco check-idle-power-eco fl
 # Views of the revision with late changes, into build/handoff/eco. BUILD_DIR points away from the change's
 # folders, so that no stage of the base flow is made in them.
 handoff-eco: eco
-	$(LEVEL_FLOW) LEVEL=top handoff HANDOFF_DIR=build/handoff/eco BUILD_DIR=build/handoff/eco TOP_BUILD_DIR=build/eco2 \
+	$(LEVEL_FLOW) LEVEL=top handoff HANDOFF_DIR=build/handoff/eco BUILD_DIR=build/handoff/none TOP_BUILD_DIR=build/eco2 \
 	  HANDOFF_TOP_STAGE=16_eco2 \
 	  LANE_BUILD_DIR=build/eco2_lane HANDOFF_LANE_STAGE=16_eco2
