@@ -382,12 +382,16 @@ cause or a reason for none.
        cells, over the bound of 400, because the layout tool added 91 inverters
        and 77 tie cells of its own, and missed setup in the order test.
      - high
-     - None in the base beyond its spares. The change stage now maps new gates
-       onto spare and freed cells, shares tie cells and repairs by sizing alone:
-       385 cells added or moved on the closed top, but setup at SS misses by
-       118 ps in the solver's operand read (``runs/eco1_fit.rst``).
-     - the change's frozen check
-     - open, for ECO 1
+     - None in the base beyond its spares. The change stage maps new gates
+       onto spare and freed cells, shares tie cells and repairs by sizing alone,
+       and ECO 1 now decodes the solver's own register at fetch and leaves the
+       order test's enable as it was. In run r09 ECO 1 adds or moves 411 cells
+       and misses setup at SS by 76.3 ps (44 endpoints, mostly the solver's
+       fetch from the changed microprogram and the order test's candidate
+       words). ECO 2 meets the bound (365) and signs off in the lane.
+     - sign-off of each changed level (``signoff/eco1.toml``, ``eco2_lane.toml``,
+       ``eco2.toml``)
+     - open, for ECO 1 and the ECO 2 top
    * - FR-7
      - Two mutants survived every run of the bench: a partial-product bit of
        the lane's formation multiplier (``rtl/lane_formation.sv``, line 95) and

@@ -189,7 +189,7 @@ standard cells only.
 revision                    workload            six lanes           memories in it       cells at full load  cells idle          idle share
 ==========================  ==================  ==================  ===================  ==================  ==================  ===============
 base (run r08)              331.0 mW            313.7 mW            204.6 mW             126.4 mW            11.57 mW            9.16%
-with late changes           not yet measured    not yet measured    not yet measured     not yet measured    not yet measured    not yet measured
+with late changes (r09)     329.6 mW            313.0 mW            204.6 mW             124.9 mW            11.58 mW            9.27%
 ==========================  ==================  ==================  ===================  ==================  ==================  ===============
 
 Each lane draws 52.28 mW on the workload, 34.11 mW of it its memories. Their
@@ -369,10 +369,13 @@ A core reset returns EXCLUDED_CHANNEL to its reset value, and an in_clk reset
 keeps it. In the base a write to 0x2003 is accepted and has no effect. The
 interface specification (Revision with late changes) gives the exact rules.
 
-The new flip-flops of both changes are to take spare flip-flops that already sit
-in the chains, so that every chain keeps the length given above. In the draft
-layout of ECO 1 every chain kept its length. The revision's own scan shift run,
-its power figures and its hand-off views are not yet made.
+The new flip-flops of both changes take spare flip-flops that already sit in
+the chains (18 for ECO 1, 8 a lane and 1 at the top for ECO 2), so every chain
+keeps the length given above, and the revision's scan shift run passes through
+all 16 chains (run r09). Its power is in the table above, and
+``make handoff-eco`` builds its views into ``build/handoff/eco`` with the same
+names and checks as the base's. Its timing views come from a top that misses
+setup at SS (README), so they are not for sign-off at the SoC.
 
 Open items
 ==========
