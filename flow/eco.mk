@@ -52,14 +52,12 @@ export ECO_REUSE_FANOUT ?= 4
 export ECO_COPY_REGISTERS ?=
 # Repair of the change's own cells, before and after routing (1), or none (0)
 export ECO_REPAIR ?= 1
-# Slew and load repair on estimated wires ahead of the setup repair (1), or none (0). In the lane its buffers
-# only kept a margin for the wires, and the routed change meets the limits without them; at the top a new
-# load 140 um from its driver broke the slew limit without it.
-ifeq ($(ECO_LEVEL),lane)
+# Slew and load repair on estimated wires ahead of the setup repair (1), or none (0). Its buffers only kept
+# a margin for the wires; a driver near its slew limit is sized up instead.
 export ECO_REPAIR_DESIGN ?= 0
-else
-export ECO_REPAIR_DESIGN ?= 1
-endif
+# the library's slew limit in ps, and the share of it in percent that sizing keeps free on estimated wires
+export ECO_SLEW_LIMIT ?= 320
+export ECO_SLEW_MARGIN ?= 25
 # Setup slack in ps that the repair on estimated wires aims for, as the routed wires will take some
 export ECO_SETUP_MARGIN ?= 40
 LOGS = $(BUILD_DIR)/logs

@@ -128,6 +128,54 @@ dict for {port entry} $port_buffers {
 }
 puts "Port buffers: $restored_buffers restored, $moved_loads loads moved behind them"
 
+# Inverter pairs that the netlist change left (a new inverter on either side, one load between them) go,
+# and the second one's loads take the first one's input.
+set pairs_removed 0
+foreach name [lmap inst [$block getInsts] { $inst getName }] {
+    set first [$block findInst $name]
+    if {$first eq "NULL" || ![string match INV* [[$first getMaster] getName]] || [$first isDoNotTouch]
+            || [string match spare_* $name]} {
+        continue
+    }
+    set input [[$first findITerm A] getNet]
+    set middle [[$first findITerm Y] getNet]
+    if {$input eq "NULL" || $middle eq "NULL" || [llength [$middle getBTerms]] > 0
+            || [$input getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$middle getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set second [[lindex $loads 0] getInst]
+    if {![string match INV* [[$second getMaster] getName]] || [$second isDoNotTouch]
+            || [string match spare_* [$second getName]]
+            || ([dict exists $base_cells $name] && [dict exists $base_cells [$second getName]])} {
+        continue
+    }
+    set output [[$second findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+        continue
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $second} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $second
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $middle
+    odb::dbNet_destroy $output
+    incr pairs_removed
+}
+puts "Inverter pairs: $pairs_removed removed"
+
 # New gates go onto free cells where one stands near: a base cell of the same function that the change
 # removed, which keeps its name and place, or a spare gate, which keeps its own. Spare AO22 cells serve as
 # AND2 (second pair left tied low) and as OR2 (inputs doubled).
@@ -606,6 +654,45 @@ if {$::env(ECO_REPAIR)} {
     foreach inst $held {
         $inst setDoNotTouch 0
     }
+
+    # Drivers of nets within ECO_SLEW_MARGIN percent of their slew limit on estimated wires take the next
+    # size up, since the routed wires come out longer. A grown cell counts as moved, a buffer as added.
+    set_max_transition [expr {$::env(ECO_SLEW_LIMIT) * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}] [current_design]
+    for {set round 0} {$round < 3} {incr round} {
+        report_check_types -max_slew -violators > [stage_file ${eco}_slew txt]
+        set grown 0
+        set report [open [stage_file ${eco}_slew txt]]
+        while {[gets $report line] >= 0} {
+            if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> cell_name pin_name]} {
+                continue
+            }
+            set net [[[$block findInst $cell_name] findITerm $pin_name] getNet]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set driver [$iterm getInst]
+                set master [[$driver getMaster] getName]
+                if {[$driver isDoNotTouch] || ![regexp {^([A-Z0-9]+)x(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> kind size fast suffix]} {
+                    continue
+                }
+                foreach larger {2 3 4 5 6 8 10 11 12 13 16} {
+                    if {$larger > $size && [[ord::get_db] findMaster ${kind}x$larger$fast$suffix] ne "NULL"} {
+                        replace_cell $driver ${kind}x$larger$fast$suffix
+                        incr grown
+                        break
+                    }
+                }
+            }
+        }
+        close $report
+        puts "Slew sizing round $round: $grown drivers grown"
+        if {$grown == 0} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 }
 
 # Only new cells and cells that grew move: every other cell is held where the base had it.
