@@ -44,8 +44,14 @@ paths and the cell lists of the run before it:
    stage puts back a dropped port buffer under its own name, master and place,
    and moves new loads behind an input's buffer.
 #. At the top a new load 140 um from its driver broke the slew limit (531 ps
-   against 320 ps), so the top's stage keeps the slew repair on estimated wires;
-   the lane's leaves it out, because its buffers there only kept a margin.
+   against 320 ps). The slew repair on estimated wires mended it with 17
+   buffers, which took ECO 1 to 411 cells. It is replaced by sizing up every
+   driver within 25% of the limit on estimated wires (37 at the top, none in
+   the lane), so the routed change meets the limit without a buffer.
+#. The netlist change left 15 pairs of inverters on ECO 1's paths, each with a
+   new inverter (one fixing the polarity of a base inverter). They go, and the
+   second one's loads take the first one's input. With the sizing this took
+   ECO 1 from 411 to 371 cells. The lane's result is the same to the byte.
 
 ECO 2 was rewritten for the layout. Gating the MAC's B-operand selects, as the
 first patch did, cost 167 cells a lane, because synthesis had merged the selects
