@@ -22,20 +22,20 @@ eco1,bench_idle_end_ns,87091
 eco1,bench_idle_start_ns,85092
 eco1,bench_load_end_ns,84919
 eco1,bench_load_start_ns,19393
-eco1,cell_area_um2,6670.8
+eco1,cell_area_um2,6669.34
 eco1,core_area_um2,11101.5
 eco1,die_area_um2,84452.6
-eco1,eco_cells_added_or_moved,411
+eco1,eco_cells_added_or_moved,371
 eco1,excepted_endpoints,1036
 eco1,exceptions,8
-eco1,hold_slack_ns,0.009451
+eco1,hold_slack_ns,0.009465
 eco1,max_delays_ns,0.833
 eco1,period_ns,0.833
-eco1,power_mw,330.25
-eco1,setup_slack_ns,-0.076325
+eco1,power_mw,330.252
+eco1,setup_slack_ns,-0.083728
 eco1,synth_cells,35210
 eco1,timed_endpoints,33460
-eco1,wire_length_um,380991
+eco1,wire_length_um,381019
 eco2,bench_cycles_per_detection,7866
 eco2,bench_idle_end_ns,87091
 eco2,bench_idle_start_ns,85092
