@@ -385,8 +385,8 @@ cause or a reason for none.
      - None in the base beyond its spares. The change stage maps new gates
        onto spare and freed cells, shares tie cells and repairs by sizing alone,
        and ECO 1 now decodes the solver's own register at fetch and leaves the
-       order test's enable as it was. In run r09 ECO 1 adds or moves 411 cells
-       and misses setup at SS by 76.3 ps (44 endpoints, mostly the solver's
+       order test's enable as it was. In run r09 ECO 1 adds or moves 371 cells
+       and misses setup at SS by 83.7 ps (50 endpoints, mostly the solver's
        fetch from the changed microprogram and the order test's candidate
        words). ECO 2 meets the bound (365) and signs off in the lane.
      - sign-off of each changed level (``signoff/eco1.toml``, ``eco2_lane.toml``,

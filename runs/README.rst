@@ -21,4 +21,4 @@ Overflow is the global router's, DRC the detailed router's violations.
    r07, b2cba3c, "global route, top", "+29.1 ps (top, flow)", 0, "+91.4 ps (top, flow)", "+10.2 ps (top, flow)", "7 (each with free tracks)", 0, "81,939", "46,729 top (placed, r05)", "microprogram region, sparse lane edges, M6 straps every 10.8 um, platform adjustments"
    r08, d767359, sign-off, "+23.9 ps; +41.6 ps", "0; 0", "in the setup figure", "+12.2 ps; +9.3 ps", "0; 7 (each with free tracks)", "0; 0", "81,939", "25,707 a lane; 47,590 top (placed)", "both levels SIGNOFF PASS; base ready for the late changes"
    e1, f34e62c, "ECO 1 on the r08 top, change stage (draft)", "-118.3 ps (top, sign-off slack)", "-3.58 ns", not judged, "+9.5 ps (top)", not judged, "0; 0", "81,939", "385 added or moved of 400", "spares and freed cells reused, sizing-only repair; setup in the solver's operand read left"
-   r09, 2762a9d, "late changes on the r08 layouts, sign-off of each changed level", "+23.9 ps (ECO 2 lane); -76.3 ps (ECO 1 top); -86.3 ps (ECO 2 top)", "0; -1.36 ns; -2.64 ns", in the setup figure, "+10.2 ps; +9.5 ps; +9.5 ps", not judged (incremental), "0; 0; 0", "81,939", "45 a lane, 411 (ECO 1) and 95 (ECO 2 top) added or moved", "ECO 2 lane SIGNOFF PASS; ECO 1 over its bound and both tops miss setup"
+   r09, ae91982, "late changes on the r08 layouts, sign-off of each changed level", "+23.9 ps (ECO 2 lane); -83.7 ps (ECO 1 top); -87.4 ps (ECO 2 top)", "0; -1.31 ns; -2.59 ns", in the setup figure, "+10.2 ps; +9.5 ps; +9.5 ps", not judged (incremental), "0; 0; 0", "81,939", "added or moved: 45 a lane, 371 (ECO 1), 95 (ECO 2 top)", "ECO 2 lane SIGNOFF PASS; both tops miss setup; both changes within 400 cells"

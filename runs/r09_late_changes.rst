@@ -5,8 +5,8 @@ This run puts both late changes into the closed r08 layouts with the change
 stage, and judges the result with each changed level's own sign-off
 configuration. ECO 2 goes on the ECO 1 top, so the revision with late changes
 is ``build/eco2`` holding six copies of ``build/eco2_lane``. Everything is built
-by ``make eco`` from the committed patches and scripts, with 6 threads; the
-flows gave the same results at 6 and 8 threads.
+by ``make eco`` from the committed patches and scripts (commit ae91982); the
+stages gave the same results at every thread count tried (4 to 8).
 
 Commands, from the project's root::
 
@@ -100,28 +100,28 @@ estimate), against 331.0 mW for the base. The block's standard cells draw
 (``check_idle_power.py`` on both idle runs).
 
 Flat timing of the revision's top with its six changed lanes fails in func at
-SS (-109.7 ps, 66 ends, the worst in ECO 2's channel division); hold at FF is
+SS (-110.9 ps, 66 ends, the worst in ECO 2's channel division); hold at FF is
 +9.5 ps, and shift passes at both corners.
 
 What is not met
 ---------------
 
-ECO 1 misses setup at SS by 76.3 ps and adds or moves 411 cells. Its worst
-ends, by the stage's own timing on the final layout:
+ECO 1 misses setup at SS by 83.7 ps (sign-off). Its worst ends, by the stage's
+own timing on the final layout:
 
 .. csv-table::
    :header: registers, ends, worst slack (stage), cause
 
-   u_solver.fetched, 5, -110.8 ps, "the changed microprogram's words and the own-register marks, rebuilt inside the table's cone"
-   u_order_test.candidate, 36, -92.1 ps, "a new gate with 36 loads in the half-step write, sized but never buffered"
-   u_angle_update.convert_magnitude, 5, -40.7 ps, "the retry's step select ahead of the conversion"
-   u_sequencer.u_issue.pass_type, 1, -40.6 ps, "the residual passes' new pass type, on a spare gate of another unit"
-   u_solver.outputs, 11, -13.7 ps, "the amplitude write into the output registers"
+   u_solver.fetched, 11, -110.3 ps, "the changed microprogram's words and the own-register marks, rebuilt inside the table's cone"
+   u_order_test.candidate, 39, -67.9 ps, "a new gate with 36 loads in the half-step write, sized but never buffered"
+   u_sequencer.u_issue.pass_type, 1, -48.9 ps, "the residual passes' new pass type, on a spare gate of another unit"
+   u_angle_update.convert_magnitude, 5, -44.6 ps, "the retry's step select ahead of the conversion"
+   u_solver.outputs, 26, -16.8 ps, "the amplitude write into the output registers"
 
-The repair may only size cells, because each buffer counts against the bound;
-the slew repair on estimated wires adds 17 cells, which takes the change from
-394 to 411. A last round of threshold swaps on any cell was tried and gained
-17 ps for two more cells, so it was not kept. ECO 2's top adds its own channel
-division (a multiply by 171 between two registers, -86.3 ps), and the changed
-lanes' calibration inputs and sums reach the top later than the base's did.
-None of these was changed after this run.
+The repair may only size cells, because each buffer counts against the bound.
+Two other ways were tried on this netlist and not kept: a last round of
+threshold swaps on any cell gained 17 ps for two more cells, and reusing free
+cells of the same unit only halved the sum of the misses but added 25 cells.
+ECO 2's top adds its own channel division (a multiply by 171 between two
+registers), and the changed lanes' calibration inputs and sums reach the top
+later than the base's did. None of these paths was changed after this run.

@@ -41,20 +41,20 @@ eco2,bench_idle_end_ns,87091
 eco2,bench_idle_start_ns,85092
 eco2,bench_load_end_ns,84919
 eco2,bench_load_start_ns,19393
-eco2,cell_area_um2,6679.54
+eco2,cell_area_um2,6678.08
 eco2,core_area_um2,11101.5
 eco2,die_area_um2,84452.6
 eco2,eco_cells_added_or_moved,95
 eco2,excepted_endpoints,1036
 eco2,exceptions,8
-eco2,hold_slack_ns,0.009451
+eco2,hold_slack_ns,0.009465
 eco2,max_delays_ns,0.833
 eco2,period_ns,0.833
-eco2,power_mw,329.555
-eco2,setup_slack_ns,-0.086326
+eco2,power_mw,329.556
+eco2,setup_slack_ns,-0.087445
 eco2,synth_cells,35029
 eco2,timed_endpoints,33462
-eco2,wire_length_um,382401
+eco2,wire_length_um,382424
 eco2_lane,bench_cycles_per_detection,7866
 eco2_lane,bench_idle_end_ns,87091
 eco2_lane,bench_idle_start_ns,85092
