@@ -28,10 +28,10 @@ paths and the cell lists of the run before it:
    fields that name the context's own register, and the fetch register takes
    the context bit as their lowest bit, so the operand read mux is the base's.
    The operand read left the list of failing paths.
-#. Synthesis of a change follows the base's own choices (``synthesize -like``
-   with the file that the base's synthesis now writes). The base's netlist is
-   byte-identical with the file written. The cells that the netlist change
-   brought in fell from 730 to 490.
+#. Synthesis of a change builds its operators as the base's synthesis did,
+   from a record of its choices that the base's synthesis now writes
+   (``tools/synth.tcl``). The base's netlist is byte-identical with the record
+   written. The cells that the netlist change brought in fell from 730 to 490.
 #. The order test's candidate enable is the base's again: the solver's
    ``amp_out_valid`` is the evaluation's alone, and the lanes' iteration
    amplitudes leave on a valid and a context of their own. Failing endpoints
