@@ -1186,14 +1186,16 @@ configuration    calibration stage forms the lane ``n − 6 · (n div 6)`` and s
 lane control     On a code-7 write every lane loads the local channel, and sets its enable only
                  when the enable is set and the lane field equals its lane_index. The lane's
                  clock-gate enable gains a term for that write, because an idle lane's gate is
-                 closed. The register is six flip-flops, and the enable resets with the core.
+                 closed. The register is six flip-flops, with a seventh that marks channel 31
+                 of this lane, and they reset with the core.
                  The local channel is compared with the channel of each command at the MAC
                  input. On a match the command enters the MAC as a bubble, so it adds nothing
                  to any sum and writes no residual, and the pass starts on channel 1 or ends
                  on channel 30 when the excluded channel is its first or last. A pass that ends
                  on channel 30 has its sum a cycle early, so the lane holds the sum's valid
                  back by one flip-flop, because the reduction takes all six sums on lane 0's
-                 valid. The MAC itself is unchanged.
+                 valid. The MAC itself is unchanged, and the eight new flip-flops take eight
+                 of the lane's twelve spare ones.
 ===============  ============================================================================
 
 For example, channel 77 belongs to lane 5 (77 mod 6) as local channel 12. The
