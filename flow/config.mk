@@ -9,6 +9,9 @@ export THREADS ?= 8
 export SDC_DIR = constraints
 export SITE = asap7sc7p5t
 export VT_FLAVOURS = L R
+# A late change on the top may also take SLVT cells (at most 25% of the cells, by the specification): a swap of
+# flavour keeps a cell's footprint, place and wires, so it adds or moves nothing.
+export ECO_VT_FLAVOURS = L R SL
 export LANE_BUILD_DIR = build/lane
 export TOP_BUILD_DIR = build/top
 

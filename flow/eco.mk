@@ -11,6 +11,15 @@ export LEVEL = $(ECO_LEVEL)
 include flow/config.mk
 include tools/tools.mk
 
+# Synthesis maps to the base's flavours, so that its netlist follows the base's. The change stage of a top
+# then reads the SLVT cells as well, for its swaps of flavour on setup-critical paths.
+SYNTH_VT_FLAVOURS := $(VT_FLAVOURS)
+# fillers stay of the base's flavours
+export FILL_CELLS := $(FILL_CELLS)
+ifeq ($(ECO_LEVEL),top)
+VT_FLAVOURS = $(ECO_VT_FLAVOURS)
+endif
+
 # ECO 2 goes on the ECO 1 revision, so its copy takes both patches in turn
 ifeq ($(ECO),eco2)
 ECO_PATCHES = eco/eco1.patch eco/eco2.patch
@@ -60,6 +69,9 @@ export ECO_SLEW_LIMIT ?= 320
 export ECO_SLEW_MARGIN ?= 25
 # Setup slack in ps that the repair on estimated wires aims for, as the routed wires will take some
 export ECO_SETUP_MARGIN ?= 40
+# Setup slack in ps that the last swaps of flavour aim for on the routed, extracted layout, over every cell of
+# the level (a swap adds or moves no cell); 0 leaves them out
+export ECO_VT_MARGIN ?= 30
 LOGS = $(BUILD_DIR)/logs
 # the top's stream takes the lanes' own
 BLOCK_GDS = $(if $(filter top,$(ECO_LEVEL)),$(LANE_BUILD_DIR)/final.gds)
@@ -78,6 +90,7 @@ $(SYNTH_NETLIST): $(ECO_PATCHES) $(RTL_FILES) tools/synth.tcl flow/config.mk $(B
 	git archive HEAD | tar -x -C $(ECO_TREE)
 	for patch_file in $(ECO_PATCHES); do patch -d $(ECO_TREE) -p1 < $$patch_file || exit 1; done > $(LOGS)/patch.log
 	$(MAKE) -C $(ECO_TREE) -f flow/flow.mk LEVEL=$(ECO_LEVEL) BUILD_DIR=$(abspath $(BUILD_DIR)) \
+	  VT_FLAVOURS="$(SYNTH_VT_FLAVOURS)" \
 	  LANE_BUILD_DIR=$(abspath $(LANE_BUILD_DIR)) SYNTH_LIKE=$(abspath $(ECO_SYNTH_LIKE)) THREADS=$(THREADS) synth
 
 # The change's netlist with the base's scan flops and chains

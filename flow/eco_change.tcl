@@ -6,6 +6,12 @@ set_thread_count $::env(THREADS)
 
 set eco $::env(ECO)
 read_db [file join $::env(ECO_BASE_DIR) $::env(ECO_BASE_STAGE).odb]
+# A change may take cell flavours that its base never used: their abstracts join the database.
+foreach lef $::env(SC_LEFS) {
+    if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+        read_lef -library $lef
+    }
+}
 read_timing_views {slow fast}
 set ::clock_tree_built 1
 read_constraints
@@ -767,9 +773,22 @@ proc count_changes {stage} {
 set changes [count_changes ${eco}_netlist]
 puts "${eco}_netlist spares used $spares_used"
 
-# Nets of every added, resized or moved cell lose their wires, as the change's own nets did.
+# Nets of every added, resized or moved cell lose their wires, as the change's own nets did. A cell that
+# only changed flavour keeps its footprint and pins, and so its wires.
+proc flavour_only {inst} {
+    upvar ::base_cells base_cells
+    set base_master [lindex [dict get $base_cells [$inst getName]] 0]
+    set pattern {_ASAP7_75t_(L|R|SL)$}
+    return [expr {[regsub $pattern $base_master {}] eq [regsub $pattern [[$inst getMaster] getName] {}]}]
+}
 set touched {}
-foreach inst [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
+set rewired [concat [dict get $changes added] [dict get $changes moved]]
+foreach inst [dict get $changes resized] {
+    if {![flavour_only $inst]} {
+        lappend rewired $inst
+    }
+}
+foreach inst $rewired {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -818,6 +837,23 @@ if {$::env(ECO_REPAIR)} {
     foreach inst $ties {
         $inst setDoNotTouch 0
     }
+}
+
+# Last swaps of flavour on the routed, extracted layout, over every cell of the level: a swap keeps the cell's
+# footprint, place and wires, so it adds or moves nothing. Tie cells stay as they are.
+if {$::env(ECO_VT_MARGIN) > 0} {
+    set_dont_use $::env(DONT_USE_CELLS)
+    source $::env(TIMING_EXTRACTION_SCRIPT)
+    report_worst_slack -max -digits 1
+    set ties [tie_cells]
+    foreach inst $ties {
+        $inst setDoNotTouch 1
+    }
+    repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_VT_MARGIN)
+    foreach inst $ties {
+        $inst setDoNotTouch 0
+    }
+    report_worst_slack -max -digits 1
 }
 
 # Filler, supplies and a last check that every signal net is wired
