@@ -1184,17 +1184,20 @@ configuration    calibration stage forms the lane ``n − 6 · (n div 6)`` and s
                  is sent with lane 7 and so excludes nothing. This division is separate from
                  the table writes' own, which is the longest path at that point.
 lane control     On a code-7 write every lane loads the local channel, and sets its enable only
-                 when the enable is set and the lane field equals its lane_index. The lane's
-                 clock-gate enable gains a term for that write, because an idle lane's gate is
-                 closed. The register is six flip-flops, with a seventh that marks channel 31
-                 of this lane, and they reset with the core.
+                 when the enable is set and the lane field equals its lane_index. It does so a
+                 cycle after the write, from the registered copy of the calibration bus and a
+                 flip-flop that marks the write, so that no logic stands between the lane's
+                 pins and the register. The lane's clock-gate enable gains terms for the write
+                 and the cycle after it, because an idle lane's gate is closed. The register is
+                 six flip-flops, with a seventh that marks channel 31 of this lane, and they
+                 reset with the core.
                  The local channel is compared with the channel of each command at the MAC
                  input. On a match the command enters the MAC as a bubble, so it adds nothing
                  to any sum and writes no residual, and the pass starts on channel 1 or ends
                  on channel 30 when the excluded channel is its first or last. A pass that ends
                  on channel 30 has its sum a cycle early, so the lane holds the sum's valid
                  back by one flip-flop, because the reduction takes all six sums on lane 0's
-                 valid. The MAC itself is unchanged, and the eight new flip-flops take eight
+                 valid. The MAC itself is unchanged, and the nine new flip-flops take nine
                  of the lane's twelve spare ones.
 ===============  ============================================================================
 
