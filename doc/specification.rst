@@ -1187,10 +1187,11 @@ lane control     On a code-7 write every lane loads the local channel, and sets 
                  when the enable is set and the lane field equals its lane_index. It does so a
                  cycle after the write, from the registered copy of the calibration bus and a
                  flip-flop that marks the write, so that no logic stands between the lane's
-                 pins and the register. The lane's clock-gate enable gains terms for the write
-                 and the cycle after it, because an idle lane's gate is closed. The register is
-                 six flip-flops, with a seventh that marks channel 31 of this lane, and they
-                 reset with the core.
+                 pins and the register. Because an idle lane's gate is closed, the lane's
+                 clock gate opens on every calibration write, whichever lane it names, and in
+                 the cycle after a code-7 write; no lane compare stands before the gate. The
+                 register is six flip-flops, with a seventh that marks channel 31 of this lane,
+                 and they reset with the core.
                  The local channel is compared with the channel of each command at the MAC
                  input. On a match the command enters the MAC as a bubble, so it adds nothing
                  to any sum and writes no residual, and the pass starts on channel 1 or ends
