@@ -12,10 +12,9 @@ include flow/config.mk
 include tools/tools.mk
 
 # Synthesis maps to the base's flavours, so that its netlist follows the base's. The change stage of a top
-# then reads the SLVT cells as well, for its swaps of flavour on setup-critical paths.
+# then reads the SLVT cells as well, for its swaps of flavour on setup-critical paths, and fills beside them
+# with SLVT fillers, since a filler takes its neighbours' implant.
 SYNTH_VT_FLAVOURS := $(VT_FLAVOURS)
-# fillers stay of the base's flavours
-export FILL_CELLS := $(FILL_CELLS)
 ifeq ($(ECO_LEVEL),top)
 VT_FLAVOURS = $(ECO_VT_FLAVOURS)
 endif
