@@ -840,9 +840,11 @@ if {$::env(ECO_REPAIR)} {
 }
 
 # Last swaps of flavour on the routed, extracted layout, over every cell of the level: a swap keeps the cell's
-# footprint, place and wires, so it adds or moves nothing. Tie cells stay as they are.
+# footprint, place and wires, so it adds or moves nothing. Tie cells stay as they are. The scan flops, which
+# no other repair may take, may swap flavour here, since a swap keeps the flop and its chain.
 if {$::env(ECO_VT_MARGIN) > 0} {
     set_dont_use $::env(DONT_USE_CELLS)
+    unset_dont_use [get_lib_cells */SDFH*]
     source $::env(TIMING_EXTRACTION_SCRIPT)
     report_worst_slack -max -digits 1
     set ties [tie_cells]
