@@ -137,9 +137,9 @@ except = [
     "u_solver._12453_", "u_solver._12473_", "u_solver._12519_", "u_solver._13635_", "u_solver._13657_",
     "u_solver._19205_", "u_solver._19229_", "u_solver._19252_", "u_solver._19275_", "u_solver._19481_",
     # base cells moved: sized up beside the new cells, or buffers on rerouted nets
-    "_4335_", "hold6651", "load_slew11719", "load_slew12319", "load_slew12636", "load_slew12638",
-    "load_slew8675", "rebuffer2735", "rebuffer2743", "rebuffer3073", "rebuffer4650", "u_angle_update._3310_",
-    "u_angle_update._3318_", "u_angle_update._3329_", "u_angle_update._3334_", "u_angle_update._4516_",
-    "u_solver._11325_", "u_solver._11678_", "u_solver._12327_", "u_solver._12469_", "u_solver._12474_",
-    "u_solver.context_id$_DFFE_PP_", "u_solver.u_clock_gate._03_",
+    "_4335_", "hold6651", "load_slew12636", "load_slew12638", "rebuffer2743", "rebuffer3073", "rebuffer4650",
+    "u_angle_update._3310_", "u_angle_update._3318_", "u_angle_update._3329_", "u_angle_update._3334_",
+    "u_angle_update._4516_", "u_solver._11325_", "u_solver._12260_", "u_solver._12327_", "u_solver._12329_",
+    "u_solver._12469_", "u_solver._12474_", "u_solver._12480_", "u_solver.context_id$_DFFE_PP_",
+    "u_solver.u_clock_gate._03_",
 ]

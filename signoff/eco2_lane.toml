@@ -92,7 +92,9 @@ reason = "the change's own registers and gates, on spare cells and in place of t
 except = [
     "spare_*",
     # new registers
-    "exclude_channel*", "exclude_enable*", "last_excluded*", "late_acc_valid*",
-    # base cells moved: a buffer that the change took for a new one, and input buffers sized up
-    "_8400_", "input1572", "input1574",
+    "exclude_channel*", "exclude_enable*", "exclude_written*", "last_excluded*", "late_acc_valid*",
+    # base cells removed (this layout's, from the frozen check's own start and final records)
+    "_8400_",
+    # base cells moved: sized up beside the new cells, or buffers on rerouted nets
+    "input1574", "rebuffer184", "rebuffer185", "rebuffer5",
 ]
