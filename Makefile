@@ -166,7 +166,7 @@ check-idle-power-eco: signoff-eco2
 	  --lane-idle build/signoff/eco2_lane.idle/report.json
 
 flat-timing-eco: signoff-eco2
-	$(LEVEL_FLOW) LEVEL=top flat-timing FLAT_OUT=build/flat_eco FLAT_TOP_SIGNOFF=build/signoff/eco2 \
+	$(LEVEL_FLOW) LEVEL=top REVISION=eco flat-timing FLAT_OUT=build/flat_eco FLAT_TOP_SIGNOFF=build/signoff/eco2 \
 	  FLAT_LANE_SIGNOFF=build/signoff/eco2_lane
 
 # four-state reset on the patched RTL of the revision
@@ -182,6 +182,6 @@ signoff-eco: signoff-eco1 signoff-eco2 check-targets-eco check-idle-power-eco fl
 # Views of the revision with late changes, into build/handoff/eco. BUILD_DIR points away from the change's
 # folders, so that no stage of the base flow is made in them.
 handoff-eco: eco
-	$(LEVEL_FLOW) LEVEL=top handoff HANDOFF_DIR=build/handoff/eco BUILD_DIR=build/handoff/none TOP_BUILD_DIR=build/eco2 \
+	$(LEVEL_FLOW) LEVEL=top REVISION=eco handoff HANDOFF_DIR=build/handoff/eco BUILD_DIR=build/handoff/none TOP_BUILD_DIR=build/eco2 \
 	  HANDOFF_TOP_STAGE=16_eco2 \
 	  LANE_BUILD_DIR=build/eco2_lane HANDOFF_LANE_STAGE=16_eco2

@@ -12,6 +12,10 @@ export VT_FLAVOURS = L R
 # A late change on the top may also take SLVT cells (at most 25% of the cells, by the specification): a swap of
 # flavour keeps a cell's footprint, place and wires, so it adds or moves nothing.
 export ECO_VT_FLAVOURS = L R SL
+# Views and flat timing of the revision with late changes (REVISION=eco) read them as well.
+ifeq ($(REVISION),eco)
+VT_FLAVOURS = $(ECO_VT_FLAVOURS)
+endif
 export LANE_BUILD_DIR = build/lane
 export TOP_BUILD_DIR = build/top
 
