@@ -385,13 +385,15 @@ cause or a reason for none.
      - None in the base beyond its spares. The change stage maps new gates
        onto spare and freed cells, shares tie cells and repairs by sizing alone,
        and ECO 1 now decodes the solver's own register at fetch and leaves the
-       order test's enable as it was. In run r09 ECO 1 adds or moves 371 cells
-       and misses setup at SS by 83.7 ps (50 endpoints, mostly the solver's
-       fetch from the changed microprogram and the order test's candidate
-       words). ECO 2 meets the bound (365) and signs off in the lane.
+       order test's enable as it was. In run r09 ECO 1 added or moved 371 cells
+       and missed setup at SS by 83.7 ps. The stage now ends with swaps to
+       SLVT in place, which add and move nothing, and ECO 2's lane loads its
+       register from the registered calibration bus. In run r10 every changed
+       level signs off: ECO 1 adds or moves 369 cells (setup +39.1 ps), ECO 2
+       6 x 44 + 90 = 354 (setup +25.0 ps in the lane, +35.9 ps at the top).
      - sign-off of each changed level (``signoff/eco1.toml``, ``eco2_lane.toml``,
        ``eco2.toml``)
-     - open, for ECO 1 and the ECO 2 top
+     - fixed
    * - FR-7
      - Two mutants survived every run of the bench: a partial-product bit of
        the lane's formation multiplier (``rtl/lane_formation.sv``, line 95) and

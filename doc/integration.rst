@@ -189,7 +189,7 @@ standard cells only.
 revision                    workload            six lanes           memories in it       cells at full load  cells idle          idle share
 ==========================  ==================  ==================  ===================  ==================  ==================  ===============
 base (run r08)              331.0 mW            313.7 mW            204.6 mW             126.4 mW            11.57 mW            9.16%
-with late changes (r09)     329.6 mW            313.0 mW            204.6 mW             124.9 mW            11.58 mW            9.27%
+with late changes (r10)     329.6 mW            313.0 mW            204.6 mW             124.9 mW            11.59 mW            9.28%
 ==========================  ==================  ==================  ===================  ==================  ==================  ===============
 
 Each lane draws 52.28 mW on the workload, 34.11 mW of it its memories. Their
@@ -370,12 +370,13 @@ keeps it. In the base a write to 0x2003 is accepted and has no effect. The
 interface specification (Revision with late changes) gives the exact rules.
 
 The new flip-flops of both changes take spare flip-flops that already sit in
-the chains (18 for ECO 1, 8 a lane and 1 at the top for ECO 2), so every chain
+the chains (18 for ECO 1, 9 a lane and 1 at the top for ECO 2), so every chain
 keeps the length given above, and the revision's scan shift run passes through
-all 16 chains (run r09). Its power is in the table above, and
-``make handoff-eco`` builds its views into ``build/handoff/eco`` with the same
-names and checks as the base's. Its timing views come from a top that misses
-setup at SS (README), so they are not for sign-off at the SoC.
+all 16 chains (run r10). The revision's top also holds 274 SLVT cells, swapped
+in place on its setup-critical paths; the lanes hold none. Its power is in the
+table above, and ``make handoff-eco`` builds its views into
+``build/handoff/eco`` with the same names and checks as the base's, from the
+signed-off layouts of run r10.
 
 Open items
 ==========

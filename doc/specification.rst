@@ -894,7 +894,10 @@ Timing plan
 Setup is closed at SS (0.63 V, 100 °C) with 5% OCV, 25 ps of setup uncertainty
 on core_clk and 30 ps on in_clk. Hold is closed at FF with 8 ps. Synthesis and
 the layout use LVT and RVT cells only, which keeps well inside the limit of 25%
-of the cells on SLVT.
+of the cells on SLVT. A late change on the routed top may also swap cells to SLVT
+on its setup-critical paths: a swap keeps a cell's footprint, place and wires,
+so it adds or moves no cell. The revision with both changes holds 274 SLVT cells,
+0.1% of the block's.
 
 The lanes split their multipliers over two stages, and each macro's read data is
 registered before any logic. The macros have a typical timing view only, so
