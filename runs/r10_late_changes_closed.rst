@@ -105,3 +105,23 @@ changed lane, the lane's ``busy`` term (proved unobservable by ``make proofs``),
 bit 16 of the formation's doubled term (``lane_formation.sv``, line 94) and
 ``pair_read``'s pass-type compare stuck at 1; at both changed tops, the ``busy``
 term again. The README lists them as open.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_JOBS=8`` on a clean checkout of commit 4d43a15 (release
+1.0) rebuilt every level of both revisions and ran every sign-off and project
+script in 141 minutes, ending with exit status 0. Each layout it built (GDS,
+DEF and the lanes' timing views) is byte-identical to the one signed off above
+and in r08. The verdict lines of its log::
+
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS aoa_estimator: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS eco1: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS eco2_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS eco2: 32 passed; not applicable: antenna, faults
+
+and of the project's scripts: target check 0 failures and idle share 9.16% (base)
+and 9.28% (revision); flat timing of the revision +24.5 ps at SS; four-state
+reset PASS; scan shift PASS through the 16 chains of each revision; six
+equivalence steps EQUIVALENT (two for each changed level).
