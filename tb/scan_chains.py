@@ -7,6 +7,8 @@ import sys
 
 LANE_OUTPUT = re.compile(r"^(u_lane\d+)/scan_out\[(\d+)\]$")
 CLOCKS = ("core_clk", "in_clk")
+INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+FLOP = re.compile(r"^(DFF|SDF)")
 
 
 def read_chains(path):
@@ -28,15 +30,50 @@ def read_chains(path):
                 raise ValueError(f"{path}:{number}: chain {chain} lists {len(names)} flops for a count of {count}")
             if chain in chains:
                 raise ValueError(f"{path}:{number}: chain {chain} is recorded twice")
-            chains[chain] = {"clock": words[2], "count": count, "through": through}
+            chains[chain] = {"clock": words[2], "count": count, "through": through,
+                             "members": [name.replace("\\", "") for name in names]}
     if sorted(chains) != list(range(len(chains))) or not chains:
         raise ValueError(f"{path}: chains {sorted(chains)} are not numbered from 0 without gaps")
     return chains
 
 
-def chain_table(top_path, lane_path):
+def netlist_flops(path):
+    """Names of the flip-flops of a flat netlist."""
+    flops = set()
+    ended = False
+    with open(path) as netlist:
+        for line in netlist:
+            match = INSTANCE.match(line)
+            if match and FLOP.match(match.group(1)):
+                flops.add(match.group(2).replace("\\", ""))
+            ended = line.strip() == "endmodule" or (ended and not line.strip())
+    if not ended:
+        raise ValueError(f"{path} does not end with endmodule")
+    if not flops:
+        raise ValueError(f"{path} holds no flip-flops")
+    return flops
+
+
+def check_members(chains, chains_path, netlist_path):
+    """Every flip-flop of the netlist in exactly one chain of the stitch record."""
+    flops = netlist_flops(netlist_path)
+    members = [name for entry in chains.values() for name in entry["members"]]
+    doubled = len(members) - len(set(members))
+    outside = flops - set(members)
+    unknown = set(members) - flops
+    if doubled or outside or unknown:
+        raise ValueError(f"{chains_path} does not match {netlist_path}: {len(outside)} flops in no chain "
+                         f"{sorted(outside)[:2]}, {len(unknown)} chain members not in the netlist "
+                         f"{sorted(unknown)[:2]}, {doubled} recorded twice")
+
+
+def chain_table(top_path, lane_path, top_netlist=None, lane_netlist=None):
     top = read_chains(top_path)
     lane = read_chains(lane_path)
+    if top_netlist:
+        check_members(top, top_path, top_netlist)
+    if lane_netlist:
+        check_members(lane, lane_path, lane_netlist)
     table = []
     for chain, entry in sorted(top.items()):
         if entry["clock"] not in CLOCKS:
@@ -48,6 +85,8 @@ def chain_table(top_path, lane_path):
                 raise ValueError(f"{top_path}: chain {chain} runs through {entry['through']}, "
                                  f"which is no chain of {lane_path}")
             length += lane[int(match.group(2))]["count"]
+        if length == 0:
+            raise ValueError(f"{top_path}: chain {chain} holds no flops")
         table.append((chain, entry["clock"], length, entry["through"]))
     return table
 
@@ -57,10 +96,12 @@ def main():
     parser.add_argument("top", help="the top's scan_chains.txt")
     parser.add_argument("lane", help="the lane's scan_chains.txt")
     parser.add_argument("-o", "--output", required=True, help="SystemVerilog include to write")
+    parser.add_argument("--top-netlist", help="the top's routed netlist, whose flops must all be in a chain")
+    parser.add_argument("--lane-netlist", help="the lane's routed netlist, likewise")
     arguments = parser.parse_args()
 
     try:
-        table = chain_table(arguments.top, arguments.lane)
+        table = chain_table(arguments.top, arguments.lane, arguments.top_netlist, arguments.lane_netlist)
     except (OSError, ValueError) as error:
         print(f"scan_chains: {error}", file=sys.stderr)
         return 1
