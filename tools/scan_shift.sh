@@ -29,12 +29,18 @@ if ! command -v poppy > /dev/null; then
   echo "scan_shift: poppy not found" >&2
   missing=1
 fi
+if ! [[ $limit =~ ^[1-9][0-9]*$ ]]; then
+  echo "scan_shift: time limit '$limit' is not a whole number of seconds" >&2
+  missing=1
+fi
 [ $missing -eq 0 ] || exit 2
 mkdir -p "$out/cells" || exit 2
 
-# chain table
+# chain table, with every flop of both netlists in a chain
+rm -f "$out/scan_chain_lengths.svh"
 python3 tb/scan_chains.py "$top_dir/scan_chains.txt" "$lane_dir/scan_chains.txt" \
-  -o "$out/scan_chain_lengths.svh" || exit 2
+  --top-netlist "$top_dir/final.v" --lane-netlist "$lane_dir/final.v" -o "$out/scan_chain_lengths.svh" || exit 2
+chains=$(sed -n 's/^localparam int CHAINS = \([0-9]*\);$/\1/p' "$out/scan_chain_lengths.svh")
 
 # The kit ships models of its RVT cells only. The netlists also use LVT and SLVT cells of the same
 # function, so each RVT model file gets renamed copies. Its primitives are guarded by macros and stand once.
@@ -50,7 +56,8 @@ done
 # run
 log=$out/scan_shift.log
 start=$(date +%s)
-timeout "$limit" poppy sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1 --top scan_shift_tb \
+timeout "$limit" poppy sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1 --error-exit 1 \
+  --top scan_shift_tb \
   +incdir+"$out" "$top_dir/final.v" "$lane_dir/final.v" tb/models/*.sv "${files[@]}" "$bench" > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
@@ -63,6 +70,8 @@ elif grep -q -i -E "error|fatal" "$log"; then
   verdict="FAIL (errors in the log)"
 elif ! grep -q "^SCAN SHIFT PASS" "$log"; then
   verdict="FAIL (no pass line)"
+elif ! grep -q "^scan shift: ${chains:-none} passed, 0 failed" "$log"; then
+  verdict="FAIL (not all ${chains:-of the} chains shifted)"
 else
   verdict=PASS
 fi
