@@ -26,7 +26,17 @@ if ! command -v poppy > /dev/null; then
   echo "four_state: poppy not found" >&2
   missing=1
 fi
+if ! [[ $limit =~ ^[1-9][0-9]*$ ]]; then
+  echo "four_state: time limit '$limit' is not a whole number of seconds" >&2
+  missing=1
+fi
 [ $missing -eq 0 ] || exit 2
+
+# Poppy ignores a --two-state-module that names no module, and the second run would then repeat the first.
+if ! grep -q -E "^\s*module\s+$gate_cell\b" "$@" || ! grep -q -E "^\s*$gate_cell\s+\S+\s*\(" "$@"; then
+  echo "four_state: the clock gate cell $gate_cell is not defined and instantiated in the design files" >&2
+  exit 2
+fi
 mkdir -p "$out/cells" || exit 2
 
 # The kit ships models of its RVT cells only. Netlists also use LVT and SLVT cells of the same
@@ -50,7 +60,7 @@ done
 # reset only through such a gate looks reset in the first run but not in the second.
 failed=0
 for run in plain gates_closed; do
-  options=(-nospecify --threads 4 --build-threads 4 --seed 1)
+  options=(-nospecify --threads 4 --build-threads 4 --seed 1 --error-exit 1)
   if [ $run = gates_closed ]; then
     options+=(--two-state=0 --two-state-fast --two-state-module "$gate_cell")
   fi
