@@ -6,7 +6,27 @@
 # The final netlist against the RTL in one job ran out of its budget on the lane.
 set -euo pipefail
 
-netlist=$1
+# inputs, all of them before the reference is written
+netlist=${1:-}
+missing=0
+for file in "$netlist" "$SYNTH_NETLIST" $RTL_FILES $SLOW_LIB_FILES $MACRO_LIBS $BLOCK_LIBS_SLOW; do
+    if [ ! -f "$file" ]; then
+        echo "equiv: missing file ${file:-(no netlist given)}" >&2
+        missing=1
+    fi
+done
+if [ ! -d "$SYNTH_STAGES" ]; then
+    echo "equiv: missing synthesis stages $SYNTH_STAGES" >&2
+    missing=1
+fi
+for command in gatesyn eqcheck; do
+    if ! command -v $command > /dev/null; then
+        echo "equiv: $command not found" >&2
+        missing=1
+    fi
+done
+[ $missing -eq 0 ] || exit 2
+budget=${EQUIV_BUDGET_S:-1800}
 # eqcheck refuses paths through links and inputs in its own folder: it runs in the real folder, inputs one below.
 work=$(realpath -m "$BUILD_DIR")/equiv
 rm -rf "$work"
@@ -61,15 +81,21 @@ ${EQUIV_RESET:+reset: $EQUIV_RESET}
 ${EQUIV_RESET:+reset_cycles: 2}
 $5
 threads: $THREADS
-budget_wall_s: 1800
+budget_wall_s: $budget
 report_json: $1.json
 log_file: $1.log
 JOB
+    # A job that outlives its budget by ten minutes is stopped, and ends as no answer.
     local status=0
-    (cd "$work" && eqcheck --config "$1.yaml" > "$1.out" 2>&1) || status=$?
-    echo "equiv $1: $(grep -m1 -o 'Verdict: .*' "$work/$1.out" | cut -c1-300)"
+    (cd "$work" && timeout $((budget + 600)) eqcheck --config "$1.yaml" > "$1.out" 2>&1) || status=$?
+    echo "equiv $1: exit $status, $(grep -m1 -o 'Verdict: .*' "$work/$1.out" | cut -c1-300 || echo 'no verdict')"
+    if [ $status -ne 0 ]; then
+        tail -5 "$work/$1.out"
+        echo "equiv: FAIL at $1, log $work/$1.out"
+    fi
     return $status
 }
 
 job synthesis reference.v synth.v "$golden_x" "hints: ['in/stages']"
 job layout synth.v netlist.v free ""
+echo "equiv: PASS, both steps equivalent"
