@@ -123,6 +123,9 @@ def read_def(path):
               "wire_layers": collections.Counter(), "special_layers": collections.Counter()}
     section = None
     statement = []
+    declared = {}
+    found = collections.Counter()
+    ended = False
     with opener(path, "rt") as source:
         for line in source:
             words = line.split()
@@ -140,15 +143,28 @@ def read_def(path):
                     layout["rows"].append((x, y, count, float(words[11])))
                 elif words[0] in ("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
                     section = words[0]
+                    declared[section] = int(words[1])
+                elif words[:2] == ["END", "DESIGN"]:
+                    ended = True
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
+                if statement:
+                    raise ValueError(f"{path}: {section} ends inside a statement")
                 section = None
                 continue
             statement.extend(words)
             if statement[-1] != ";":
                 continue
             parse_statement(layout, section, statement)
+            found[section] += 1
             statement = []
+
+    # A DEF cut short, or a section that lost statements, is not read as a smaller layout.
+    if not ended:
+        raise ValueError(f"{path} stops before END DESIGN" + (f", inside {section}" if section else ""))
+    for name, count in declared.items():
+        if found[name] != count:
+            raise ValueError(f"{path}: {name} declares {count} items, {found[name]} were read")
     if "units" not in layout or "die" not in layout:
         raise ValueError(f"{path} has no UNITS or DIEAREA")
     return layout
@@ -225,6 +241,8 @@ def read_chains(path):
         through = unescape(names.pop(0)) if len(names) == count + 1 else None
         if len(names) != count:
             raise ValueError(f"{path}: chain {words[1]} lists {len(names)} flops for a count of {count}")
+        if int(words[1]) in chains:
+            raise ValueError(f"{path}: chain {words[1]} is recorded twice")
         chains[int(words[1])] = {"clock": words[2], "count": count, "through": through,
                                  "members": [unescape(name) for name in names]}
     return chains
@@ -313,6 +331,16 @@ def check_pins(layout, settings, level, die, check, macros=None):
                    "north": (die[0] + TOP_PIN_CORNER, die[2] - TOP_PIN_CORNER),
                    "west": (die[1] + TOP_PIN_CORNER, die[3] - TOP_PIN_CORNER),
                    "east": (die[1] + TOP_PIN_CORNER, die[3] - TOP_PIN_CORNER)}
+
+    # ports present, so that an empty pin list is not a pass
+    for name in ("VDD", "VSS"):
+        check.expect(name in layout["pins"], f"no supply pin {name}")
+    signals = [name for name in layout["pins"] if name not in ("VDD", "VSS")]
+    check.expect(signals, "no signal pins")
+    if level == "top":
+        for prefix in TOP_EDGES:
+            check.expect(any(name.startswith(prefix) for name in signals), f"no pin named {prefix}*")
+
     for name, (layers, place, _) in layout["pins"].items():
         if name in ("VDD", "VSS"):
             check.expect(layers == {supply}, f"supply pin {name} on {'/'.join(sorted(layers))}, wanted {supply}")
