@@ -2,6 +2,7 @@
 """Holds both levels' layouts and netlists to the targets that sign-off does not measure."""
 import argparse
 import collections
+import fnmatch
 import glob
 import os
 import re
@@ -18,6 +19,7 @@ SLVT_LIMIT = 25
 MEMORIES = {master: LANES * count for master, count in LEVELS["lane"]["blocks"].items()}
 FLOP = re.compile(r"^DFFHQN(x\d+)_(ASAP7_75t_\w+)$")
 SLVT = re.compile(r"_SL$")
+KIT_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+\w+\s*\(", re.MULTILINE)
 
 
 def scan_twin(master):
@@ -28,13 +30,41 @@ def scan_twin(master):
 def read_netlist(path):
     """Instances of a flat netlist by master."""
     counts = collections.Counter()
+    last = ""
     for line in open(path):
         match = INSTANCE.match(line)
         if match and match.group(1) not in ("module", "input", "output", "inout", "wire"):
             counts[match.group(1)] += 1
+        last = line.strip() or last
     if not counts:
         raise ValueError(f"{path} has no instances")
+    if last != "endmodule":
+        raise ValueError(f"{path} does not end with endmodule")
     return counts
+
+
+def dont_use_rule(settings, masters):
+    """Whether a master breaks the flow's dont-use list.
+
+    Three kinds of cell on the list are placed on purpose: cells without logic (fillers), the scan flop of
+    each flop size that synthesis may use (the scan swap, and in a late change its swaps of flavour), and
+    cells that the RTL instantiates by name (the clock gate wrappers)."""
+    patterns = settings["DONT_USE_CELLS"].split()
+    if not patterns:
+        raise ValueError("the flow's dont-use list is empty")
+
+    def listed(master):
+        return any(fnmatch.fnmatchcase(master, pattern) for pattern in patterns)
+
+    scan_flops = {scan_twin(master) for master in masters if FLOP.match(master) and not listed(master)}
+    instantiated = set()
+    for path in settings["RTL_FILES"].split():
+        instantiated.update(KIT_CELL.findall(open(path).read()))
+
+    def breaks(master):
+        return (listed(master) and not masters[master]["physical"] and master not in scan_flops
+                and master not in instantiated)
+    return breaks
 
 
 def synthesized(counts, masters):
@@ -92,6 +122,7 @@ def main():
         cell_folder = os.path.dirname(settings["SC_LEFS"].split()[0])
         lefs = [settings["TECH_LEF"]] + glob.glob(os.path.join(cell_folder, "asap7sc7p5t_28_*_1x_*.lef"))
         masters, _ = read_lef(lefs + settings["MACRO_LEFS"].split() + arguments.lef)
+        lane_settings = read_settings(arguments.settings, "lane")
         top = read_def(arguments.top_def)
         lane = read_def(arguments.lane_def)
         top_netlist = read_netlist(arguments.top_netlist or os.path.join(settings["TOP_BUILD_DIR"], "synth.v"))
@@ -184,6 +215,27 @@ def main():
     check.expect(memories == collections.Counter(MEMORIES), f"memories {dict(memories)}, expected {MEMORIES}")
     check.expect(lane_blocks == collections.Counter(LEVELS["lane"]["blocks"]),
                  f"a lane holds {dict(lane_blocks)}, expected {LEVELS['lane']['blocks']}")
+
+    # Dont-use cells in either layout or synthesized netlist. The lane's settings list all of the RTL.
+    try:
+        breaks = dont_use_rule(lane_settings, masters)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"FAIL cannot read the dont-use list or the RTL: {error}")
+        return 1
+    banned = collections.defaultdict(list)
+    for path, layout in ((arguments.top_def, top), (arguments.lane_def, lane)):
+        check.expect(not layout["unplaced"], f"{len(layout['unplaced'])} instances unplaced in {path}")
+        for instance, (master, *_) in layout["components"].items():
+            if breaks(master):
+                banned[(path, master)].append(instance)
+    for (path, master), instances in sorted(banned.items()):
+        check.expect(False, f"{len(instances)} dont-use cells {master} in {path}, such as {' '.join(instances[:3])}")
+    for name, netlist in (("top", top_netlist), ("lane", lane_netlist)):
+        for master, count in netlist.items():
+            check.expect(not breaks(master), f"{count} dont-use cells {master} in the synthesized {name}")
+    placed_banned = sum(len(instances) for instances in banned.values())
+    report("dont-use cells", str(placed_banned), ", ".join(f"{len(instances)} {master}" for (_, master), instances
+                                                           in sorted(banned.items())) or "none placed")
 
     for failure in check.failures:
         print("FAIL", failure)
