@@ -156,6 +156,7 @@ signoff-eco2: eco2 signoff-eco2-lane
 	signoff run signoff/eco2.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco2
 
 check-targets-eco: eco
+	python3 flow/check_targets.py build/eco1/final.def build/lane/final.def
 	python3 flow/check_targets.py build/eco2/final.def build/eco2_lane/final.def
 
 check-idle-power-eco: signoff-eco2
