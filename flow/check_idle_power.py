@@ -5,9 +5,11 @@ import json
 import sys
 
 
-def cell_power(path):
+def cell_power(path, design):
     """Power of the standard cells of one run: the total less the memories and blocks."""
     report = json.load(open(path))
+    if report.get("top") != design:
+        raise ValueError(f"{path} is a run of {report.get('top')}, not of {design}")
     figures = report.get("figures", {})
     for key in ("power_mw", "macro_power_mw", "workload_ns"):
         if key not in figures:
@@ -15,7 +17,10 @@ def cell_power(path):
     check = report.get("checks", {}).get("power")
     if check is None or check.get("status") != "pass":
         raise ValueError(f"{path}: the power check did not pass")
-    return figures["power_mw"] - figures["macro_power_mw"], figures["workload_ns"]
+    power = figures["power_mw"] - figures["macro_power_mw"]
+    if power <= 0 or figures["workload_ns"] <= 0:
+        raise ValueError(f"{path} gives {power:.3f} mW of cells over {figures['workload_ns']} ns")
+    return power, figures["workload_ns"]
 
 
 def main():
@@ -29,13 +34,19 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        top_load, top_load_ns = cell_power(arguments.top_load)
-        top_idle, top_idle_ns = cell_power(arguments.top_idle)
-        lane_load, _ = cell_power(arguments.lane_load)
-        lane_idle, _ = cell_power(arguments.lane_idle)
+        top_load, top_load_ns = cell_power(arguments.top_load, "aoa_estimator")
+        top_idle, top_idle_ns = cell_power(arguments.top_idle, "aoa_estimator")
+        lane_load, lane_load_ns = cell_power(arguments.lane_load, "lane")
+        lane_idle, lane_idle_ns = cell_power(arguments.lane_idle, "lane")
     except (OSError, ValueError, KeyError, TypeError) as error:
         print(f"FAIL cannot read the power runs: {error}")
         sys.exit(1)
+
+    # An idle run over the full-load window means that the idle window was not applied.
+    for level, load_ns, idle_ns in (("top", top_load_ns, top_idle_ns), ("lane", lane_load_ns, lane_idle_ns)):
+        if idle_ns >= load_ns:
+            print(f"FAIL the {level}'s idle run covers {idle_ns:.0f} ns, not less than its full load's {load_ns:.0f} ns")
+            sys.exit(1)
 
     # The top counts each lane as a block, so the lanes' own cells come from the lane's runs.
     load = top_load + arguments.lanes * lane_load
@@ -49,6 +60,7 @@ def main():
     if share > arguments.limit_pct:
         print(f"FAIL idle power {share:.2f}% of full load, above {arguments.limit_pct:.0f}%")
         sys.exit(1)
+    print("idle power: PASS")
 
 
 if __name__ == "__main__":
