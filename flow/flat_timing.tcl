@@ -37,6 +37,42 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5} {
     read_spef -path $lane $lane_out/parasitics/$corner.spef
 }
 
+# A SPEF of another netlist reads with warnings alone, so every driver of a net with a load must carry
+# parasitics. Outputs left open (spares, unused sums and memory words) have no wire to annotate.
+set annotation [file join $::env(FLAT_OUT) ${mode}_${corner}_annotation.txt]
+report_parasitic_annotation -report_unannotated > $annotation
+set report [open $annotation]
+set text [read $report]
+close $report
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    error "no count of unannotated drivers in $annotation"
+}
+set loaded 0
+foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    # a pin drives its net's other pins, an input port all of them
+    set driver [get_pins -quiet $name]
+    set others 1
+    if {$driver eq ""} {
+        set driver [get_ports -quiet $name]
+        set others 0
+    }
+    if {$driver eq ""} {
+        error "unannotated driver $name is no pin or port of the design"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > $others} {
+        incr loaded
+    }
+}
+puts "flat $mode $corner: $unannotated drivers without parasitics, $loaded of them with loads"
+if {$loaded > 0} {
+    error "$loaded loaded drivers without parasitics in $mode at $corner, see $annotation"
+}
+
 # Worst setup and hold over every path, and the paths that cross a lane's edge
 set failures 0
 foreach {kind delay} {setup max hold min} {

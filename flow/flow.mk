@@ -114,13 +114,19 @@ top-ir: $(BUILD_DIR)/15_final.odb
 FLAT_OUT ?= build/flat
 FLAT_TOP_SIGNOFF ?= build/signoff/aoa_estimator
 FLAT_LANE_SIGNOFF ?= build/signoff/lane
+# A session passes only with its exit status 0 and both its setup and hold lines in the log.
 flat-timing:
 	mkdir -p $(FLAT_OUT)
 	for mode in func shift; do for corner in SS FF; do \
+	  log=$(FLAT_OUT)/$${mode}_$$corner.log; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT) TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) \
-	  LANE_SIGNOFF=$(FLAT_LANE_SIGNOFF) $(LAYOUT_COMMAND) flow/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 \
-	  || { tail -5 $(FLAT_OUT)/$${mode}_$$corner.log; exit 1; }; grep "^flat " $(FLAT_OUT)/$${mode}_$$corner.log; \
+	  LANE_SIGNOFF=$(FLAT_LANE_SIGNOFF) $(LAYOUT_COMMAND) flow/flat_timing.tcl > $$log 2>&1 \
+	  || { tail -5 $$log; echo "flat timing: FAIL in $$mode at $$corner, log $$log"; exit 1; }; \
+	  grep "^flat " $$log; \
+	  test $$(grep -c -E "^flat $$mode $$corner (setup|hold): worst slack -?[0-9]" $$log) -eq 2 \
+	  || { echo "flat timing: FAIL, no setup and hold result in $$log"; exit 1; }; \
 	done; done
+	@echo "flat timing: PASS in func and shift at SS and FF"
 
 # Congestion map of the global route, a panel a routing layer, drawn with KLayout's Python
 .PHONY: congestion-map
