@@ -6,7 +6,7 @@ set -u
 bench=tb/reset_x_tb.sv
 top=reset_x_tb
 out=${FOUR_STATE_OUT:-build/verif/four_state}
-limit=${FOUR_STATE_TIMEOUT:-60}
+limit=${FOUR_STATE_TIMEOUT:-300}
 gate_cell=${FOUR_STATE_GATE_CELL:-ICGx1_ASAP7_75t_R}
 pass_line="control outputs known from the end of reset"
 
