@@ -409,3 +409,15 @@ cause or a reason for none.
        fails when the arriving command is left free.
      - edges run, ``model/tests/test_derivative_edge.py``, ``make proofs``
      - fixed; the second is equivalent
+   * - FR-8
+     - The project's own scripts could pass on a missing or bad input. A lane
+       DEF cut short passed the floorplan and target checks, a SPEF of another
+       netlist passed flat timing, a flop in no scan chain passed the scan
+       shift run, and the target check had no dont-use check.
+     - high
+     - Each script fails on a missing, truncated or unread input, a time-out or
+       an undecided result, and each was seen to fail on a bad input. The
+       target check reads the flow's dont-use list, and it finds dont-use
+       cells in the revision, which stay pending.
+     - run r11 (``runs/r11_own_checks.rst``)
+     - fixed; the revision's cells pending
