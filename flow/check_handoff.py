@@ -159,7 +159,7 @@ def parse_liberty(path):
     tokens = TOKEN.findall(text)
     position = 0
 
-    def group():
+    def group(outermost=False):
         nonlocal position
         body = {"attributes": {}, "groups": []}
         while position < len(tokens):
@@ -196,10 +196,18 @@ def parse_liberty(path):
                         position += 1
                     body["attributes"][name] = arguments
             else:
-                position += 1
+                raise ValueError(f"{path}: {name} {tokens[position]} is neither an attribute nor a group")
+        if not outermost:
+            raise ValueError(f"{path}: the file ends inside a group")
         return body
 
-    return group()["groups"][0]
+    try:
+        groups = group(outermost=True)["groups"]
+    except IndexError:
+        raise ValueError(f"{path}: the file ends inside a statement") from None
+    if len(groups) != 1 or groups[0]["kind"] != "library":
+        raise ValueError(f"{path}: {len(groups)} groups at the top, not one library")
+    return groups[0]
 
 
 def numbers(value):
@@ -334,18 +342,40 @@ def check_netlist(path, failures):
         failures.append(f"{path}: modules {modules}, {len(lanes)} lane instances")
 
 
-def check_spef(path, design, failures):
-    nets = 0
+# SPEF: design, nets and their total capacitance in pF
+CAPACITANCE_UNITS = {"PF": 1.0, "FF": 1e-3, "NF": 1e3}
+
+
+def read_spef(path):
     name = None
+    unit = None
+    nets = 0
+    ends = 0
+    total = 0.0
     with open(path) as spef:
         for line in spef:
             if line.startswith("*DESIGN "):
                 name = line.split('"')[1]
+            elif line.startswith("*C_UNIT"):
+                words = line.split()
+                unit = float(words[1]) * CAPACITANCE_UNITS[words[2].upper()]
             elif line.startswith("*D_NET"):
                 nets += 1
-    if name != design or nets == 0:
-        failures.append(f"{path}: design {name}, {nets} nets")
-    return nets
+                total += float(line.split()[2])
+            elif line.startswith("*END"):
+                ends += 1
+    if unit is None:
+        raise ValueError(f"{path}: no *C_UNIT")
+    if ends != nets:
+        raise ValueError(f"{path}: {nets} nets begin and {ends} end")
+    return name, nets, total * unit
+
+
+def check_spef(path, design, failures):
+    name, nets, capacitance = read_spef(path)
+    if name != design or nets == 0 or capacitance <= 0:
+        failures.append(f"{path}: design {name}, {nets} nets, {capacitance:.3f} pF")
+    return capacitance
 
 
 def check_sdc(path, mode, failures):
@@ -359,10 +389,37 @@ def check_sdc(path, mode, failures):
         failures.append(f"{path}: scan_en is not held at {scan_enable}")
 
 
+def check_gds(path, failures):
+    with open(path, "rb") as stream:
+        head = stream.read(4)
+        stream.seek(-4, os.SEEK_END)
+        tail = stream.read(4)
+    # a stream opens with a HEADER record of six bytes and closes with an ENDLIB record of four
+    if head != b"\x00\x06\x00\x02" or tail != b"\x00\x04\x04\x00":
+        failures.append(f"{path}: not a whole GDSII stream (first bytes {head.hex()}, last {tail.hex()})")
+
+
+# Parasitics against those that signed off: each level's SPEF must hold as much capacitance as sign-off's
+# extraction of that level, the same for every corner, since the kit's extraction has one RC corner.
+def check_parasitics(capacitances, signoff_folders, failures):
+    extraction = {"slow": "SS", "typical": "TT", "fast": "FF"}
+    for design, signoff in zip((DESIGN, "lane"), signoff_folders):
+        for corner in CORNERS:
+            if (design, corner) not in capacitances:
+                continue
+            path = os.path.join(signoff, "parasitics", f"{extraction[corner]}.spef")
+            _, _, signed = read_spef(path)
+            ratio = capacitances[design, corner] / signed
+            print(f"SPEF {design} {corner}: {capacitances[design, corner]:.2f} pF, "
+                  f"sign-off {signed:.2f} pF, ratio {ratio:.3f}")
+            if abs(ratio - 1.0) > 1e-3:
+                failures.append(f"{design} {corner} parasitics hold {ratio:.3f} times sign-off's capacitance")
+
+
 def main(arguments):
-    if len(arguments) != 2:
-        sys.exit("usage: check_handoff.py HANDOFF_DIR TOP_DEF")
-    folder, def_path = arguments
+    if len(arguments) not in (2, 4):
+        sys.exit("usage: check_handoff.py HANDOFF_DIR TOP_DEF [TOP_SIGNOFF LANE_SIGNOFF]")
+    folder, def_path = arguments[:2]
     failures = []
 
     def view(name):
@@ -372,32 +429,55 @@ def main(arguments):
             return None
         return path
 
-    die, def_pins = read_def(def_path)
-    view(f"{DESIGN}.gds")
-    if view(f"{DESIGN}.lef"):
-        check_lef(read_lef(os.path.join(folder, f"{DESIGN}.lef")), die, def_pins, failures)
-    if view(f"{DESIGN}.v"):
-        check_netlist(os.path.join(folder, f"{DESIGN}.v"), failures)
+    # A view that cannot be read fails the check, as does one that is missing.
+    def guarded(path, check, *more):
+        try:
+            return check(path, *more)
+        except (OSError, ValueError, KeyError, IndexError, TypeError, UnicodeDecodeError) as error:
+            failures.append(f"cannot read {path}: {error!r}")
+            return None
+
+    design_pins = guarded(def_path, read_def)
+    if not design_pins or design_pins[0] is None or not design_pins[1]:
+        failures.append(f"no die or pins in {def_path}")
+        design_pins = None
+    die, def_pins = design_pins or (None, {})
+    path = view(f"{DESIGN}.gds")
+    if path:
+        guarded(path, check_gds, failures)
+    path = view(f"{DESIGN}.lef")
+    if path and design_pins:
+        guarded(path, lambda lef: check_lef(read_lef(lef), die, def_pins, failures))
+    path = view(f"{DESIGN}.v")
+    if path:
+        guarded(path, check_netlist, failures)
 
     delays = {}
     conditions = {}
+    capacitances = {}
     for corner in CORNERS:
         path = view(f"{DESIGN}_{corner}.lib")
-        if path:
-            conditions[corner], delays[corner] = check_liberty(path, corner, def_pins, failures)
+        if path and design_pins:
+            found = guarded(path, check_liberty, corner, def_pins, failures)
+            if found:
+                conditions[corner], delays[corner] = found
         for design in (DESIGN, "lane"):
             path = view(f"{design}_{corner}.spef")
             if path:
-                check_spef(path, design, failures)
+                capacitance = guarded(path, check_spef, design, failures)
+                if capacitance:
+                    capacitances[design, corner] = capacitance
     if len(delays) == len(CORNERS):
         voltages = [float(conditions[corner].get("nom_voltage", "0")) for corner in CORNERS]
         if not voltages[0] < voltages[1] < voltages[2]:
             failures.append(f"supply voltages of slow, typical and fast views: {voltages}")
         check_corners(delays, failures)
+    if len(arguments) == 4:
+        guarded(arguments[2], lambda _: check_parasitics(capacitances, arguments[2:], failures))
     for mode in MODES:
         path = view(f"{DESIGN}_{mode}.sdc")
         if path:
-            check_sdc(path, mode, failures)
+            guarded(path, check_sdc, mode, failures)
 
     for failure in failures[:20]:
         print("FAIL", failure)
