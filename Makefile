@@ -107,8 +107,9 @@ flat-timing: signoff-top
 
 signoff: signoff-top check-targets check-idle-power flat-timing four-state scan-shift signoff-eco
 
-# Views of the whole estimator for chip integration, into build/handoff/base
-handoff: top
+# Views of the whole estimator for chip integration, into build/handoff/base, checked against both levels'
+# sign-off results
+handoff: signoff-top
 	$(LEVEL_FLOW) LEVEL=top handoff
 
 pictures: top
@@ -180,9 +181,9 @@ scan-shift-eco: eco
 signoff-eco: signoff-eco1 signoff-eco2 check-targets-eco check-idle-power-eco flat-timing-eco four-state-eco \
   scan-shift-eco equiv-eco
 
-# Views of the revision with late changes, into build/handoff/eco. BUILD_DIR points away from the change's
-# folders, so that no stage of the base flow is made in them.
-handoff-eco: eco
+# Views of the revision with late changes, into build/handoff/eco, checked against the changed levels' sign-off
+# results. BUILD_DIR points away from the change's folders, so that no stage of the base flow is made in them.
+handoff-eco: signoff-eco2
 	$(LEVEL_FLOW) LEVEL=top REVISION=eco handoff HANDOFF_DIR=build/handoff/eco BUILD_DIR=build/handoff/none TOP_BUILD_DIR=build/eco2 \
-	  HANDOFF_TOP_STAGE=16_eco2 \
-	  LANE_BUILD_DIR=build/eco2_lane HANDOFF_LANE_STAGE=16_eco2
+	  HANDOFF_TOP_STAGE=16_eco2 LANE_BUILD_DIR=build/eco2_lane \
+	  HANDOFF_TOP_SIGNOFF=build/signoff/eco2 HANDOFF_LANE_SIGNOFF=build/signoff/eco2_lane

@@ -141,24 +141,39 @@ $(CONGESTION_MAP): $(BUILD_DIR)/congestion_map.txt flow/congestion_map.py
 	  $(PICTURE_PYTHON) flow/congestion_map.py
 
 # Hand-off views of the whole estimator from both levels' final layouts, one view, corner or mode a session.
-# The lane's SPEF is written in a session of its own, since the top's database holds the lane as a block.
+# The parasitics are sign-off's own extraction of each level, and the timing models and constraints are
+# written with the top's. The views are then checked against the signed-off block: each timing model against
+# the top timed as sign-off times it, and the handed-off netlist, parasitics and constraints by a flat timing
+# run in each mode at the slow and fast corners.
 ifneq ($(LEVEL),lane)
 export HANDOFF_DIR ?= build/handoff/base
-# final stage of each level: the base's, or a late change's (16_eco2)
+# final stage of the top: the base's, or a late change's (16_eco2)
 export HANDOFF_TOP_STAGE ?= 15_final
-export HANDOFF_LANE_STAGE ?= 15_final
+# sign-off's results of both levels: the base's, or the revision's
+HANDOFF_TOP_SIGNOFF ?= build/signoff/aoa_estimator
+HANDOFF_LANE_SIGNOFF ?= build/signoff/lane
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
-HANDOFF_TOP = $(TOP_BUILD_DIR)/$(HANDOFF_TOP_STAGE).odb flow/handoff.tcl flow/common.tcl $(TIMING_EXTRACTION_SCRIPT)
+HANDOFF_TOP = $(TOP_BUILD_DIR)/$(HANDOFF_TOP_STAGE).odb flow/handoff.tcl flow/common.tcl
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/aoa_estimator,.gds .lef .v) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/aoa_estimator_$(corner).lib \
     $(HANDOFF_DIR)/aoa_estimator_$(corner).spef $(HANDOFF_DIR)/lane_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/aoa_estimator_$(mode).sdc)
+HANDOFF_REFERENCES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/reference_$(corner).tsv)
+HANDOFF_TIMING = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_DIR)/timing_$(mode)_$(corner).txt))
+# Input slew (ps) and output load (fF) at which each model is read against the timed top
+REFERENCE_SLEW = 40
+REFERENCE_LOAD = 10
+REFERENCE_SDC = constraints/views.sdc
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
-	python3 flow/check_handoff.py $(HANDOFF_DIR) $(TOP_BUILD_DIR)/final.def
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCES) $(HANDOFF_TIMING)
+	python3 flow/check_handoff.py $(HANDOFF_DIR) $(TOP_BUILD_DIR)/final.def $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_LANE_SIGNOFF)
+	status=0; for corner in $(HANDOFF_CORNERS); do \
+	  python3 flow/compare_liberty.py $(HANDOFF_DIR)/aoa_estimator_$$corner.lib $(HANDOFF_DIR)/reference_$$corner.tsv \
+	  || status=1; done; exit $$status
+	cat $(HANDOFF_TIMING)
 
 $(HANDOFF_DIR)/aoa_estimator.gds: $(TOP_BUILD_DIR)/final.gds
 	mkdir -p $(HANDOFF_DIR)
@@ -174,19 +189,52 @@ $(HANDOFF_DIR)/aoa_estimator.lef: $(HANDOFF_TOP)
 	HANDOFF_VIEW=lef $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 \
 	  || (tail -20 $(HANDOFF_LOGS)/lef.log; exit 1)
 
-$(HANDOFF_DIR)/aoa_estimator_%.lib $(HANDOFF_DIR)/aoa_estimator_%.spef: $(HANDOFF_TOP) $(LANE_BUILD_DIR)/lane_%.lib \
-  constraints/views.sdc constraints/aoa_estimator.sdc
+# Constraints of each mode, resolved at the slow corner
+$(HANDOFF_DIR)/aoa_estimator_%.sdc: $(HANDOFF_TOP) $(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef constraints/%.sdc \
+  constraints/aoa_estimator.sdc $(BLOCK_LIBS_SLOW)
 	mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_VIEW=corner HANDOFF_CORNER=$* $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF_LOGS)/corner_$*.log 2>&1 \
-	  || (tail -20 $(HANDOFF_LOGS)/corner_$*.log; exit 1)
+	HANDOFF_VIEW=mode HANDOFF_MODE=$* HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef \
+	  $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF_LOGS)/mode_$*.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/mode_$*.log; exit 1)
 
-$(HANDOFF_DIR)/aoa_estimator_%.sdc: $(HANDOFF_TOP) constraints/%.sdc constraints/aoa_estimator.sdc $(BLOCK_LIBS_SLOW)
+# Timing model, parasitics and the timed top's port figures of one corner. The kit's extraction has one RC
+# corner, which sign-off writes under each corner's name.
+SIGNOFF_CORNER_slow = SS
+SIGNOFF_CORNER_typical = TT
+SIGNOFF_CORNER_fast = FF
+define HANDOFF_CORNER_RULES
+$(HANDOFF_DIR)/aoa_estimator_$(1).lib: $(HANDOFF_TOP) $(HANDOFF_TOP_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
+  $(LANE_BUILD_DIR)/lane_$(1).lib constraints/views.sdc constraints/aoa_estimator.sdc
 	mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_VIEW=mode HANDOFF_MODE=$* $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF_LOGS)/mode_$*.log 2>&1 \
-	  || (tail -20 $(HANDOFF_LOGS)/mode_$*.log; exit 1)
+	HANDOFF_VIEW=corner HANDOFF_CORNER=$(1) HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
+	  $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF_LOGS)/corner_$(1).log 2>&1 \
+	  || (tail -20 $(HANDOFF_LOGS)/corner_$(1).log; exit 1)
+$(HANDOFF_DIR)/aoa_estimator_$(1).spef: $(HANDOFF_TOP_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef
+	mkdir -p $(HANDOFF_DIR)
+	cp $$< $$@
+$(HANDOFF_DIR)/lane_$(1).spef: $(HANDOFF_LANE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef
+	mkdir -p $(HANDOFF_DIR)
+	cp $$< $$@
+$(HANDOFF_DIR)/reference_$(1).tsv: $(HANDOFF_TOP_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
+  $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(LANE_BUILD_DIR)/lane_$(1).lib flow/liberty_reference.tcl \
+  $(REFERENCE_SDC) constraints/aoa_estimator.sdc
+	mkdir -p $(HANDOFF_LOGS)
+	REFERENCE_CORNER=$(1) REFERENCE_SLEW=$(REFERENCE_SLEW) REFERENCE_LOAD=$(REFERENCE_LOAD) REFERENCE_TABLE=$$@.part \
+	  REFERENCE_SDC=$(REFERENCE_SDC) REFERENCE_NETLIST=$(HANDOFF_TOP_SIGNOFF)/layout/final.v \
+	  REFERENCE_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
+	  $(LAYOUT_COMMAND) flow/liberty_reference.tcl > $(HANDOFF_LOGS)/reference_$(1).log 2>&1 \
+	  || (tail -20 $(HANDOFF_LOGS)/reference_$(1).log; exit 1)
+	mv $$@.part $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_CORNER_RULES,$(corner))))
 
-$(HANDOFF_DIR)/lane_%.spef: $(LANE_BUILD_DIR)/$(HANDOFF_LANE_STAGE).odb flow/handoff.tcl $(TIMING_EXTRACTION_SCRIPT)
+# The handed-off netlist, parasitics and constraints timed flat, in one mode at one corner
+define HANDOFF_TIMING_RULE
+$(HANDOFF_DIR)/timing_$(1)_$(2).txt: $(HANDOFF_DIR)/aoa_estimator.v $(HANDOFF_DIR)/aoa_estimator_$(1).sdc \
+  $(HANDOFF_DIR)/aoa_estimator_$(2).spef $(HANDOFF_DIR)/lane_$(2).spef flow/handoff_timing.tcl
 	mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_VIEW=lane HANDOFF_CORNER=$* $(LAYOUT_COMMAND) flow/handoff.tcl > $(HANDOFF_LOGS)/lane_$*.log 2>&1 \
-	  || (tail -20 $(HANDOFF_LOGS)/lane_$*.log; exit 1)
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $(LAYOUT_COMMAND) flow/handoff_timing.tcl \
+	  > $(HANDOFF_LOGS)/timing_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_LOGS)/timing_$(1)_$(2).log; exit 1)
+	grep "^handoff " $(HANDOFF_LOGS)/timing_$(1)_$(2).log > $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(eval $(call HANDOFF_TIMING_RULE,$(mode),$(corner)))))
 endif

@@ -17,14 +17,6 @@ proc read_corner_libraries {corner} {
     }
 }
 
-# Parasitics of the lane
-if {$view eq "lane"} {
-    read_db [file join $::env(LANE_BUILD_DIR) $::env(HANDOFF_LANE_STAGE).odb]
-    source $::env(TIMING_EXTRACTION_SCRIPT)
-    write_spef [file join $out lane_$::env(HANDOFF_CORNER).spef]
-    exit
-}
-
 read_db [file join $::env(TOP_BUILD_DIR) $::env(HANDOFF_TOP_STAGE).odb]
 
 # Abstract
@@ -33,18 +25,19 @@ if {$view eq "lef"} {
     exit
 }
 
-# Timing model and parasitics of one corner, with the lanes timed through their own view of that corner.
-# Only that corner is loaded, because with several the fast model would take the slow clock-to-output.
+# Timing model of one corner, with the lanes timed through their own view of that corner and the top's nets
+# through sign-off's extraction, which the SoC also gets. Only that corner is loaded, because with several the
+# fast model would take the slow clock-to-output. The parasitics go in ahead of the constraints, so that each
+# port budget takes the reference pin that sign-off takes.
 if {$view eq "corner"} {
     set corner $::env(HANDOFF_CORNER)
     read_corner_libraries $corner
-    source $::env(TIMING_EXTRACTION_SCRIPT)
+    read_spef $::env(HANDOFF_SPEF)
     set ::clock_tree_built 1
     read_sdc constraints/views.sdc
     set_propagated_clock [all_clocks]
     write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
         [file join $out $::env(DESIGN)_$corner.lib]
-    write_spef [file join $out $::env(DESIGN)_$corner.spef]
     exit
 }
 
@@ -52,7 +45,7 @@ if {$view eq "corner"} {
 if {$view eq "mode"} {
     set mode $::env(HANDOFF_MODE)
     read_corner_libraries slow
-    source $::env(TIMING_EXTRACTION_SCRIPT)
+    read_spef $::env(HANDOFF_SPEF)
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
