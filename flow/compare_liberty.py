@@ -184,7 +184,7 @@ def main(arguments):
     try:
         return compare(*arguments)
     except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
-        print(f"FAIL cannot compare: {error!r}")
+        print(f"FAIL cannot compare: {error}")
         return 1
 
 

@@ -46,13 +46,22 @@ foreach line [lrange [split $annotation \n] 1 end] {
     if {[regexp {^Found ([0-9]+) partially unannotated drivers} $line -> partial]} {
         break
     }
-    set driver [get_pins -quiet [string trim $line]]
+    set name [string trim $line]
+    if {$name eq ""} {
+        continue
+    }
+    # an input port drives its net too
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+        set driver [get_ports -quiet $name]
+    }
     if {$driver eq ""} {
         error "unread line of the annotation report: $line"
     }
-    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"]
-    if {[llength $loads] || [llength [get_ports -quiet -of_objects [get_nets -quiet -of_objects $driver]]]} {
-        lappend unannotated [get_full_name $driver]
+    set net [get_nets -quiet -of_objects $driver]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        lappend unannotated $name
     }
 }
 if {![info exists partial]} {
