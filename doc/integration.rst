@@ -255,11 +255,13 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views that chip integration needs into
-``build/handoff/base``, from the final databases of both levels, and then checks
-them. The views are built and never committed. The GDS is a copy of the top's
-final stream, which already holds the lanes. Each corner's timing model and each
-mode's constraints come from a layout session of their own, on the routed top
-with the lanes' own Liberty of the same corner loaded.
+``build/handoff/base``, from the final databases and the sign-off results of
+both levels, and then checks them. The views are built and never committed. The
+GDS is a copy of the top's final stream, which already holds the lanes. The SPEF
+of each level is sign-off's own extraction of it. Each corner's timing model and
+each mode's constraints come from a layout session of their own, on the routed
+top with the lanes' own Liberty of the same corner and sign-off's extraction of
+the top loaded.
 
 =================================  ===========================================  ====================================
 view                               file                                         corner or mode
@@ -270,8 +272,8 @@ netlist, lane module first         ``aoa_estimator.v``                          
 timing model                       ``aoa_estimator_slow.lib``                   SS, 0.63 V, 100 °C
 timing model                       ``aoa_estimator_typical.lib``                TT, 0.70 V, 25 °C
 timing model                       ``aoa_estimator_fast.lib``                   FF, 0.77 V, 0 °C
-parasitics of the top              ``aoa_estimator_{slow,typical,fast}.spef``   one RC corner, see below
-parasitics of one lane             ``lane_{slow,typical,fast}.spef``            one RC corner, see below
+parasitics of the top              ``aoa_estimator_{slow,typical,fast}.spef``   sign-off's, one RC corner
+parasitics of one lane             ``lane_{slow,typical,fast}.spef``            sign-off's, one RC corner
 constraints                        ``aoa_estimator_func.sdc``                   functional, scan_en held at 0
 constraints                        ``aoa_estimator_shift.sdc``                  scan shift, scan_en held at 1
 =================================  ===========================================  ====================================
@@ -297,10 +299,13 @@ inside a lane are not in the model. They are covered by the lane's own
 sign-off and by the flat timing run. No output is driven from a lane.
 
 The models count every arc from the clock pins, including the block's own
-clock tree. At the slow corner, the tree is about 344 ps on core_clk and 222 ps
-on in_clk (``max_clock_tree_path``), so the clock-to-output of m_axis_tvalid is
-595 ps slow, 431 ps typical and 336 ps fast. The SoC's tree must be balanced
-against these latencies.
+clock tree. At the slow corner, the tree is about 340 ps on core_clk and 217 ps
+on in_clk (``max_clock_tree_path`` at a sharp clock edge), so the clock-to-output
+of m_axis_tvalid is 591 ps slow, 429 ps typical and 335 ps fast (20 ps clock
+slew, 4 fF). The SoC's tree must be balanced against these latencies, and the
+SoC must time the block with propagated clocks. With an ideal clock the timer
+takes the model's latest latency off every arc, so a clock-to-output of 586 ps
+was seen to start 340 ps before the clock edge.
 
 The layout tool leaves out of a model every exception that is given with -to or
 -through. The bounds of one core period on the paths between core_clk and in_clk
@@ -310,15 +315,45 @@ its setup check in ``constraints/views.sdc``, the models give it the setup that
 its whole fanout needs (2.1 ns before core_clk at the slow corner). scan_en must
 therefore be timed in the shift mode and held constant in functional use.
 
-The kit's extraction rules have one RC corner, so the three SPEF of a level
-come from the same extraction and differ only in rounding. They carry grounded
-capacitance only, without coupling. Their total is about 10% above that of the
-sign-off extraction (71.6 pF against 65.3 pF over the top's nets, and 22.1 pF
-against 20.1 pF in a lane). The lane's SPEF is read once for each instance,
-u_lane0 to u_lane5.
+The SPEF of each level is a copy of sign-off's own extraction of that level's
+final layout, the same parasitics that the block signed off with, and it
+includes the coupling capacitance that sign-off extracts. The kit's extraction
+rules have one RC corner, so the three SPEF of a level are the same file. The
+lane's SPEF is read once for each instance, u_lane0 to u_lane5.
+
+==================  ====================  ====================  =====================
+level               sign-off extraction   layout extraction     ratio
+==================  ====================  ====================  =====================
+top, base           65.33 pF              71.61 pF              1.096
+lane, base          20.06 pF              22.14 pF              1.104
+top, revision       69.00 pF              75.60 pF              1.096
+lane, revision      20.34 pF              22.45 pF              1.104
+==================  ====================  ====================  =====================
+
+The figures are the total capacitance over each level's nets (run r12). Until
+run r12 the views carried the layout tool's own extraction of the last column,
+which is grounded only and about 10% heavier. Its timing model of the slow
+corner missed the top's own timing by up to 8.4 ps on the result outputs and
+7.2 ps on the least period, and the flat timing of the handed-off views read a
+setup slack of 18.3 ps where sign-off's parasitics give 23.4 ps. The hand-off
+now carries sign-off's extraction, so the SoC times the block with the
+parasitics that signed off. ``make handoff`` also times the handed-off netlist,
+SPEF and SDC flat, in both modes at the slow and fast corners, and fails on
+negative slack or on a loaded net without parasitics.
+
+=========  ============  =============  ============  =============
+mode       setup, SS     hold, SS       setup, FF     hold, FF
+=========  ============  =============  ============  =============
+func       +23.4 ps      +29.6 ps       +195.2 ps     +9.3 ps
+shift      +276.1 ps     +29.6 ps       +544.7 ps     +9.3 ps
+=========  ============  =============  ============  =============
+
+These are the base's slacks over the whole block, lanes included (run r12). The
+revision's are +24.5 and +29.6 ps at SS and +192.7 and +9.5 ps at FF in
+functional mode.
 
 The two SDC files are written by the timer from the sign-off modes on the routed
-top at the slow corner. Each port budget keeps its reference pin, the register
+top at the slow corner, with sign-off's extraction of the top. Each port budget keeps its reference pin, the register
 clock pin nearest the mean arrival of its clock, so the files must be read with
 the netlist given here. They also carry the BUFx4 driver and the 4 fF and 10 fF
 loads of the sign-off modes.
@@ -331,9 +366,84 @@ figures of the slow and fast models that rest on them are estimates.
 (name, layer, edge and position) and size with the routed DEF. It checks that
 each Liberty has every port and the expected arcs for each one, that each
 output's clock-to-output and each clock's minimum period fall from slow to
-typical to fast, and that the netlist, SPEF and SDC files are complete. It was seen to
+typical to fast, that the netlist, SPEF and SDC files are complete, and that
+each SPEF holds exactly the capacitance of sign-off's extraction. It was seen to
 fail on a fast model written with two corners loaded, a moved and a missing
 pin in the abstract, a missing hold arc and a swapped mode.
+
+Checking the timing models
+--------------------------
+
+Each model is compared arc by arc with the top timed as sign-off times it, at
+the same corner: sign-off's netlist and extraction of the top, the lanes and the
+memories by their Liberty, and ``constraints/views.sdc``, from which the model
+is written (``flow/liberty_reference.tcl``). Every input is driven with a 40 ps
+slew, every output loaded with 10 fF, and each input is set to zero delay
+against each clock. The script then records, for each port and clock, the setup
+and hold that an input needs, the latest and earliest clock-to-output of each
+output, the clock tree's earliest and latest latency, each clock's least period
+and its least pulse widths. ``flow/compare_liberty.py`` reads each model table
+at the same slew and load and fails on any arc beyond its tolerance, on an arc
+that only one side has, on a model of another supply voltage and on any line
+it cannot read.
+
+The tolerances follow from how the layout tool's ``write_timing_model`` builds
+the model, which we read off the models and checked against the timed top.
+
+- Each table is a function of the slew at the port (0, 5, 10, 20, 40, 80 and
+  160 ps and the port's limit for checks and pulse widths, 0, 40, 80 and 160 ps
+  and the limit for delays and latency). 40 ps is a point of every slew axis,
+  so the comparison reads the tables without interpolating in slew. The values
+  are printed to 0.01 ps, and an arc read on a table point is held to 0.1 ps.
+- Setup and hold carry the constraints' 5% derates but no clock uncertainty,
+  which the SoC adds for its own clocks. Hold matches the timed top to 0.01 ps
+  at every pair of clock and data slew we tried. Each two-dimensional table is
+  the sum of a clock slew term and a data slew term, and the data slew term of
+  setup is that of hold, scaled by 1.05/0.95. Where the late delay of a port's
+  first stage grows faster with its slew than that, the model asks for too
+  little setup. We saw 3.6 ps at 40 ps on scan_in[1] to scan_in[12], which
+  enter the lanes, 2.8 ps on core_rst_n against in_clk, 1.9 ps on m_axis_tready
+  and 0.1 ps on the ingress inputs, the same at all three corners, and 4.8 ps on
+  scan_in[5] at 160 ps. The tolerance on setup is 10% of the slew (4.1 ps at
+  40 ps), and the SoC should keep that much setup margin on these inputs beyond
+  what the model asks for.
+- Clock-to-output carries no derate, so the SoC's own derates apply to the
+  whole arc. The load axis starts at the output pin's own capacitance, which the
+  timer adds to the load that it reads the table at, and the writer drops load
+  points where a straight line through their neighbours serves. Already at the
+  table's own points the model lies up to 0.17% of the delay from the timed top
+  (592.79 ps against 591.87 ps for m_axis_tvalid with no outside load at SS),
+  at every corner. The tolerance is 0.3% of the delay plus 0.1 ps.
+- The clock tree latency (``min_clock_tree_path`` and ``max_clock_tree_path``)
+  is the earliest and latest arrival over the clock pins of the registers, the
+  memories and the lanes, where each lane adds the tree inside it from its own
+  view. It carries no derate and matches the timed top to 0.01 ps.
+- The least period carries the derates and uncertainty and matches to 0.02 ps.
+- The least pulse width at a clock port is each pin's required width plus its
+  late opening edge less its early closing edge, derated, and matches to
+  0.01 ps. It leaves out the credit for the tree's common path that sign-off
+  gives, so the model asks for 8.5 to 20.7 ps more than sign-off's own
+  figures, and the check also fails a model width below sign-off's.
+- The model leaves out every exception given with -to or -through, so the
+  bounds on the crossings and on the two resets are dropped on both sides, and
+  the reference times the two clocks as asynchronous groups instead.
+
+The worst differences of run r12 lie within these tolerances for all three
+corners of both revisions, and a model of the wrong corner or constraints of
+the shift mode fail by tens to hundreds of picoseconds.
+
+========================  ==========  ====================  ====================  ==================
+ports                     clock       worst difference SS   worst difference FF   tolerance
+========================  ==========  ====================  ====================  ==================
+ingress (``s_axis_``)     in_clk      +0.40 ps, tready      +0.26 ps, tready      1.31 and 0.75 ps
+results (``m_axis_``)     core_clk    -2.21 ps, tready      -2.34 ps, tready      4.10 ps
+resets and scan           in_clk      -2.75 ps, core_rst_n  -2.78 ps, core_rst_n  4.10 ps
+resets and scan           core_clk    -3.64 ps, scan_in     -3.65 ps, scan_in     4.10 ps
+clocks                    both        +0.02 ps              -0.01 ps              0.10 ps
+========================  ==========  ====================  ====================  ==================
+
+Each row gives the arc of the group that used the largest share of its
+tolerance, over both revisions. The typical corner lies between the two.
 
 Revision with late changes
 ==========================
@@ -376,7 +486,8 @@ all 16 chains (run r10). The revision's top also holds 274 SLVT cells, swapped
 in place on its setup-critical paths; the lanes hold none. Its power is in the
 table above, and ``make handoff-eco`` builds its views into
 ``build/handoff/eco`` with the same names and checks as the base's, from the
-signed-off layouts of run r10.
+signed-off layouts of run r10 and the sign-off results of the revision's two
+levels.
 
 Open items
 ==========
