@@ -421,3 +421,22 @@ cause or a reason for none.
        cells in the revision, which stay pending.
      - run r11 (``runs/r11_own_checks.rst``)
      - fixed; the revision's cells pending
+   * - FR-14
+     - The hand-off Liberty and SPEF were never compared with the signed-off
+       block. The SPEF was the layout tool's own grounded extraction, 9.6%
+       heavier than sign-off's at the top and 10.4% in a lane, and each
+       corner's timing model was written with it. Against the top timed with
+       sign-off's parasitics, the slow model's least period was 7.2 ps long and
+       its result outputs up to 8.4 ps late (617 arcs beyond tolerance).
+     - high
+     - Each level's SPEF is sign-off's extraction, and the models and mode
+       constraints are written with the top's. ``make handoff`` and
+       ``make handoff-eco`` compare every model arc at each corner with the top
+       as sign-off times it, within tolerances derived in the integration notes
+       (Checking the timing models), and time the handed-off netlist, SPEF and
+       SDC flat in both modes at SS and FF. The model's setup into the lanes'
+       scan inputs is 3.6 ps low at 40 ps of input slew, which the integration
+       notes give the SoC as margin.
+     - run r12 (``runs/r12_handoff_views.rst``), ``make handoff``,
+       ``make handoff-eco``
+     - fixed
