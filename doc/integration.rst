@@ -304,8 +304,9 @@ on in_clk (``max_clock_tree_path`` at a sharp clock edge), so the clock-to-outpu
 of m_axis_tvalid is 591 ps slow, 429 ps typical and 335 ps fast (20 ps clock
 slew, 4 fF). The SoC's tree must be balanced against these latencies, and the
 SoC must time the block with propagated clocks. With an ideal clock the timer
-takes the model's latest latency off every arc, so a clock-to-output of 586 ps
-was seen to start 340 ps before the clock edge.
+takes the model's latest latency off every arc: in run r12 the slow model's
+m_axis_tvalid, at a sharp clock edge and no outside load, arrived at 246 ps
+instead of 586 ps.
 
 The layout tool leaves out of a model every exception that is given with -to or
 -through. The bounds of one core period on the paths between core_clk and in_clk

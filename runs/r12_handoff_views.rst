@@ -120,9 +120,33 @@ which credits the tree's common path, for example at SS on the base::
    pulse width of in_clk (low): model +19.95 ps over sign-off's
 
 The setup of scan_in[1] to scan_in[12] is 3.6 ps low in the model at every
-corner, and at 160 ps of input slew the gap on scan_in[5] grows to 4.8 ps (SS).
-This comes from how the model's setup tables take their data slew term, and the
-integration notes ask the SoC for that margin.
+corner. To see where it comes from, we timed scan_in[5] and m_axis_tready at SS
+with clock and data slews of 0, 40 and 160 ps each (values in ps, model against
+timed top):
+
+=============  ===========  ==========  ===============  ===============
+port           clock slew   data slew   setup            hold
+=============  ===========  ==========  ===============  ===============
+scan_in[5]     0            0           -58.90, -58.90   153.23, 153.23
+scan_in[5]     0            40          -51.77, -48.14   146.75, 146.75
+scan_in[5]     0            160         -39.59, -34.83   135.69, 135.69
+scan_in[5]     40           40          -58.14, -54.50   153.65, 153.65
+m_axis_tready  0            40          -32.87, -31.06   224.85, 224.85
+m_axis_tready  0            160         -19.56, -17.73   212.87, 212.87
+=============  ===========  ==========  ===============  ===============
+
+Hold agrees at every pair, and setup agrees at zero data slew. The model's
+setup grows with the data slew by its hold term times 1.05/0.95 (7.13 against
+6.48 ps on scan_in[5] at 40 ps), while the timed top's setup grows by 10.76 ps:
+the late delay of the input buffer that scan_in[5] drives rose by 10.51 ps
+between 0 and 40 ps, its early delay by 6.26 ps. The integration notes ask the
+SoC for that margin.
+
+The slow model was also read the way the SoC's timer will read it, as one cell
+in a netlist of its own. The output pin's capacitance (3.244 fF) was counted
+into the load, as the comparison assumes, and with an ideal clock the timer
+took the latest latency (340.35 ps) off the clock-to-output, so m_axis_tvalid
+arrived at 245.87 ps instead of 586.22 ps.
 
 A clean ``make -f flow/flow.mk LEVEL=top handoff`` with ``-j3`` and two threads
 a session took 32 s for the base and 43 s for the revision, once sign-off's
