@@ -155,13 +155,15 @@ HANDOFF_LANE_SIGNOFF ?= build/signoff/lane
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+# the checks' own tables, apart from the views
+HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
 HANDOFF_TOP = $(TOP_BUILD_DIR)/$(HANDOFF_TOP_STAGE).odb flow/handoff.tcl flow/common.tcl
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/aoa_estimator,.gds .lef .v) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/aoa_estimator_$(corner).lib \
     $(HANDOFF_DIR)/aoa_estimator_$(corner).spef $(HANDOFF_DIR)/lane_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/aoa_estimator_$(mode).sdc)
-HANDOFF_REFERENCES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/reference_$(corner).tsv)
-HANDOFF_TIMING = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_DIR)/timing_$(mode)_$(corner).txt))
+HANDOFF_REFERENCES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/reference_$(corner).tsv)
+HANDOFF_TIMING = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_CHECKS)/timing_$(mode)_$(corner).txt))
 # Input slew (ps) and output load (fF) at which each model is read against the timed top
 REFERENCE_SLEW = 40
 REFERENCE_LOAD = 10
@@ -171,7 +173,7 @@ REFERENCE_SDC = constraints/views.sdc
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCES) $(HANDOFF_TIMING)
 	python3 flow/check_handoff.py $(HANDOFF_DIR) $(TOP_BUILD_DIR)/final.def $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_LANE_SIGNOFF)
 	status=0; for corner in $(HANDOFF_CORNERS); do \
-	  python3 flow/compare_liberty.py $(HANDOFF_DIR)/aoa_estimator_$$corner.lib $(HANDOFF_DIR)/reference_$$corner.tsv \
+	  python3 flow/compare_liberty.py $(HANDOFF_DIR)/aoa_estimator_$$corner.lib $(HANDOFF_CHECKS)/reference_$$corner.tsv \
 	  || status=1; done; exit $$status
 	cat $(HANDOFF_TIMING)
 
@@ -214,10 +216,10 @@ $(HANDOFF_DIR)/aoa_estimator_$(1).spef: $(HANDOFF_TOP_SIGNOFF)/parasitics/$(SIGN
 $(HANDOFF_DIR)/lane_$(1).spef: $(HANDOFF_LANE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef
 	mkdir -p $(HANDOFF_DIR)
 	cp $$< $$@
-$(HANDOFF_DIR)/reference_$(1).tsv: $(HANDOFF_TOP_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
+$(HANDOFF_CHECKS)/reference_$(1).tsv: $(HANDOFF_TOP_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
   $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(LANE_BUILD_DIR)/lane_$(1).lib flow/liberty_reference.tcl \
   $(REFERENCE_SDC) constraints/aoa_estimator.sdc
-	mkdir -p $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_CHECKS)
 	REFERENCE_CORNER=$(1) REFERENCE_SLEW=$(REFERENCE_SLEW) REFERENCE_LOAD=$(REFERENCE_LOAD) REFERENCE_TABLE=$$@.part \
 	  REFERENCE_SDC=$(REFERENCE_SDC) REFERENCE_NETLIST=$(HANDOFF_TOP_SIGNOFF)/layout/final.v \
 	  REFERENCE_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef \
@@ -229,9 +231,9 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_CORNER_RULES,$(corner)
 
 # The handed-off netlist, parasitics and constraints timed flat, in one mode at one corner
 define HANDOFF_TIMING_RULE
-$(HANDOFF_DIR)/timing_$(1)_$(2).txt: $(HANDOFF_DIR)/aoa_estimator.v $(HANDOFF_DIR)/aoa_estimator_$(1).sdc \
+$(HANDOFF_CHECKS)/timing_$(1)_$(2).txt: $(HANDOFF_DIR)/aoa_estimator.v $(HANDOFF_DIR)/aoa_estimator_$(1).sdc \
   $(HANDOFF_DIR)/aoa_estimator_$(2).spef $(HANDOFF_DIR)/lane_$(2).spef flow/handoff_timing.tcl
-	mkdir -p $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_CHECKS)
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $(LAYOUT_COMMAND) flow/handoff_timing.tcl \
 	  > $(HANDOFF_LOGS)/timing_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_LOGS)/timing_$(1)_$(2).log; exit 1)
 	grep "^handoff " $(HANDOFF_LOGS)/timing_$(1)_$(2).log > $$@
