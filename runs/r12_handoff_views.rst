@@ -14,7 +14,7 @@ models and mode constraints are written with the top's. ``make handoff`` and
 from sign-off's netlist and extraction, at the same corner, slew (40 ps) and
 load (10 fF), and time the handed-off netlist, SPEF and SDC flat in both modes
 at SS and FF. The tolerances and their reasons are in the integration notes
-(Checking the timing models). The flow is that of commit 89ba7e1, on the base
+(Checking the timing models). The flow is that of commit cb7caf3, on the base
 layouts (r08) and the revision (r10). Sign-off's extraction and layout netlist
 of the four levels came from ``signoff run CONFIG --only parasitics -j 3``, the
 smallest group that writes both, into the folders that the Makefile names.
@@ -149,7 +149,7 @@ took the latest latency (340.35 ps) off the clock-to-output, so m_axis_tvalid
 arrived at 245.87 ps instead of 586.22 ps.
 
 A clean ``make -f flow/flow.mk LEVEL=top handoff`` with ``-j3`` and two threads
-a session took 32 s for the base and 43 s for the revision, once sign-off's
+a session took 35 s for the base and 34 s for the revision, once sign-off's
 results were there.
 
 Runs on bad inputs
@@ -157,7 +157,7 @@ Runs on bad inputs
 
 The slow model against the fast corner's reference::
 
-   python3 flow/compare_liberty.py build/handoff/base/aoa_estimator_slow.lib build/handoff/base/reference_fast.tsv
+   python3 flow/compare_liberty.py build/handoff/base/aoa_estimator_slow.lib build/handoff/base/checks/reference_fast.tsv
    clocks           core_clk  fast     period             +361.66 ps    0.10 ps  core_clk -
    results          core_clk  fast     output_max         +271.65 ps    1.11 ps  m_axis_tdata[1] rise
    config/sideband  core_clk  fast     setup             +1114.54 ps    4.10 ps  scan_en rise
@@ -177,7 +177,7 @@ The whole target with the shift mode's constraints in place of the views'::
    timing model slow: FAIL (941 faults)
    timing model typical: FAIL (938 faults)
    timing model fast: FAIL (930 faults)
-   make: *** [flow/flow.mk:173: handoff] Error 1
+   make: *** [flow/flow.mk:175: handoff] Error 1
    exit 2
 
 In shift mode scan_en holds the clock gates open, so the tree's latency moves by
@@ -189,11 +189,11 @@ Unread and missing inputs::
    FAIL cannot compare: build/handoff/bad/reference_cut.tsv: the last line is cut short
    exit 1
 
-   python3 flow/compare_liberty.py build/handoff/bad/model_cut.lib build/handoff/base/reference_slow.tsv
+   python3 flow/compare_liberty.py build/handoff/bad/model_cut.lib build/handoff/base/checks/reference_slow.tsv
    FAIL cannot compare: build/handoff/bad/model_cut.lib: the file ends inside a statement
    exit 1
 
-   python3 flow/compare_liberty.py build/handoff/bad/none.lib build/handoff/base/reference_slow.tsv
+   python3 flow/compare_liberty.py build/handoff/bad/none.lib build/handoff/base/checks/reference_slow.tsv
    FAIL cannot compare: [Errno 2] No such file or directory: 'build/handoff/bad/none.lib'
    exit 1
 
