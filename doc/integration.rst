@@ -354,9 +354,9 @@ revision's are +24.5 and +29.6 ps at SS and +192.7 and +9.5 ps at FF in
 functional mode.
 
 The two SDC files are written by the timer from the sign-off modes on the routed
-top at the slow corner, with sign-off's extraction of the top. Each port budget keeps its reference pin, the register
-clock pin nearest the mean arrival of its clock, so the files must be read with
-the netlist given here. They also carry the BUFx4 driver and the 4 fF and 10 fF
+top at the slow corner, with sign-off's extraction of the top. Each port budget
+keeps its reference pin, the register clock pin nearest the mean arrival of its
+clock, so the files must be read with the netlist given here. They also carry the BUFx4 driver and the 4 fF and 10 fF
 loads of the sign-off modes.
 
 The memories have a typical Liberty model only. Every corner's model therefore
@@ -438,13 +438,14 @@ ports                     clock       worst difference SS   worst difference FF 
 ========================  ==========  ====================  ====================  ==================
 ingress (``s_axis_``)     in_clk      +0.40 ps, tready      +0.26 ps, tready      1.31 and 0.75 ps
 results (``m_axis_``)     core_clk    -2.21 ps, tready      -2.34 ps, tready      4.10 ps
-resets and scan           in_clk      -2.75 ps, core_rst_n  -2.78 ps, core_rst_n  4.10 ps
-resets and scan           core_clk    -3.64 ps, scan_in     -3.65 ps, scan_in     4.10 ps
+config/sideband           in_clk      -2.75 ps, core_rst_n  -2.78 ps, core_rst_n  4.10 ps
+config/sideband           core_clk    -3.64 ps, scan_in     -3.65 ps, scan_in     4.10 ps
 clocks                    both        +0.02 ps              -0.01 ps              0.10 ps
 ========================  ==========  ====================  ====================  ==================
 
 Each row gives the arc of the group that used the largest share of its
-tolerance, over both revisions. The typical corner lies between the two.
+tolerance, over both revisions. The config/sideband group holds the resets and
+the scan ports. The typical corner lies between the two.
 
 Revision with late changes
 ==========================
