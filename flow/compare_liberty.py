@@ -141,10 +141,10 @@ def compare(model_path, reference_path):
             failures.append(f"{kind} {port} against {clock} ({edge}): model {model[key]:.2f}, timed top "
                             f"{expected:.2f} ps ({difference:+.2f}, tolerance {allowed:.2f})"
                             f"{f', at {detail}' if detail else ''}")
-        group = (port_group(port), clock, kind)
+        group = (port_group(port), clock)
         used = abs(difference) / allowed
         if group not in worst or used > worst[group][0]:
-            worst[group] = (used, difference, allowed, f"{port} {edge}")
+            worst[group] = (used, difference, allowed, f"{kind} {port} {edge}")
 
     # The model's pulse widths leave out sign-off's credit for the clock tree's common path, so they must not be
     # narrower than sign-off's own.
@@ -165,9 +165,9 @@ def compare(model_path, reference_path):
 
     print(f"{model_path} against {reference_path}: {corner} corner, slew {slew:g} ps, load {load:g} fF, "
           f"constraints {settings['constraints']}, {compared} arcs compared")
-    print(f"{'group':16} {'clock':9} {'corner':8} {'arc':12} {'worst difference':>16} {'tolerance':>10}  at")
-    for (group, clock, kind), (used, difference, allowed, where) in sorted(worst.items()):
-        print(f"{group:16} {clock:9} {corner:8} {kind:12} {difference:+13.2f} ps {allowed:7.2f} ps  {where}")
+    print(f"{'group':16} {'clock':9} {'corner':8} {'worst difference':>16} {'tolerance':>10}  arc")
+    for (group, clock), (used, difference, allowed, where) in sorted(worst.items()):
+        print(f"{group:16} {clock:9} {corner:8} {difference:+13.2f} ps {allowed:7.2f} ps  {where}")
     for (clock, level), margin in sorted(margins.items()):
         print(f"pulse width of {clock} ({level}): model {margin:+.2f} ps over sign-off's")
     for failure in failures[:30]:
