@@ -24,4 +24,4 @@ Overflow is the global router's, DRC the detailed router's violations.
    r09, ae91982, "late changes on the r08 layouts, sign-off of each changed level", "+23.9 ps (ECO 2 lane); -83.7 ps (ECO 1 top); -87.4 ps (ECO 2 top)", "0; -1.31 ns; -2.59 ns", in the setup figure, "+10.2 ps; +9.5 ps; +9.5 ps", not judged (incremental), "0; 0; 0", "81,939", "added or moved: 45 a lane, 371 (ECO 1), 95 (ECO 2 top)", "ECO 2 lane SIGNOFF PASS; both tops miss setup; both changes within 400 cells"
    r10, 56a023f, "late changes rebuilt with SLVT swaps and the lane's registered write, sign-off of each changed level", "+25.0 ps (ECO 2 lane); +39.1 ps (ECO 1 top); +35.9 ps (ECO 2 top)", "0; 0; 0", in the setup figure, "+12.2 ps; +9.5 ps; +9.5 ps", not judged (incremental), "0; 0; 0", "81,939", "added or moved: 44 a lane, 369 (ECO 1), 90 (ECO 2 top)", "every changed level SIGNOFF PASS; flat timing of the revision +24.5 ps"
    r11, e2f6daf, "project scripts on bad and good inputs", in r08 and r10, in r08 and r10, in r08 and r10, in r08 and r10, in r08 and r10, in r08 and r10, "81,939", in r08 and r10, "each project script fails on a missing or bad input; the revision holds dont-use cells (pending)"
-   r12, cb7caf3, "hand-off views of the r08 and r10 layouts against sign-off's timing", "+23.4 ps (hand-off views timed flat, base); +24.5 ps (revision)", 0, in the setup figure, "+9.3 ps; +9.5 ps (hand-off views, FF)", in r08 and r10, in r08 and r10, "81,939", in r08 and r10, "hand-off SPEF is sign-off's extraction (the old one 9.6% heavier at the top, 10.4% in a lane); every model arc within its tolerance at SS, TT and FF in both revisions"
+   r12, 3b89406, "hand-off views of the r08 and r10 layouts against sign-off's timing", "+23.4 ps (hand-off views timed flat, base); +24.5 ps (revision)", 0, in the setup figure, "+9.3 ps; +9.5 ps (hand-off views, FF)", in r08 and r10, in r08 and r10, "81,939", in r08 and r10, "hand-off SPEF is sign-off's extraction (the old one 9.6% heavier at the top, 10.4% in a lane); every model arc within its tolerance at SS, TT and FF in both revisions"

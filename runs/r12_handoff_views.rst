@@ -14,7 +14,7 @@ models and mode constraints are written with the top's. ``make handoff`` and
 from sign-off's netlist and extraction, at the same corner, slew (40 ps) and
 load (10 fF), and time the handed-off netlist, SPEF and SDC flat in both modes
 at SS and FF. The tolerances and their reasons are in the integration notes
-(Checking the timing models). The flow is that of commit cb7caf3, on the base
+(Checking the timing models). The flow is that of commit 3b89406, on the base
 layouts (r08) and the revision (r10). Sign-off's extraction and layout netlist
 of the four levels came from ``signoff run CONFIG --only parasitics -j 3``, the
 smallest group that writes both, into the folders that the Makefile names.
@@ -62,13 +62,17 @@ Timing models
 -------------
 
 The old slow model, written with the layout extraction, against the top timed
-with sign-off's::
+with sign-off's. Each row is the arc of a group that used the largest share of
+its tolerance. Beyond these, its result outputs were up to 8.4 ps late and the
+setup of scan_en up to 32.6 ps long::
 
-   clocks           core_clk  slow     period               +7.15 ps    0.10 ps  core_clk -
-   ingress          in_clk    slow     output_max           +3.65 ps    1.31 ps  s_axis_tready rise
-   results          core_clk  slow     output_max           +8.43 ps    1.94 ps  m_axis_tdata[30] rise
-   config/sideband  core_clk  slow     setup               +32.63 ps    4.10 ps  scan_en rise
-   config/sideband  in_clk    slow     hold                 -6.92 ps    0.10 ps  scan_en rise
+   group            clock     corner   worst difference  tolerance  arc
+   clocks           core_clk  slow             +7.15 ps    0.10 ps  period core_clk -
+   clocks           in_clk    slow             +7.59 ps    0.10 ps  period in_clk -
+   config/sideband  core_clk  slow             +5.52 ps    0.10 ps  hold scan_in[13] fall
+   config/sideband  in_clk    slow             -6.92 ps    0.10 ps  hold scan_en rise
+   ingress          in_clk    slow             +1.82 ps    0.10 ps  hold s_axis_tdata[4] fall
+   results          core_clk  slow             +0.97 ps    0.10 ps  hold m_axis_tready rise
    timing model slow: FAIL (617 faults)
 
 The new models of both revisions pass at all three corners. The table gives,
@@ -158,9 +162,13 @@ Runs on bad inputs
 The slow model against the fast corner's reference::
 
    python3 flow/compare_liberty.py build/handoff/base/aoa_estimator_slow.lib build/handoff/base/checks/reference_fast.tsv
-   clocks           core_clk  fast     period             +361.66 ps    0.10 ps  core_clk -
-   results          core_clk  fast     output_max         +271.65 ps    1.11 ps  m_axis_tdata[1] rise
-   config/sideband  core_clk  fast     setup             +1114.54 ps    4.10 ps  scan_en rise
+   group            clock     corner   worst difference  tolerance  arc
+   clocks           core_clk  fast           +361.66 ps    0.10 ps  period core_clk -
+   clocks           in_clk    fast           +436.67 ps    0.10 ps  period in_clk -
+   config/sideband  core_clk  fast            +90.37 ps    0.10 ps  hold scan_in[15] rise
+   config/sideband  in_clk    fast            +47.22 ps    0.10 ps  hold scan_in[0] fall
+   ingress          in_clk    fast            +35.30 ps    0.10 ps  hold s_axis_tdata[120] fall
+   results          core_clk  fast            +90.10 ps    0.10 ps  hold m_axis_tready fall
    FAIL model at 0.63 V, reference at the fast corner
    FAIL hold m_axis_tready against core_clk (fall): model 226.82, timed top 136.72 ps (+90.10, tolerance 0.10), at u_formatter.skid_valid$_DFFE_PP_/D
    FAIL and 919 more
@@ -171,9 +179,13 @@ The whole target with the shift mode's constraints in place of the views'::
 
    make -f flow/flow.mk LEVEL=top THREADS=2 -j3 handoff HANDOFF_DIR=build/handoff/wrong_mode REFERENCE_SDC=constraints/shift.sdc
    hand-off views: PASS (0 faults)
-   clocks           core_clk  slow     latency_max         -21.01 ps    0.10 ps  core_clk rise
-   ingress          in_clk    slow     hold                -28.52 ps    0.10 ps  s_axis_tdata[94] rise
-   results          core_clk  slow     output_max          -20.46 ps    1.94 ps  m_axis_tdata[41] rise
+   group            clock     corner   worst difference  tolerance  arc
+   clocks           core_clk  slow            -21.01 ps    0.10 ps  latency_max core_clk rise
+   clocks           in_clk    slow            -18.52 ps    0.10 ps  latency_max in_clk rise
+   config/sideband  core_clk  slow            -14.90 ps    0.10 ps  hold scan_in[14] fall
+   config/sideband  in_clk    slow            -11.60 ps    0.10 ps  hold scan_in[0] fall
+   ingress          in_clk    slow            -28.52 ps    0.10 ps  hold s_axis_tdata[94] rise
+   results          core_clk  slow            -13.70 ps    0.10 ps  hold m_axis_tready fall
    timing model slow: FAIL (941 faults)
    timing model typical: FAIL (938 faults)
    timing model fast: FAIL (930 faults)
