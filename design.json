@@ -65,6 +65,7 @@
   "bench": {
     "top": "aoa_estimator_tb",
     "files": [
+      "tb/models/activity_record.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeregfile_64x64.sv",
       "tb/models/fakeregfile_128x64.sv",

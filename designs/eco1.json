@@ -65,6 +65,7 @@
   "bench": {
     "top": "aoa_estimator_tb",
     "files": [
+      "build/eco1_tree/tb/models/activity_record.sv",
       "build/eco1_tree/tb/models/fakeram_256x64.sv",
       "build/eco1_tree/tb/models/fakeregfile_64x64.sv",
       "build/eco1_tree/tb/models/fakeregfile_128x64.sv",

@@ -65,6 +65,7 @@
   "bench": {
     "top": "aoa_estimator_tb",
     "files": [
+      "build/eco2_tree/tb/models/activity_record.sv",
       "build/eco2_tree/tb/models/fakeram_256x64.sv",
       "build/eco2_tree/tb/models/fakeregfile_64x64.sv",
       "build/eco2_tree/tb/models/fakeregfile_128x64.sv",

@@ -58,6 +58,7 @@
       "build/eco2_lane_tree/rtl/solver.sv",
       "build/eco2_lane_tree/rtl/solver_program.sv",
       "build/eco2_lane_tree/rtl/sync_bit.sv",
+      "build/eco2_lane_tree/tb/models/activity_record.sv",
       "build/eco2_lane_tree/tb/models/fakeram_256x64.sv",
       "build/eco2_lane_tree/tb/models/fakeregfile_64x64.sv",
       "build/eco2_lane_tree/tb/models/fakeregfile_128x64.sv",

@@ -58,6 +58,7 @@
       "rtl/solver.sv",
       "rtl/solver_program.sv",
       "rtl/sync_bit.sv",
+      "tb/models/activity_record.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeregfile_64x64.sv",
       "tb/models/fakeregfile_128x64.sv",

@@ -21,15 +21,15 @@ sdc = ["constraints/shift.sdc"]
 # Memories: the project's own behavioural models carry the LEF's pins and plain write semantics
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/models/activity_record.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
+model = ["tb/models/activity_record.sv", "tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
+model = ["tb/models/activity_record.sv", "tb/models/fakeregfile_128x64.sv"]
 
 # The base's lane, placed six times: this change leaves it as it is
 [[macro]]

@@ -43,15 +43,15 @@ sdc = ["constraints/lane_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/models/activity_record.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
+model = ["tb/models/activity_record.sv", "tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
+model = ["tb/models/activity_record.sv", "tb/models/fakeregfile_128x64.sv"]
 
 # Scan is stitched in the layout
 [[inserted]]

@@ -545,6 +545,237 @@ module aoa_estimator_tb;
     end
   end
 
+  // Lane clock gating, seen through each lane's own stores. Every edge of a lane's gated clock reaches its
+  // steering store. A command is taken in on the first of its 22 edges, reads the calibration table on its
+  // 8th (RR passes excepted) and the residual quarter of the steering store on its 15th (RES passes after
+  // the first target, and RR), and leaves the pipeline on its 22nd.
+  localparam int LANES = 6;
+  localparam int COMMAND_EDGES = 22;
+  localparam int TABLE_READ_EDGE = 8;
+  localparam int RESIDUAL_READ_EDGE = 15;
+  localparam int VECTOR_WRITE_EDGE = 17;
+  localparam int CHANNELS_PER_LANE = 32;
+
+  // Parameter and amplitude writes clock a lane for a cycle each, out of any command's window. The bench
+  // can't see them, so it allows up to this many such edges in a row.
+  localparam int LONE_EDGES = 6;
+
+  // Each cycle is judged this many cycles late, once every access that could account for it has been seen.
+  localparam int JUDGE_DELAY = 16;
+  localparam int WINDOW = 64;
+
+  int macro_lane [activity_record::MOST_MACROS];
+  int macro_role [activity_record::MOST_MACROS];
+  int unsigned seen_edges [activity_record::MOST_MACROS];
+  int unsigned seen_reads [activity_record::MOST_MACROS];
+  int unsigned seen_writes [activity_record::MOST_MACROS];
+
+  localparam int ROLE_NONE = -1;
+  localparam int ROLE_STEERING = 4;
+  localparam int ROLE_SNAPSHOT = 5;
+
+  bit gate_checks_on = 1'b0;
+  longint gate_cycle = 0;
+  int gate_reset_left = 0;
+  bit lane_edge_at [LANES][WINDOW];
+  bit lane_needed_at [LANES][WINDOW];
+  bit lane_allowed_at [LANES][WINDOW];
+  bit lane_sample_read_at [LANES][WINDOW];
+  int lane_edges [LANES];
+  int lane_lone_edges [LANES];
+  int lane_read_run [2][LANES];
+  int lane_read_channel [2][LANES];
+
+  // the number that follows key in text, or -1
+  function automatic int number_after(string text, string key);
+    for (int i = 0; i + key.len() < text.len(); i++) begin
+      if (text.substr(i, i + key.len() - 1) == key && text[i + key.len()] >= "0" && text[i + key.len()] <= "9")
+        return text[i + key.len()] - "0";
+    end
+    return -1;
+  endfunction
+
+  function automatic bit holds(string text, string key);
+    for (int i = 0; i + key.len() <= text.len(); i++) begin
+      if (text.substr(i, i + key.len() - 1) == key) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Each lane must show its steering store and its four table macros, or the checks can't run. The
+  // record starts clear, since a netlist run fills the bench's variables at random.
+  function automatic void start_lane_checks();
+    int found [LANES];
+    for (int l = 0; l < LANES; l++) begin
+      found[l] = 0;
+      lane_edges[l] = 0;
+      lane_lone_edges[l] = 0;
+      for (int kind = 0; kind < 2; kind++) begin
+        lane_read_run[kind][l] = 0;
+        lane_read_channel[kind][l] = 0;
+      end
+      for (int slot = 0; slot < WINDOW; slot++) begin
+        lane_edge_at[l][slot] = 1'b0;
+        lane_needed_at[l][slot] = 1'b0;
+        lane_allowed_at[l][slot] = 1'b0;
+        lane_sample_read_at[l][slot] = 1'b0;
+      end
+    end
+    for (int i = 0; i < activity_record::count; i++) begin
+      macro_lane[i] = number_after(activity_record::path[i], "u_lane");
+      macro_role[i] = ROLE_NONE;
+      if (holds(activity_record::path[i], "u_steering")) macro_role[i] = ROLE_STEERING;
+      else if (holds(activity_record::path[i], "u_snapshot")) macro_role[i] = ROLE_SNAPSHOT;
+      else if (number_after(activity_record::path[i], "u_cal") >= 0) macro_role[i] = number_after(activity_record::path[i], "u_cal");
+      if (macro_lane[i] >= 0 && macro_lane[i] < LANES && macro_role[i] != ROLE_NONE && macro_role[i] != ROLE_SNAPSHOT)
+        found[macro_lane[i]] |= 1 << macro_role[i];
+      seen_edges[i] = activity_record::clock_edges[i];
+      seen_reads[i] = activity_record::reads[i];
+      seen_writes[i] = activity_record::writes[i];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (found[l] != 5'b11111) abort($sformatf("lane %0d's steering store and table macros are not all seen by the bench", l));
+    end
+  endfunction
+
+  function automatic void mark(int lane, longint first, longint last, bit needed);
+    for (longint c = (first > 0 ? first : 1); c <= last; c++) begin
+      lane_allowed_at[lane][c % WINDOW] = 1'b1;
+      if (needed) lane_needed_at[lane][c % WINDOW] = 1'b1;
+    end
+  endfunction
+
+  // A run of reads must begin at channel 0 and take every channel in turn, whole passes at a time.
+  localparam int TABLE_READS = 0;
+  localparam int RESIDUAL_READS = 1;
+
+  function automatic void follow_channels(int lane, int kind, bit read, int channel);
+    string what;
+    what = kind == TABLE_READS ? "table" : "residual";
+    if (read) begin
+      if (lane_read_run[kind][lane] == 0 && channel != 0)
+        fail($sformatf("lane %0d: a pass began its %s reads at channel %0d", lane, what, channel));
+      else if (lane_read_run[kind][lane] > 0 && channel != (lane_read_channel[kind][lane] + 1) % CHANNELS_PER_LANE)
+        fail($sformatf("lane %0d: %s read of channel %0d after channel %0d", lane, what, channel,
+                       lane_read_channel[kind][lane]));
+      lane_read_run[kind][lane]++;
+      lane_read_channel[kind][lane] = channel;
+    end else if (lane_read_run[kind][lane] > 0) begin
+      if (lane_read_run[kind][lane] % CHANNELS_PER_LANE != 0)
+        fail($sformatf("lane %0d: %0d %s reads in a row, not whole passes", lane, lane_read_run[kind][lane], what));
+      lane_read_run[kind][lane] = 0;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    bit edge_seen [LANES];
+    bit table_read [LANES];
+    bit residual_read [LANES];
+    int table_channel [LANES];
+    int residual_channel [LANES];
+    bit sample_read [LANES];
+    bit stored_read [LANES];
+    bit vector_write [LANES];
+    bit table_write;
+    longint judged;
+    int slot;
+
+    if (monitor_on && !gate_checks_on) begin
+      start_lane_checks();
+      gate_checks_on = 1'b1;
+    end
+    if (gate_checks_on) begin
+      gate_cycle++;
+      table_write = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        edge_seen[l] = 1'b0;
+        table_read[l] = 1'b0;
+        residual_read[l] = 1'b0;
+        sample_read[l] = 1'b0;
+        stored_read[l] = 1'b0;
+        vector_write[l] = 1'b0;
+      end
+
+      for (int i = 0; i < activity_record::count; i++) begin
+        int lane;
+        lane = macro_lane[i];
+        if (lane >= 0 && lane < LANES) begin
+          if (macro_role[i] == ROLE_STEERING) begin
+            if (activity_record::clock_edges[i] != seen_edges[i]) edge_seen[lane] = 1'b1;
+            if (activity_record::reads[i] != seen_reads[i]) stored_read[lane] = 1'b1;
+            if (activity_record::reads[i] != seen_reads[i] && activity_record::read_address[i][6:5] == 2'd3) begin
+              residual_read[lane] = 1'b1;
+              residual_channel[lane] = activity_record::read_address[i][4:0];
+            end
+            if (activity_record::writes[i] != seen_writes[i] && activity_record::write_address[i][6:5] != 2'd3)
+              vector_write[lane] = 1'b1;
+          end else if (macro_role[i] == ROLE_SNAPSHOT) begin
+            if (activity_record::reads[i] != seen_reads[i]) sample_read[lane] = 1'b1;
+          end else if (macro_role[i] >= 0 && macro_role[i] < 4) begin
+            if (activity_record::reads[i] != seen_reads[i]) begin
+              table_read[lane] = 1'b1;
+              table_channel[lane] = 8 * macro_role[i] + activity_record::read_address[i][7:5];
+            end
+            if (activity_record::writes[i] != seen_writes[i]) table_write = 1'b1;
+          end
+        end
+        seen_edges[i] = activity_record::clock_edges[i];
+        seen_reads[i] = activity_record::reads[i];
+        seen_writes[i] = activity_record::writes[i];
+      end
+
+      // A reset holds every gate open and may cut a pass short.
+      if (!core_rst_n) gate_reset_left = CORE_RESET_LATENCY + 2;
+      else if (gate_reset_left > 0) gate_reset_left--;
+
+      for (int l = 0; l < LANES; l++) begin
+        slot = gate_cycle % WINDOW;
+        lane_edge_at[l][slot] = edge_seen[l];
+        lane_sample_read_at[l][slot] = sample_read[l];
+        if (edge_seen[l]) lane_edges[l]++;
+
+        // A command reads one operand store, and only AX commands write target vectors, on their 17th edge
+        // after reading the snapshot on their 15th.
+        if (sample_read[l] && stored_read[l])
+          fail($sformatf("lane %0d: the snapshot and the steering store were read on one edge", l));
+        if (vector_write[l] && !lane_sample_read_at[l][(gate_cycle - (VECTOR_WRITE_EDGE - RESIDUAL_READ_EDGE)) % WINDOW])
+          fail($sformatf("lane %0d: a target vector was written by a command that read no sample", l));
+        if (gate_reset_left > 0) begin
+          lane_allowed_at[l][slot] = 1'b1;
+          lane_read_run[TABLE_READS][l] = 0;
+          lane_read_run[RESIDUAL_READS][l] = 0;
+        end else begin
+          follow_channels(l, TABLE_READS, table_read[l], table_channel[l]);
+          follow_channels(l, RESIDUAL_READS, residual_read[l], residual_channel[l]);
+        end
+
+        // the command's own edges, and the two edges of a table write in any lane
+        if (table_read[l])
+          mark(l, gate_cycle - (TABLE_READ_EDGE - 1), gate_cycle + (COMMAND_EDGES - TABLE_READ_EDGE), 1'b1);
+        if (residual_read[l])
+          mark(l, gate_cycle - (RESIDUAL_READ_EDGE - 1), gate_cycle + (COMMAND_EDGES - RESIDUAL_READ_EDGE), 1'b1);
+        if (table_write) mark(l, gate_cycle - 1, gate_cycle, 1'b0);
+
+        judged = gate_cycle - JUDGE_DELAY;
+        if (judged > 0) begin
+          slot = judged % WINDOW;
+          if (lane_needed_at[l][slot] && !lane_edge_at[l][slot])
+            fail($sformatf("lane %0d: its clock stopped with a command in its pipeline", l));
+          if (lane_edge_at[l][slot] && !lane_allowed_at[l][slot]) begin
+            lane_lone_edges[l]++;
+            if (lane_lone_edges[l] == LONE_EDGES + 1)
+              fail($sformatf("lane %0d: its clock ran %0d cycles with no command in its pipeline", l, LONE_EDGES + 1));
+          end else begin
+            lane_lone_edges[l] = 0;
+          end
+          lane_edge_at[l][slot] = 1'b0;
+          lane_needed_at[l][slot] = 1'b0;
+          lane_allowed_at[l][slot] = 1'b0;
+        end
+      end
+    end
+  end
+
   // script steps
   function automatic void step(string text);
     $display("%0.3f ns: %s", $realtime, text);
@@ -602,6 +833,18 @@ module aoa_estimator_tb;
     in_reset_request = 1'b0;
   endtask
 
+  // With no detection in flight and no configuration write, every lane's clock stays stopped.
+  task automatic idle_lanes(int cycles, string window);
+    int edges_before [LANES];
+    for (int l = 0; l < LANES; l++) edges_before[l] = lane_edges[l];
+    core_cycles(cycles);
+    if (!gate_checks_on) fail("the lane clock checks never started");
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_edges[l] != edges_before[l])
+        fail($sformatf("lane %0d: its clock ran %0d cycles %s", l, lane_edges[l] - edges_before[l], window));
+    end
+  endtask
+
   task automatic wait_done();
     bit done;
     forever begin
@@ -615,7 +858,7 @@ module aoa_estimator_tb;
   endtask
 
   task automatic finish_run();
-    core_cycles(600);
+    idle_lanes(600, "after the last result");
     if (beat_count != 0) fail($sformatf("result packet left unfinished after %0d beats", beat_count));
     if (test_name == "order" && flagged_second_orders == 0)
       fail("no result showed order 2 flagged after an update and a valid order 3");
@@ -660,7 +903,7 @@ module aoa_estimator_tb;
     // idle with clocks running, for the idle power figure
     core_cycles(200);
     idle_start = $realtime;
-    core_cycles(2400);
+    idle_lanes(2400, "in the idle window");
     $display("FIGURE idle_start_ns %0d", longint'(idle_start));
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
   endtask

@@ -9,6 +9,21 @@ module fakeram_256x64 (
 );
 
   logic [63:0] memory [256];
+  int          record;
+
+  initial record = activity_record::enrol($sformatf("%m"));
+
+  always @(posedge clk) begin
+    activity_record::clock_edges[record]++;
+    if (ce_in && we_in) begin
+      activity_record::writes[record]++;
+      activity_record::write_address[record] = addr_in;
+    end
+    if (ce_in && !we_in) begin
+      activity_record::reads[record]++;
+      activity_record::read_address[record] = addr_in;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin

@@ -12,6 +12,25 @@ module fakeregfile_64x64 (
 );
 
   logic [63:0] memory [64];
+  int          record;
+
+  initial record = activity_record::enrol($sformatf("%m"));
+
+  // activity on the read clock, and writes
+  always @(posedge rclk) begin
+    activity_record::clock_edges[record]++;
+    if (ren_in) begin
+      activity_record::reads[record]++;
+      activity_record::read_address[record] = 8'(raddr_in);
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      activity_record::writes[record]++;
+      activity_record::write_address[record] = 8'(waddr_in);
+    end
+  end
 
   // write of the masked bits
   always_ff @(posedge wclk) begin
