@@ -286,6 +286,19 @@ def edges_case():
     case.detect([10], [], samples=(samples_i, np.zeros(lane.CHANNELS, dtype=np.int64)))
     case.rounding_edge = (case.key_of_last, channel)
     case.notes.append(("detect", "one detection with signal on channel %d alone" % channel, 49))
+
+    # The same for the I part, a little more than 2^18 below a multiple of 2^21, where kappa's second
+    # Booth digit is +2 and e_q is positive, so a fault in that row of the slope's low partial products
+    # moves the derivative by one LSB.
+    channel = 10
+    interval = angle.bin_to_u(-100) >> 11
+    case.configure([(channel * 32 + interval, lane.pack_cal_word(22320, 1888, 20348, 2588))],
+                   "configuration: channel %d, interval %d at the derivative's rounding point" % (channel, interval))
+    samples_i = np.zeros(lane.CHANNELS, dtype=np.int64)
+    samples_i[channel] = 4096
+    case.detect([-100], [], samples=(samples_i, np.zeros(lane.CHANNELS, dtype=np.int64)))
+    case.in_phase_rounding_edge = (case.key_of_last, channel)
+    case.notes.append(("detect", "one detection with signal on channel %d alone" % channel, 49))
     return case
 
 
