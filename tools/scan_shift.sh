@@ -13,7 +13,7 @@ bench=tb/scan_shift_tb.sv
 # inputs
 missing=0
 for file in "$top_dir/final.v" "$top_dir/scan_chains.txt" "$lane_dir/final.v" "$lane_dir/scan_chains.txt" \
-  "$bench" tb/scan_chains.py tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv \
+  "$bench" tb/scan_chains.py tb/models/activity_record.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv \
   tb/models/fakeregfile_128x64.sv; do
   if [ ! -f "$file" ]; then
     echo "scan_shift: missing file $file" >&2
