@@ -18,13 +18,16 @@ cases:
 	python3 -m model.gen_bin_table
 	python3 -m model.gen_solver_program
 
-# Formal proofs of the project's own (mutants that no port can see)
+# Formal proofs of the project's own (mutants that no port can see). Each proof has a variant that must fail.
 .PHONY: proofs
 proofs:
-	mkdir -p build/formal
-	sby -f -d build/formal/lane_busy tests/formal/lane_busy.sby > build/formal/lane_busy.log 2>&1 \
-	  || { tail -5 build/formal/lane_busy.log; exit 1; }
-	tail -1 build/formal/lane_busy.log
+	rm -rf build/formal/eco1_tree
+	mkdir -p build/formal/eco1_tree
+	git archive HEAD | tar -x -C build/formal/eco1_tree
+	patch -d build/formal/eco1_tree -p1 -s < eco/eco1.patch
+	sby -f --prefix build/formal/lane_busy tests/formal/lane_busy.sby > build/formal/lane_busy.log 2>&1 \
+	  || { grep DONE build/formal/lane_busy.log; exit 1; }
+	grep DONE build/formal/lane_busy.log
 
 # Testbench on the RTL, with coverage and mutants
 bench:
