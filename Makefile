@@ -22,9 +22,7 @@ cases:
 .PHONY: proofs
 proofs:
 	rm -rf build/formal/eco1_tree
-	mkdir -p build/formal/eco1_tree
-	git archive HEAD | tar -x -C build/formal/eco1_tree
-	patch -d build/formal/eco1_tree -p1 -s < eco/eco1.patch
+	python3 tests/formal/patched_sources.py eco/eco1.patch build/formal/eco1_tree rtl/aoa_pkg.sv rtl/sequencer_issue.sv
 	sby -f --prefix build/formal/lane_busy tests/formal/lane_busy.sby > build/formal/lane_busy.log 2>&1 \
 	  || { grep DONE build/formal/lane_busy.log; exit 1; }
 	grep DONE build/formal/lane_busy.log
