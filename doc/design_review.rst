@@ -421,6 +421,63 @@ cause or a reason for none.
        cells in the revision, which stay pending.
      - run r11 (``runs/r11_own_checks.rst``)
      - fixed; the revision's cells pending
+   * - FR-9
+     - The bench never checked clock gating itself. A lane whose busy term was
+       inverted, or had a stage held valid, kept its gate open through every
+       idle cycle and passed every run (lane mutants 2 and 107, the excluded-
+       channel lane's mutant 2).
+     - medium
+     - The memory models count their clock edges and accesses, and every run
+       checks each lane's clock against the specification (Test and clock
+       gating): open through all 22 edges of each command, every channel of a
+       pass taken in turn, at most six edges in a row outside a command, and
+       stopped after the last result and through the workload's idle window.
+       A gate that closes a cycle early, or seven late, fails. One that closes
+       up to six cycles late passes, because the parameter and amplitude writes
+       that also open the gate reach no memory that the bench can see.
+     - every bench run, run r13 (``runs/r13_bench_holes.rst``)
+     - fixed
+   * - FR-10
+     - With the PASS_DA compare of ``pair_read`` held at 1, AX and DX commands
+       of later targets also read the steering store (lane mutant 102, the
+       excluded-channel lane's mutant 110). The data is never used, so no port
+       shows it.
+     - low
+     - The bench checks that a command reads at most one of the snapshot and
+       the steering store.
+     - every bench run, run r13
+     - fixed
+   * - FR-11
+     - With the PASS_AX compare of ``vector_write`` held at 1, every pass
+       rewrote its target's vectors, and an RR pass wrote a word built from an
+       unread table (lane mutant 104). Each phase writes the words it reads
+       before reading them, so no result changed.
+     - low
+     - The bench checks that only AX commands write target vectors, two edges
+       after they read the snapshot.
+     - every bench run, run r13
+     - fixed
+   * - FR-12
+     - A busy term without its first stages (1 to 6 at the top and in both
+       late changes, 1 to 9 in the lane) survived every run (top mutant 101,
+       lane mutant 99, the excluded-channel lane's mutant 106).
+     - low
+     - None needed: the pass walker issues commands in runs of at least 32, so
+       wherever busy decides the gate, stage 21 alone holds it open, and the
+       gate opens in the same cycles. The proof now states this for any
+       dropped prefix and has a variant with free commands that must fail.
+     - ``make proofs``, run r13
+     - equivalent
+   * - FR-13
+     - A bit of the slope's low partial products in the formation multiplier
+       (``rtl/lane_formation.sv``, line 94, row 1) moved a derivative by an
+       eighth of an LSB, which no detection brought across a rounding point
+       (the excluded-channel lane's mutant 24).
+     - medium
+     - A second rounding-edge detection in the edges run puts channel 10's
+       in-phase derivative just under a rounding point, with the digit and
+       sign that the bit needs, and the bit then moves the result.
+     - edges run, ``model/tests/test_derivative_edge.py``, run r13
    * - FR-14
      - The hand-off Liberty and SPEF were never compared with the signed-off
        block. The SPEF was the layout tool's own grounded extraction, 9.6%

@@ -986,6 +986,40 @@ The lanes, each behind its gate, draw under 1% of their load power when idle, an
 the spine 61%, because the angle update, order test, sequencer, formatter and
 crossing have no gate of their own.
 
+A lane's gate is open in each cycle in which a command, a parameter or amplitude
+write, or a calibration write for that lane arrives, and while its channel
+pipeline holds a command. A command takes 22 edges of the lane's clock, from the
+edge that takes it in to the one that empties the pipeline behind it, and it
+touches the lane's stores on fixed edges:
+
+=====  ==============================================  ======================================
+edge   store access                                    passes
+=====  ==============================================  ======================================
+1      none (the command is taken in)                  all
+8      calibration table read                          all but RR
+15     snapshot read                                   AX, DX, RES of the first target
+15     steering store read, target j's word            AA, DA and DD with j ≠ k
+15     steering store read, residual quarter           RES of the later targets, RR
+17     steering store write, target vectors            AX
+22     steering store write, residual                  RES
+=====  ==============================================  ======================================
+
+A command therefore reads at most one of the snapshot and the steering store,
+and only AX commands write target vectors. The lane's clock stops in the 23rd
+cycle after its last command and stays stopped until something arrives again,
+and the gate is open on the edge that takes a command in, so no command is lost.
+A parameter or amplitude write clocks the lane for one edge, and the angle update
+sends at most three of each in a row. A calibration write clocks the lane it
+names for two edges, the arriving write and the registered one (ECO 2 also opens
+the other lanes for the arriving write, see Late changes). With no detection
+in flight and no configuration write, every lane's clock is stopped.
+
+The testbench checks this in every run through the lanes' memory models, whose
+clocks are the lane's gated clock. Parameter and amplitude writes reach no
+memory, so the testbench allows a lane up to six edges in a row outside every
+command's window and calibration write, and it wants no edge at all in the 600
+cycles after the last result and in the workload's idle window.
+
 
 RTL freeze
 ==========
@@ -1272,8 +1306,8 @@ mixed          one-, two- and three-bin detections with register and
                calibration writes in mid-stream
 edges          coarse bins at 0, ±64, ±110, ±127 and −128, coincident targets,
                an all-zero snapshot, a strong and a weak target, gains at the
-               16-bit bound, and one channel whose derivative lies just below
-               a rounding point
+               16-bit bound, and two channels whose derivatives (Q part of
+               one, I part of the other) lie close to a rounding point
 malformed      bin count 0, truncated and too-long packets, an unknown packet
                type and an empty configuration between good detections
 order          a three-bin detection followed by a one-bin detection that

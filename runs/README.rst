@@ -25,3 +25,4 @@ Overflow is the global router's, DRC the detailed router's violations.
    r10, 56a023f, "late changes rebuilt with SLVT swaps and the lane's registered write, sign-off of each changed level", "+25.0 ps (ECO 2 lane); +39.1 ps (ECO 1 top); +35.9 ps (ECO 2 top)", "0; 0; 0", in the setup figure, "+12.2 ps; +9.5 ps; +9.5 ps", not judged (incremental), "0; 0; 0", "81,939", "added or moved: 44 a lane, 369 (ECO 1), 90 (ECO 2 top)", "every changed level SIGNOFF PASS; flat timing of the revision +24.5 ps"
    r11, e2f6daf, "project scripts on bad and good inputs", in r08 and r10, in r08 and r10, in r08 and r10, in r08 and r10, in r08 and r10, in r08 and r10, "81,939", in r08 and r10, "each project script fails on a missing or bad input; the revision holds dont-use cells (pending)"
    r12, 3b89406, "hand-off views of the r08 and r10 layouts against sign-off's timing", "+23.4 ps (hand-off views timed flat, base); +24.5 ps (revision)", 0, in the setup figure, "+9.3 ps; +9.5 ps (hand-off views, FF)", in r08 and r10, in r08 and r10, "81,939", in r08 and r10, "hand-off SPEF is sign-off's extraction (the old one 9.6% heavier at the top, 10.4% in a lane); every model arc within its tolerance at SS, TT and FF in both revisions"
+   r13, ec91472, "bench, coverage and mutants of release 1.0 at all five levels, before and after the bench's clock-gating checks", in r08 and r10, in r08 and r10, in r08 and r10, in r08 and r10, in r08 and r10, in r08 and r10, "81,939", in r08 and r10, "survivors 5, 1, 1, 4, 1 before and 1 at each level after (lane, top, ECO 1 top, ECO 2 lane, ECO 2 top), each left one proved equivalent by make proofs; a gate closing up to six cycles late still passes"
