@@ -122,7 +122,7 @@ SCAN_SHIFT_TOP ?= build/top
 SCAN_SHIFT_LANE ?= build/lane
 
 .PHONY: scan-shift
-scan-shift:
+scan-shift: top
 	$(SCAN_SHIFT_COMMAND) $(SCAN_SHIFT_TOP) $(SCAN_SHIFT_LANE)
 
 # Late changes on the base's routed databases: ECO 1 on the top, ECO 2 on the lane and then on the ECO 1 top.
