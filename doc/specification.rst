@@ -1250,6 +1250,228 @@ channel 100 just before its reset, and the detections after the reset must show
 no exclusion.
 
 
+
+Power and area recovery
+=======================
+
+The next release keeps the function, ports, outline and pins of release 1.0.1
+and recovers power and area in the RTL of both levels. Two reports give the
+reason. The workload's idle window (clocks running, no detections, layouts of
+run r08) shows the top's cells drawing 10.64 mW against 17.31 mW at full load,
+which puts the whole block at 9.16% of its full-load cell power. Almost all of
+it is clock power of flip-flops that hold their value:
+
+=========================  ===========  ================  ==============
+top unit                   idle (mW)    full load (mW)    flip-flops
+=========================  ===========  ================  ==============
+clock tree                 2.56         4.23
+angle update, flip-flops   1.77         1.68              914
+angle update, logic        1.01         0.94
+order test                 1.54         1.49              1,063
+crossing                   0.85         0.83              698
+sequencer                  0.81         0.80              559
+formatter                  0.67         0.64              458
+ingress                    0.35         0.66              647 (359 gated)
+unattributed logic         1.03         1.70
+solver, reduction          about 0      (gated)           3,284
+=========================  ===========  ================  ==============
+
+The angle update's logic burns its share because the theta CORDIC's ring turns
+over on every edge whether it holds angles or not. The second report is the
+synthesized netlist. About 37,500 of the block's 172,000 cells are inverters,
+and most of them sit right behind a flip-flop, because the kit's flip-flops
+(DFFHQN and the scan flip-flop SDFH) have only an inverted output and synthesis
+keeps each register's name and stored polarity.
+
+Clock gates
+-----------
+
+Every gate is the ``clock_gate`` wrapper on the kit's ICG, with scan_en on its
+test enable, so scan shift opens every gate and every flip-flop takes every
+shift edge. A register bank that loads on one condition gets a gate whose enable
+is exactly that condition, and its hold multiplexer goes. A gate inside a unit
+that already has a unit gate takes the unit's gated clock, so that in idle only
+the unit gate sees the clock. Banks that reset have their reset in the enable.
+
+===============  ======================  ==========================================================  =========
+unit             bank (gates)            enable                                                      clock
+===============  ======================  ==========================================================  =========
+angle update     unit gate (1)           rst, ctx_start, order_start, step_valid, amp_out_valid, or  core_clk
+                                         any of step_pending, load_pending, job_active,
+                                         launch_valid, convert_valid, cordic_start, a valid ring
+                                         slot or result_valid of the CORDIC, prm_valid,
+                                         params_ready, step_done, amp_pending, amp_launch_valid,
+                                         amp_valid, eval_done
+angle update     ``angle[c][t]`` (6)     rst, or convert_valid with the write bit, context c and     unit
+                                         target t
+angle update     ``start_first[c]`` (2)  convert_valid of a load (not a step), target 0, context c   unit
+angle update     ``coarse_bins[c]`` (2)  ctx_start for context c                                     unit
+angle update     step_held (2)           places 0 and 1: step_valid or a launched step; place 2,     unit
+                                         context and flag: step_valid
+angle update     amp_held (2)            places 0 and 1: amp_out_valid or amp_launch_valid;          unit
+                                         place 2, context and flag: amp_out_valid
+order test       candidate (8)           amp_out_valid, not flagged, context c: one gate for bits    core_clk
+                                         [41:12] of a context, one for bits [11:0] of each target
+order test       ``kept_target_n`` (2)   test_valid and accept, context c                            core_clk
+order test       limit (2)               sum_valid and sum_accept, context c                         core_clk
+order test       detection fields (2)    detect_done, context c                                      core_clk
+order test       limit product (1)       resid_valid, test_valid, product_valid or low_valid         core_clk
+formatter        result buffer (1)       res_valid and res_ready                                     core_clk
+formatter        output register (1)     rst, or output_free with skid_valid or send_valid           core_clk
+formatter        skid data (1)           not output_free, send_valid and send_ready                  core_clk
+sequencer        write (1)               apply_write                                                 core_clk
+sequencer        angle load request (1)  a start grant                                               core_clk
+sequencer        report (1)              a report grant                                              core_clk
+sequencer        descriptor (2)          take, for that context                                      core_clk
+sequencer        commands (1)            the walker's run bit                                        core_clk
+sequencer        calibration (2)         decode stage: write_valid of a table write; lane stage:     core_clk
+                                         decode_valid
+crossing         FIFO entry (8)          a write accepted into entry e                               in_clk
+reduction        capture, rows, total    acc_valid[0], stage_valid[0], stage_valid[1]                unit
+                 (3)
+solver           register r (64)         a write to register r                                       unit
+lane             parameters and          prm_valid or amp_valid for context c and target t           lane
+                 amplitudes (12)
+lane             sums (1)                the accumulate of a pass's last channel                     lane
+===============  ======================  ==========================================================  =========
+
+The control flip-flops of the order test, the formatter, the sequencer and the
+crossing stay on the ungated clock (626 flip-flops of the top's 7,629, of which
+288 are the ingress's own, which keeps its gate).
+
+Registers that are loaded on every edge and read only with a valid bit (the
+angle update's launch, conversion and CORDIC stages, the order test's product
+stages and its copy of ORDER_RATIO) now load only while their gate is open.
+Their value differs from release 1.0.1 only while no valid entry holds them,
+where nothing reads them. The CORDIC's ring stops with its gate. The order
+test's copy of ORDER_RATIO is loaded in the cycle that a residual enters, and
+ORDER_RATIO only changes while no detection is in flight.
+
+The cases that a gate must survive:
+
+* Scan shift. scan_en opens every gate, so the chains shift as before. In
+  functional mode scan_en is 0 and does not enter any enable.
+* A reset of core_clk alone. The angle update's unit gate and every gate of a
+  bank that resets (the angles, the formatter's output register) have rst in the
+  enable. The order test's, sequencer's and formatter's control flip-flops stay
+  on the ungated clock, so they see the reset as before. The gated banks that
+  do not reset hold data that is read only behind a flag that the reset clears.
+* A reset of in_clk alone. The FIFO entries have no reset. No entry is written
+  while the write end is in reset, because the write is accepted only outside it.
+* A configuration packet while idle. The write opens the sequencer's write gate,
+  then the decode and lane stage gates of a table write, and each lane's gate as
+  before. STEP_TOL, ITER_CAP and ORDER_RATIO stay on the ungated clock. The angle
+  update reads STEP_TOL directly, and the order test copies ORDER_RATIO when a
+  residual arrives.
+* The second detection in flight. Every bank that is held per context has one
+  gate per context whose enable names that context, so the other context's
+  words hold. The unit gates are open while either context has work.
+* ECO 1 (step-halving retry). Its new angle update flip-flops (check_pending,
+  check_held_rise, retry_allowed and the retry bits of the job and launch
+  stages) sit on the unit's gated clock, and the patch adds check_valid and
+  check_pending to the unit gate's enable. The iteration amplitudes reach the
+  angle update through amp_out_valid, so the amplitude gates cover them. In the
+  order test the patch adds the half-step write of target t to the enable of
+  that target's low candidate gate, and the low bits take the half step unless
+  amplitudes arrive in the same cycle. The high bits keep their gate, so they
+  hold through a half-step write. The solver's own registers 62 and 63 are
+  written through the register file's write port and have their own gates.
+  The walker's check tag is formed in the command stage, whose gate is the run
+  bit.
+* ECO 2 (excluded channel). The patch adds the write of 0x2003 to the enables
+  of the decode stage and lane stage gates. The lane field and the low data bits
+  take the excluded channel as the patch has them. The stages' other bits then
+  take the values of the decode, which no lane reads, because lane code 7
+  matches no lane's table. In the lane the patch adds its terms to the lane gate
+  as before, and the excluded-channel register sits on the lane's gated clock.
+
+Register polarity
+-----------------
+
+A register that may hold its complement gives its readers the true value from
+the flip-flop's inverted output. Such a register is declared with a name that
+ends in ``_n``, its reset value is inverted, and scan data follows it. A
+pipeline register that copies another register takes the opposite polarity of
+its source, so neither side needs an inverter. We decide from the netlist, bank
+by bank, and keep a change only where synthesis shows fewer cells.
+
+=============================  =========================  ============================================
+register of release 1.0.1      now                        reason
+=============================  =========================  ============================================
+solver ``registers``           ``registers_n``            every read wanted the true value (1,334
+                                                          inverters), the write data feeds all 64
+lane ``stage[n]``, n even      ``stage_n[n]``             each stage copies the one before (233)
+lane parameter banks           ``angle_n`` and            every lookup wanted the true value (640);
+                               ``*_bank_n``               entries of target 3 were never written and
+                                                          are dropped
+order test ``kept_target``     ``kept_target_n``          copied from the candidate and angle
+                                                          flip-flops, read as true
+reduction ``partial_re/im``    ``partial_re_n/im_n``      the rows are formed from the lane registers'
+                                                          inverted outputs (see below)
+formatter ``m_axis_tdata``     ``tdata_n``                drives the port
+sequencer ``write_data``       ``write_data_n``           copied from the FIFO entry
+configuration ``cal_data``     ``cal_data_n``             drives the lanes' pins
+=============================  =========================  ============================================
+
+The reduction keeps its lane registers as they are (their data comes from the
+lanes' ports) and adds the complements. A full adder of inverted inputs gives
+the inverted sum and carry, so the carry-save rows shift in a one where they
+shifted in a zero, and the two rows come out as the exact complement of the
+rows of release 1.0.1. A bank whose readers already take the inverted value, or
+whose data input would need the inverter instead (the lane's sums, tried and
+dropped), keeps its polarity.
+
+Expected figures
+----------------
+
+Synthesis with the flow's settings (``make -f flow/flow.mk LEVEL=lane synth``
+and ``LEVEL=top``, the top reading the lane views of release 1.0.1), on release
+1.0.1 and on the prototype of this plan:
+
+====================================  ===============  ===============
+figure                                lane             top
+====================================  ===============  ===============
+cells                                 22,887 / 21,470  34,982 / 26,865
+flip-flops                            3,286 / 3,126    7,629 / 7,629
+inverters                             4,973 / 4,365    7,680 / 4,179
+inverters right behind a flip-flop    2,416 / 1,595    5,194 / 2,254
+buffers                               3 / 3            16 / 16
+clock gates                           1 / 14           3 / 119
+area without macros and lanes (µm²)   6,420 / 6,263    4,987 / 4,288
+synthesis estimate of the clock       met by 1 ps /    missed by 38 ps /
+                                      met by 6 ps      met
+====================================  ===============  ===============
+
+The block goes from 172,304 to 155,685 cells at synthesis. The top's area is
+taken from its total less the six lane boxes. The remaining inverters are
+mostly inside the lane's formation, CORDIC and multiply-accumulate and the
+solver's datapath, where readers want both polarities.
+
+Idle power is an estimate until a layout and sign-off's power run measure it.
+The flip-flops of the five ungated units drew 1.53 µW each in the idle window
+(5.64 mW over 3,692 flip-flops). Of them 332 stay on the ungated clock (0.51 mW),
+with 36 clock gates on the root clock. The ingress stays at 0.35 mW. The clock
+tree drives about 670 sinks at idle instead of 4,000, which we take as at most
+1.0 mW of its 2.56 mW. The CORDIC's logic stops with its clock. Leaving the
+unattributed 1.03 mW as it is, the top's cells come to about 3.0 mW idle
+against 5.32 mW (half of 10.64 mW), and the block to about 3.1% of full load
+against 5% (six lanes at 0.155 mW). Full load falls as well, since the banks now
+clock only when they load.
+
+Verification
+------------
+
+The locked testbench must pass on the new RTL at both levels, with its lane
+gating checks. A formal proof in ``make proofs`` checks every new gate: its
+harness reads each gated unit with its own interface assertions taken as
+assumptions, and asserts that the gate is open on every edge on which, in
+release 1.0.1's RTL, a register of its bank would change (for the flags, their
+next value differs; for a hold bank, its load condition holds; for a valid
+pipeline, a valid entry moves in). A variant with a gate that closes one cycle
+early (the CORDIC's unit term without result_valid) must fail. The four-state
+reset run, synthesis of both levels and the equivalence proof of each
+synthesized level close the change. Mutants run once at each level.
+
 Sizes and margins
 =================
 
