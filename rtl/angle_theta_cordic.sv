@@ -9,6 +9,8 @@ module angle_theta_cordic #(
   input  logic                clk,
   input  logic                rst,
 
+  output logic                busy,
+
   input  logic                start,
   input  logic [15:0]         start_u,
   input  logic [TAG_BITS-1:0] start_tag,
@@ -146,6 +148,7 @@ module angle_theta_cordic #(
   end
 
   assign finished = ring[0].valid && ring[0].lap == DONE_LAP;
+  assign busy = ring[0].valid | ring[1].valid | ring[2].valid | result_valid;
   assign slot_free = !start && (!ring[STAGES-1].valid || ring[STAGES-1].lap == LAST_LAP);
 
   // One process writes the whole ring. Only the valid bits are reset.

@@ -5,6 +5,7 @@
 module angle_update (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [15:0] cfg_tol,
 
   input  logic        ctx_start,
@@ -88,8 +89,22 @@ module angle_update (
   assign u_ctx1_1 = angle[1][1];
   assign u_ctx1_2 = angle[1][2];
 
+  // Unit gate. It is open on the edge of every arrival and while anything is pending or in flight, so every
+  // control flip-flop sees the edges it changes on. The theta CORDIC runs on it too, because its ring turns
+  // over on every edge whether it holds angles or not.
+  logic gated_clk;
+  logic unit_busy;
+  logic cordic_busy;
+
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (rst | ctx_start | order_start | step_valid | amp_out_valid | unit_busy),
+    .test_enable(scan_en),
+    .gated_clk  (gated_clk)
+  );
+
   // orders begin
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       order[0] <= 2'd1;
       order[1] <= 2'd1;
@@ -103,12 +118,24 @@ module angle_update (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ctx_start) begin
-      coarse_bins[ctx_start_ctx] <= ctx_start_bins;
-    end
+  always_ff @(posedge gated_clk) begin
     if (order_start) begin
       load_keep[order_start_ctx] <= order_start_prev_valid;
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_bins
+    logic bins_clk;
+
+    clock_gate u_bins_gate (
+      .clk        (gated_clk),
+      .enable     (ctx_start & (ctx_start_ctx == 1'(c))),
+      .test_enable(scan_en),
+      .gated_clk  (bins_clk)
+    );
+
+    always_ff @(posedge bins_clk) begin
+      coarse_bins[c] <= ctx_start_bins;
     end
   end
 
@@ -128,28 +155,71 @@ module angle_update (
   logic amp_launch_valid;
 
   // The held values move down one place per converted target, so that the converters
-  // always read place 0 and see no select in front of them.
-  always_ff @(posedge clk) begin
+  // always read place 0 and see no select in front of them. Places 0 and 1 have a gate that also opens
+  // for the move, and the rest one that opens only for the arrival.
+  logic step_arrival_clk;
+  logic step_move_clk;
+  logic amp_arrival_clk;
+  logic amp_move_clk;
+
+  clock_gate u_step_arrival_gate (
+    .clk        (gated_clk),
+    .enable     (step_valid),
+    .test_enable(scan_en),
+    .gated_clk  (step_arrival_clk)
+  );
+
+  clock_gate u_step_move_gate (
+    .clk        (gated_clk),
+    .enable     (step_valid | (launch_valid & launch_step)),
+    .test_enable(scan_en),
+    .gated_clk  (step_move_clk)
+  );
+
+  always_ff @(posedge step_arrival_clk) begin
+    step_held_ctx <= step_ctx;
+    step_held_flagged <= step_flagged;
+    step_held[2] <= step_du2;
+  end
+
+  always_ff @(posedge step_move_clk) begin
     if (step_valid) begin
-      step_held_ctx <= step_ctx;
-      step_held_flagged <= step_flagged;
       step_held[0] <= step_du0;
       step_held[1] <= step_du1;
-      step_held[2] <= step_du2;
-    end else if (launch_valid && launch_step) begin
+    end else begin
       step_held[0] <= step_held[1];
       step_held[1] <= step_held[2];
     end
+  end
+
+  clock_gate u_amp_arrival_gate (
+    .clk        (gated_clk),
+    .enable     (amp_out_valid),
+    .test_enable(scan_en),
+    .gated_clk  (amp_arrival_clk)
+  );
+
+  clock_gate u_amp_move_gate (
+    .clk        (gated_clk),
+    .enable     (amp_out_valid | amp_launch_valid),
+    .test_enable(scan_en),
+    .gated_clk  (amp_move_clk)
+  );
+
+  always_ff @(posedge amp_arrival_clk) begin
+    amp_held_ctx <= amp_out_ctx;
+    amp_held_flagged <= amp_out_flagged;
+    amp_held_re[2] <= amp_out_s2re;
+    amp_held_im[2] <= amp_out_s2im;
+  end
+
+  always_ff @(posedge amp_move_clk) begin
     if (amp_out_valid) begin
-      amp_held_ctx <= amp_out_ctx;
-      amp_held_flagged <= amp_out_flagged;
       amp_held_re[0] <= amp_out_s0re;
       amp_held_im[0] <= amp_out_s0im;
       amp_held_re[1] <= amp_out_s1re;
       amp_held_im[1] <= amp_out_s1im;
-      amp_held_re[2] <= amp_out_s2re;
-      amp_held_im[2] <= amp_out_s2im;
-    end else if (amp_launch_valid) begin
+    end else begin
       amp_held_re[0] <= amp_held_re[1];
       amp_held_im[0] <= amp_held_im[1];
       amp_held_re[1] <= amp_held_re[2];
@@ -181,7 +251,7 @@ module angle_update (
   assign job_issue = job_active && cordic_slot_free;
   assign job_load_ctx = !load_pending[0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       job_active <= 1'b0;
       step_pending <= 1'b0;
@@ -209,7 +279,7 @@ module angle_update (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (job_issue) begin
       job_target <= job_target + 2'd1;
     end else if (!job_active && step_pending) begin
@@ -228,7 +298,7 @@ module angle_update (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       launch_valid <= 1'b0;
     end else begin
@@ -236,7 +306,7 @@ module angle_update (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     launch_step <= job_step;
     launch_ctx <= job_ctx;
     launch_target <= job_target;
@@ -282,7 +352,7 @@ module angle_update (
   logic [11:0] convert_magnitude;
   logic [15:0] convert_base;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       convert_valid <= 1'b0;
     end else begin
@@ -301,7 +371,7 @@ module angle_update (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     convert_tag.step <= launch_step;
     convert_tag.ctx <= launch_ctx;
     convert_tag.target <= launch_target;
@@ -346,21 +416,39 @@ module angle_update (
     converged_here = (convert_first || converged_so_far) && below_tol;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int c = 0; c < 2; c++) begin
-        for (int t = 0; t < 3; t++) begin
+  // one gate for each angle, and one for each context's first start angle
+  for (genvar c = 0; c < 2; c++) begin : g_context
+    logic first_clk;
+
+    for (genvar t = 0; t < 3; t++) begin : g_target
+      logic angle_clk;
+
+      clock_gate u_angle_gate (
+        .clk        (gated_clk),
+        .enable     (rst | (convert_valid & convert_tag.write & (convert_tag.ctx == 1'(c))
+                            & (convert_tag.target == 2'(t)))),
+        .test_enable(scan_en),
+        .gated_clk  (angle_clk)
+      );
+
+      always_ff @(posedge angle_clk) begin
+        if (rst) begin
           angle[c][t] <= 16'd0;
+        end else begin
+          angle[c][t] <= new_angle;
         end
       end
-    end else if (convert_valid && convert_tag.write) begin
-      angle[convert_tag.ctx][convert_tag.target] <= new_angle;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (convert_valid && !convert_tag.step && convert_tag.target == 2'd0) begin
-      start_first[convert_tag.ctx] <= new_angle;
+    clock_gate u_first_gate (
+      .clk        (gated_clk),
+      .enable     (convert_valid & ~convert_tag.step & (convert_tag.target == 2'd0) & (convert_tag.ctx == 1'(c))),
+      .test_enable(scan_en),
+      .gated_clk  (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      start_first[c] <= new_angle;
     end
   end
 
@@ -368,7 +456,7 @@ module angle_update (
   logic [15:0] cordic_u;
   target_tag_t cordic_tag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       cordic_start <= 1'b0;
       converged_so_far <= 1'b0;
@@ -380,7 +468,7 @@ module angle_update (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     cordic_u <= new_angle;
     cordic_tag.step <= convert_tag.step;
     cordic_tag.ctx <= convert_tag.ctx;
@@ -397,8 +485,9 @@ module angle_update (
   angle_theta_cordic #(
     .TAG_BITS($bits(target_tag_t))
   ) u_theta_cordic (
-    .clk(clk),
+    .clk(gated_clk),
     .rst(rst),
+    .busy(cordic_busy),
     .start(cordic_start),
     .start_u(cordic_u),
     .start_tag(cordic_tag),
@@ -410,7 +499,7 @@ module angle_update (
   );
 
   // lane parameters, in step with the CORDIC's sine and cosine registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     case (result_tag.target)
       2'd0: prm_u <= angle[result_tag.ctx][0];
       2'd1: prm_u <= angle[result_tag.ctx][1];
@@ -418,7 +507,7 @@ module angle_update (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       prm_valid <= 1'b0;
       prm_ctx <= 1'b0;
@@ -450,7 +539,7 @@ module angle_update (
   logic amp_launch_write;
   logic amp_busy;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       amp_pending <= 1'b0;
       amp_launch_valid <= 1'b0;
@@ -483,6 +572,9 @@ module angle_update (
 
   assign amp_busy = amp_pending || amp_launch_valid;
 
+  assign unit_busy = step_pending | (load_pending != 2'b00) | job_active | launch_valid | convert_valid | cordic_start
+                     | cordic_busy | prm_valid | params_ready | step_done | amp_busy | amp_valid | eval_done;
+
   always_ff @(posedge clk) begin
     assert (rst || !(amp_out_valid && amp_busy))
     else $error("angle_update: amplitudes arrived while the previous ones were still being converted");
@@ -501,13 +593,13 @@ module angle_update (
     .shift(converted_shift)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     amp_re <= converted_re;
     amp_im <= converted_im;
     amp_shift <= converted_shift;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       amp_valid <= 1'b0;
       amp_ctx <= 1'b0;

@@ -102,6 +102,7 @@ module aoa_estimator
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
     .core_rst          (core_rst),
+    .scan_en           (scan_en),
     .fifo_wr_valid     (fifo_wr_valid),
     .fifo_wr_entry     (fifo_wr_entry),
     .fifo_wr_ready     (fifo_wr_ready),
@@ -165,6 +166,7 @@ module aoa_estimator
   sequencer u_sequencer (
     .clk                   (core_clk),
     .rst                   (core_rst),
+    .scan_en               (scan_en),
     .fifo_valid            (fifo_valid),
     .fifo_entry            (fifo_entry),
     .fifo_pop              (fifo_pop),
@@ -580,6 +582,7 @@ module aoa_estimator
   angle_update u_angle_update (
     .clk                   (core_clk),
     .rst                   (core_rst),
+    .scan_en               (scan_en),
     .cfg_tol               (cfg_tol),
     .ctx_start             (ctx_start),
     .ctx_start_ctx         (ctx_start_ctx),
@@ -645,6 +648,7 @@ module aoa_estimator
   order_test u_order_test (
     .clk                   (core_clk),
     .rst                   (core_rst),
+    .scan_en               (scan_en),
     .cfg_rho               (cfg_rho),
     .ctx_start             (ctx_start),
     .ctx_start_ctx         (ctx_start_ctx),
@@ -693,6 +697,7 @@ module aoa_estimator
   formatter u_formatter (
     .clk             (core_clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .res_valid       (res_valid),
     .res_ctx         (res_ctx),
     .res_beat0       (res_beat0),

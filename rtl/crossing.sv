@@ -11,6 +11,7 @@ module crossing (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_rst,
+  input  logic        scan_en,
 
   // ingress side
   input  logic        fifo_wr_valid,
@@ -49,6 +50,7 @@ module crossing (
   crossing_gray_fifo #(
     .WIDTH(81)
   ) u_fifo (
+    .scan_en     (scan_en),
     .in_clk      (in_clk),
     .wr_end_reset(in_rst | core_rst_at_in),
     .wr_valid    (fifo_wr_valid),

@@ -8,6 +8,8 @@
 module crossing_gray_fifo #(
   parameter int WIDTH = 81
 ) (
+  input  logic             scan_en,
+
   // write end
   input  logic             in_clk,
   input  logic             wr_end_reset,
@@ -101,9 +103,19 @@ module crossing_gray_fifo #(
     end
   end
 
-  always_ff @(posedge in_clk) begin
-    if (wr_accept) begin
-      storage[wr_binary[2:0]] <= wr_entry;
+  // Each entry has a gate that opens only for its own write.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk        (in_clk),
+      .enable     (wr_accept & (wr_binary[2:0] == 3'(e))),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[e] <= wr_entry;
     end
   end
 

@@ -5,6 +5,7 @@
 module formatter (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        res_valid,
   input  logic        res_ctx,
@@ -47,14 +48,21 @@ module formatter (
   end
   assign send_last = beat_index == 3'd4;
 
-  always_ff @(posedge clk) begin
-    if (res_valid && res_ready) begin
-      beat[0] <= res_beat0;
-      beat[1] <= res_beat1;
-      beat[2] <= res_beat2;
-      beat[3] <= res_beat3;
-      beat[4] <= res_beat4;
-    end
+  logic buffer_clk;
+
+  clock_gate u_buffer_gate (
+    .clk        (clk),
+    .enable     (res_valid & res_ready),
+    .test_enable(scan_en),
+    .gated_clk  (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    beat[0] <= res_beat0;
+    beat[1] <= res_beat1;
+    beat[2] <= res_beat2;
+    beat[3] <= res_beat3;
+    beat[4] <= res_beat4;
   end
 
   always_ff @(posedge clk) begin
@@ -90,20 +98,14 @@ module formatter (
   always_ff @(posedge clk) begin
     if (rst) begin
       m_axis_tvalid <= 1'b0;
-      m_axis_tlast <= 1'b0;
-      m_axis_tdata <= 64'd0;
       skid_valid <= 1'b0;
       skid_last <= 1'b0;
     end else if (output_free) begin
       if (skid_valid) begin
         m_axis_tvalid <= 1'b1;
-        m_axis_tlast <= skid_last;
-        m_axis_tdata <= skid_data;
         skid_valid <= 1'b0;
       end else if (send_valid) begin
         m_axis_tvalid <= 1'b1;
-        m_axis_tlast <= send_last;
-        m_axis_tdata <= send_data;
       end else begin
         m_axis_tvalid <= 1'b0;
       end
@@ -113,10 +115,44 @@ module formatter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!output_free && send_valid && send_ready) begin
-      skid_data <= send_data;
+  // The output register opens only for a new beat. Its data is held as the complement, so that the port is
+  // driven straight from the flip-flops' inverted outputs.
+  logic [63:0] tdata_n;
+  logic output_clk;
+
+  assign m_axis_tdata = ~tdata_n;
+
+  clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (rst | (output_free & (skid_valid | send_valid))),
+    .test_enable(scan_en),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (rst) begin
+      m_axis_tlast <= 1'b0;
+      tdata_n <= '1;
+    end else if (skid_valid) begin
+      m_axis_tlast <= skid_last;
+      tdata_n <= ~skid_data;
+    end else begin
+      m_axis_tlast <= send_last;
+      tdata_n <= ~send_data;
     end
+  end
+
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (~output_free & send_valid & send_ready),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= send_data;
   end
 
 endmodule

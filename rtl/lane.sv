@@ -126,7 +126,17 @@ module lane
   logic busy;
   logic clock_enable;
 
+  // The even stages hold the complement of the channel, so that every stage takes the inverted output of the
+  // one before it as it is. channel[n] is stage n as a true value, whichever way it is held.
   channel_t stage [1:DEPTH];
+  channel_t stage_n [1:DEPTH];
+  channel_t channel [1:DEPTH];
+
+  always_comb begin
+    for (int n = 1; n <= DEPTH; n++) begin
+      channel[n] = (n % 2 == 0) ? ~stage_n[n] : stage[n];
+    end
+  end
 
   // Scan chains are stitched in the layout.
   assign scan_out = '0;
@@ -143,7 +153,7 @@ module lane
   always_comb begin
     busy = table_first;
     for (int n = 1; n <= DEPTH; n++) begin
-      busy = busy || stage[n].valid;
+      busy = busy || channel[n].valid;
     end
   end
 
@@ -161,11 +171,19 @@ module lane
   always_ff @(posedge gated_clk) begin
     stage[1] <= '{valid: cmd_valid, ctx: cmd_ctx, kind: cmd_type, j: cmd_j, k: cmd_k, m: cmd_m, slot: cmd_slot};
     for (int n = 2; n <= DEPTH; n++) begin
-      stage[n] <= stage[n - 1];
+      if (n % 2 == 0) begin
+        stage_n[n] <= ~stage[n - 1];
+      end else begin
+        stage[n] <= ~stage_n[n - 1];
+      end
     end
     if (rst) begin
       for (int n = 1; n <= DEPTH; n++) begin
-        stage[n].valid <= 1'b0;
+        if (n % 2 == 0) begin
+          stage_n[n].valid <= 1'b1;
+        end else begin
+          stage[n].valid <= 1'b0;
+        end
       end
     end
   end
@@ -195,6 +213,7 @@ module lane
 
   lane_params u_params (
     .clk              (gated_clk),
+    .scan_en          (scan_en),
     .prm_valid        (prm_valid),
     .prm_ctx          (prm_ctx),
     .prm_target       (prm_target),
@@ -207,20 +226,20 @@ module lane
     .amp_re           (amp_re),
     .amp_im           (amp_im),
     .amp_shift        (amp_shift),
-    .phase_ctx        (stage[1].ctx),
-    .phase_target     (stage[1].k),
+    .phase_ctx        (channel[1].ctx),
+    .phase_target     (channel[1].k),
     .sine             (sine_step),
-    .table_ctx        (stage[6].ctx),
-    .table_target     (stage[6].k),
+    .table_ctx        (channel[6].ctx),
+    .table_target     (channel[6].k),
     .interval         (interval),
-    .fraction_ctx     (stage[9].ctx),
-    .fraction_target  (stage[9].k),
+    .fraction_ctx     (channel[9].ctx),
+    .fraction_target  (channel[9].k),
     .fraction         (fraction),
-    .kappa_ctx        (stage[11].ctx),
-    .kappa_target     (stage[11].k),
+    .kappa_ctx        (channel[11].ctx),
+    .kappa_target     (channel[11].k),
     .cosine           (cosine_step),
-    .amplitude_ctx    (stage[16].ctx),
-    .amplitude_target (stage[16].k),
+    .amplitude_ctx    (channel[16].ctx),
+    .amplitude_target (channel[16].k),
     .amplitude_re     (amplitude_re),
     .amplitude_im     (amplitude_im),
     .amplitude_shift  (amplitude_shift)
@@ -239,15 +258,15 @@ module lane
     table_interval <= interval;
   end
 
-  assign table_read = stage[7].valid && stage[7].kind != PASS_RR;
+  assign table_read = channel[7].valid && channel[7].kind != PASS_RR;
 
   // A write and a read never meet, because the table is written only while
   // no detection is in flight.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       cal_write[b] = cal_write_valid && cal_write_macro == 2'(b);
-      cal_enable[b] = cal_write[b] || (table_read && stage[7].m[4:3] == 2'(b));
-      cal_address[b] = cal_write[b] ? cal_write_address : {stage[7].m[2:0], table_interval};
+      cal_enable[b] = cal_write[b] || (table_read && channel[7].m[4:3] == 2'(b));
+      cal_address[b] = cal_write[b] ? cal_write_address : {channel[7].m[2:0], table_interval};
     end
   end
 
@@ -291,7 +310,7 @@ module lane
     if (rst) begin
       table_first <= 1'b0;
     end else begin
-      table_first <= table_read && stage[7].m == 5'd0;
+      table_first <= table_read && channel[7].m == 5'd0;
     end
   end
 
@@ -303,7 +322,7 @@ module lane
     for (int b = 0; b < 4; b++) begin
       cal_word[b] <= cal_read_data[b];
     end
-    cal_select <= stage[8].m[4:3];
+    cal_select <= channel[8].m[4:3];
   end
 
   // gain interpolation
@@ -359,7 +378,7 @@ module lane
   // Both multiplier operands are registered a cycle ahead, so that the
   // bank lookups stay off the multiplier paths.
   always_ff @(posedge gated_clk) begin
-    phase_offset <= 20'(booth(12'(offset(stage[1].m))));
+    phase_offset <= 20'(booth(12'(offset(channel[1].m))));
     phase_sine <= sine_step;
   end
 
@@ -376,7 +395,7 @@ module lane
   );
 
   always_ff @(posedge gated_clk) begin
-    kappa_offset <= 20'(booth(12'(offset(stage[11].m))));
+    kappa_offset <= 20'(booth(12'(offset(channel[11].m))));
     kappa_cosine <= cosine_step;
   end
 
@@ -408,9 +427,9 @@ module lane
   logic [31:0] sample_read_data;
   logic [31:0] sample;
 
-  assign sample_read = stage[14].valid
-                       && (stage[14].kind == PASS_AX || stage[14].kind == PASS_DX
-                           || (stage[14].kind == PASS_RES && stage[14].k == 2'd0));
+  assign sample_read = channel[14].valid
+                       && (channel[14].kind == PASS_AX || channel[14].kind == PASS_DX
+                           || (channel[14].kind == PASS_RES && channel[14].k == 2'd0));
 
   snapshot_ram u_snapshot (
     .write_clk     (in_clk),
@@ -419,7 +438,7 @@ module lane
     .write_data    (snap_data),
     .read_clk      (gated_clk),
     .read_enable   (sample_read),
-    .read_address  ({stage[14].slot, stage[14].m}),
+    .read_address  ({channel[14].slot, channel[14].m}),
     .read_data     (sample_read_data)
   );
 
@@ -441,18 +460,18 @@ module lane
   logic [6:0]  steering_write_address;
   logic [63:0] steering_write_data;
 
-  assign pair_read = (stage[14].kind == PASS_AA || stage[14].kind == PASS_DA || stage[14].kind == PASS_DD)
-                     && stage[14].j != stage[14].k;
-  assign residual_read = stage[14].kind == PASS_RR || (stage[14].kind == PASS_RES && stage[14].k != 2'd0);
-  assign steering_read = stage[14].valid && (pair_read || residual_read);
-  assign steering_read_address = {residual_read ? 2'd3 : stage[14].j, stage[14].m};
+  assign pair_read = (channel[14].kind == PASS_AA || channel[14].kind == PASS_DA || channel[14].kind == PASS_DD)
+                     && channel[14].j != channel[14].k;
+  assign residual_read = channel[14].kind == PASS_RR || (channel[14].kind == PASS_RES && channel[14].k != 2'd0);
+  assign steering_read = channel[14].valid && (pair_read || residual_read);
+  assign steering_read_address = {residual_read ? 2'd3 : channel[14].j, channel[14].m};
 
   // AX passes write five cycles earlier in the pipeline than residual passes.
   // The two never meet, because a residual pass is followed only by another
   // residual pass or by the RR pass.
-  assign vector_write = stage[16].valid && stage[16].kind == PASS_AX;
+  assign vector_write = channel[16].valid && channel[16].kind == PASS_AX;
   assign steering_write = vector_write || residual_valid;
-  assign steering_write_address = residual_valid ? {2'd3, stage[21].m} : {stage[16].k, stage[16].m};
+  assign steering_write_address = residual_valid ? {2'd3, channel[21].m} : {channel[16].k, channel[16].m};
   assign steering_write_data = residual_valid ? {32'b0, residual}
                                               : {derivative_im, derivative_re, element_im, element_re};
 
@@ -480,12 +499,13 @@ module lane
   lane_mac u_mac (
     .clk             (gated_clk),
     .rst             (rst),
-    .valid           (stage[16].valid),
-    .kind            (stage[16].kind),
-    .same_target     (stage[16].j == stage[16].k),
-    .first_target    (stage[16].k == 2'd0),
-    .first_channel   (stage[16].m == 5'd0),
-    .last_channel    (stage[16].m == 5'd31),
+    .scan_en         (scan_en),
+    .valid           (channel[16].valid),
+    .kind            (channel[16].kind),
+    .same_target     (channel[16].j == channel[16].k),
+    .first_target    (channel[16].k == 2'd0),
+    .first_channel   (channel[16].m == 5'd0),
+    .last_channel    (channel[16].m == 5'd31),
     .element_re      (element_re),
     .element_im      (element_im),
     .derivative_re   (derivative_re),

@@ -14,6 +14,7 @@ module lane_mac
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   input  logic               valid,
   input  logic [2:0]         kind,
@@ -227,10 +228,20 @@ module lane_mac
       running_re <= total_re;
       running_im <= total_im;
     end
-    if (valid_p && accumulate_p && last_p) begin
-      acc_re <= total_re;
-      acc_im <= total_im;
-    end
+  end
+
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk        (clk),
+    .enable     (valid_p & accumulate_p & last_p),
+    .test_enable(scan_en),
+    .gated_clk  (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    acc_re <= total_re;
+    acc_im <= total_im;
   end
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 // Target parameters of one lane for two contexts and three targets
 module lane_params (
   input  logic               clk,
+  input  logic               scan_en,
 
   input  logic               prm_valid,
   input  logic               prm_ctx,
@@ -39,41 +40,88 @@ module lane_params (
   output logic [5:0]         amplitude_shift
 );
 
-  logic [15:0] angle [8];
-  logic [16:0] sine_bank [8];
-  logic [12:0] cosine_bank [8];
-  logic [13:0] re_bank [8];
-  logic [13:0] im_bank [8];
-  logic [5:0]  shift_bank [8];
+  // Every bank holds the complement of its entries, so that the lookups take the flip-flops' inverted outputs
+  // as they are.
+  logic [15:0] angle_n [2][3];
+  logic [16:0] sine_bank_n [2][3];
+  logic [12:0] cosine_bank_n [2][3];
+  logic [13:0] re_bank_n [2][3];
+  logic [13:0] im_bank_n [2][3];
+  logic [5:0]  shift_bank_n [2][3];
 
-  // Entries 3 and 7 (target 3) are never written.
-  function automatic logic [2:0] entry(input logic ctx, input logic [1:0] target);
-    return {ctx, target};
-  endfunction
+  // one gate for each entry's parameters and one for its amplitude
+  for (genvar c = 0; c < 2; c++) begin : g_context
+    for (genvar t = 0; t < 3; t++) begin : g_target
+      logic parameter_clk;
+      logic amplitude_clk;
 
-  always_ff @(posedge clk) begin
-    if (prm_valid && prm_target != 2'd3) begin
-      angle[entry(prm_ctx, prm_target)] <= prm_u;
-      sine_bank[entry(prm_ctx, prm_target)] <= prm_sin;
-      cosine_bank[entry(prm_ctx, prm_target)] <= prm_cos;
+      clock_gate u_parameter_gate (
+        .clk        (clk),
+        .enable     (prm_valid & (prm_ctx == 1'(c)) & (prm_target == 2'(t))),
+        .test_enable(scan_en),
+        .gated_clk  (parameter_clk)
+      );
+
+      always_ff @(posedge parameter_clk) begin
+        angle_n[c][t] <= ~prm_u;
+        sine_bank_n[c][t] <= ~prm_sin;
+        cosine_bank_n[c][t] <= ~prm_cos;
+      end
+
+      clock_gate u_amplitude_gate (
+        .clk        (clk),
+        .enable     (amp_valid & (amp_ctx == 1'(c)) & (amp_target == 2'(t))),
+        .test_enable(scan_en),
+        .gated_clk  (amplitude_clk)
+      );
+
+      always_ff @(posedge amplitude_clk) begin
+        re_bank_n[c][t] <= ~amp_re;
+        im_bank_n[c][t] <= ~amp_im;
+        shift_bank_n[c][t] <= ~amp_shift;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (amp_valid && amp_target != 2'd3) begin
-      re_bank[entry(amp_ctx, amp_target)] <= amp_re;
-      im_bank[entry(amp_ctx, amp_target)] <= amp_im;
-      shift_bank[entry(amp_ctx, amp_target)] <= amp_shift;
-    end
+  // Lookups. Target 3 has no entry and is never looked up, and it would read target 2.
+  always_comb begin
+    case (table_target)
+      2'd0: interval = ~angle_n[table_ctx][0][15:11];
+      2'd1: interval = ~angle_n[table_ctx][1][15:11];
+      default: interval = ~angle_n[table_ctx][2][15:11];
+    endcase
+    case (phase_target)
+      2'd0: sine = ~sine_bank_n[phase_ctx][0];
+      2'd1: sine = ~sine_bank_n[phase_ctx][1];
+      default: sine = ~sine_bank_n[phase_ctx][2];
+    endcase
+    case (fraction_target)
+      2'd0: fraction = ~angle_n[fraction_ctx][0][10:0];
+      2'd1: fraction = ~angle_n[fraction_ctx][1][10:0];
+      default: fraction = ~angle_n[fraction_ctx][2][10:0];
+    endcase
+    case (kappa_target)
+      2'd0: cosine = ~cosine_bank_n[kappa_ctx][0];
+      2'd1: cosine = ~cosine_bank_n[kappa_ctx][1];
+      default: cosine = ~cosine_bank_n[kappa_ctx][2];
+    endcase
+    case (amplitude_target)
+      2'd0: begin
+        amplitude_re = ~re_bank_n[amplitude_ctx][0];
+        amplitude_im = ~im_bank_n[amplitude_ctx][0];
+        amplitude_shift = ~shift_bank_n[amplitude_ctx][0];
+      end
+      2'd1: begin
+        amplitude_re = ~re_bank_n[amplitude_ctx][1];
+        amplitude_im = ~im_bank_n[amplitude_ctx][1];
+        amplitude_shift = ~shift_bank_n[amplitude_ctx][1];
+      end
+      default: begin
+        amplitude_re = ~re_bank_n[amplitude_ctx][2];
+        amplitude_im = ~im_bank_n[amplitude_ctx][2];
+        amplitude_shift = ~shift_bank_n[amplitude_ctx][2];
+      end
+    endcase
   end
-
-  // lookups
-  assign interval = angle[entry(table_ctx, table_target)][15:11];
-  assign sine = sine_bank[entry(phase_ctx, phase_target)];
-  assign fraction = angle[entry(fraction_ctx, fraction_target)][10:0];
-  assign cosine = cosine_bank[entry(kappa_ctx, kappa_target)];
-  assign amplitude_re = re_bank[entry(amplitude_ctx, amplitude_target)];
-  assign amplitude_im = im_bank[entry(amplitude_ctx, amplitude_target)];
-  assign amplitude_shift = shift_bank[entry(amplitude_ctx, amplitude_target)];
 
 endmodule

@@ -6,6 +6,7 @@
 module order_test (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [20:0] cfg_rho,
 
   input  logic        ctx_start,
@@ -66,7 +67,7 @@ module order_test (
   logic [1:0] kept [2];
   logic [1:0] decide_order;
   amplitude_t candidate [2][3];
-  target_t kept_target [2][3];
+  target_t kept_target_n [2][3];
 
   // order bookkeeping
   always_ff @(posedge clk) begin
@@ -83,12 +84,43 @@ module order_test (
     end
   end
 
-  // candidate amplitudes at the end of each evaluation
-  always_ff @(posedge clk) begin
-    if (amp_out_valid && !amp_out_flagged) begin
-      candidate[amp_out_ctx][0] <= {amp_out_s0im, amp_out_s0re};
-      candidate[amp_out_ctx][1] <= {amp_out_s1im, amp_out_s1re};
-      candidate[amp_out_ctx][2] <= {amp_out_s2im, amp_out_s2re};
+  // Candidate amplitudes at the end of each evaluation. The low 12 bits of each word have a gate of their
+  // own, so that a later change can write them alone.
+  amplitude_t amplitude_in [3];
+
+  assign amplitude_in[0] = {amp_out_s0im, amp_out_s0re};
+  assign amplitude_in[1] = {amp_out_s1im, amp_out_s1re};
+  assign amplitude_in[2] = {amp_out_s2im, amp_out_s2re};
+
+  for (genvar c = 0; c < 2; c++) begin : g_candidate
+    logic high_clk;
+
+    clock_gate u_high_gate (
+      .clk        (clk),
+      .enable     (amp_out_valid & ~amp_out_flagged & (amp_out_ctx == 1'(c))),
+      .test_enable(scan_en),
+      .gated_clk  (high_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      for (int t = 0; t < 3; t++) begin
+        candidate[c][t][41:12] <= amplitude_in[t][41:12];
+      end
+    end
+
+    for (genvar t = 0; t < 3; t++) begin : g_target
+      logic low_clk;
+
+      clock_gate u_low_gate (
+        .clk        (clk),
+        .enable     (amp_out_valid & ~amp_out_flagged & (amp_out_ctx == 1'(c))),
+        .test_enable(scan_en),
+        .gated_clk  (low_clk)
+      );
+
+      always_ff @(posedge low_clk) begin
+        candidate[c][t][11:0] <= amplitude_in[t][11:0];
+      end
     end
   end
 
@@ -132,6 +164,18 @@ module order_test (
   logic [20:0] limit [2];
   logic accept;
 
+  // The stages of the limit product load only behind a valid entry.
+  logic pipeline_clk;
+  logic product_valid;
+  logic low_valid;
+
+  clock_gate u_pipeline_gate (
+    .clk        (clk),
+    .enable     (resid_valid | test_valid | product_valid | low_valid),
+    .test_enable(scan_en),
+    .gated_clk  (pipeline_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       test_valid <= 1'b0;
@@ -140,7 +184,7 @@ module order_test (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     test_ctx <= resid_ctx;
     test_residual <= resid_value;
   end
@@ -207,11 +251,10 @@ module order_test (
   // rho comes from the configuration registers across the block, so a local copy starts the product
   logic [20:0] rho;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     rho <= cfg_rho;
   end
 
-  logic product_valid;
   logic product_accept;
   logic product_ctx;
   logic product_zero;
@@ -228,7 +271,7 @@ module order_test (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     product_accept <= accept;
     product_ctx <= test_ctx;
     product_zero <= rho[19:12] == 8'd0 || test_residual[19:12] == 8'd0;
@@ -238,7 +281,6 @@ module order_test (
   end
 
   // stages 2 and 3: the significand product, low half first
-  logic low_valid;
   logic low_accept;
   logic low_ctx;
   logic low_zero;
@@ -256,7 +298,7 @@ module order_test (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     low_accept <= product_accept;
     low_ctx <= product_ctx;
     low_zero <= product_zero;
@@ -283,7 +325,7 @@ module order_test (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     sum_accept <= low_accept;
     sum_ctx <= low_ctx;
     sum_zero <= low_zero;
@@ -328,9 +370,18 @@ module order_test (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_valid && sum_accept) begin
-      limit[sum_ctx] <= packed_product;
+  for (genvar c = 0; c < 2; c++) begin : g_limit
+    logic limit_clk;
+
+    clock_gate u_limit_gate (
+      .clk        (clk),
+      .enable     (sum_valid & sum_accept & (sum_ctx == 1'(c))),
+      .test_enable(scan_en),
+      .gated_clk  (limit_clk)
+    );
+
+    always_ff @(posedge limit_clk) begin
+      limit[c] <= packed_product;
     end
   end
 
@@ -351,10 +402,20 @@ module order_test (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (test_valid && accept) begin
+  // The kept words hold their complement, which the candidate and angle flip-flops give without an inverter.
+  for (genvar c = 0; c < 2; c++) begin : g_kept
+    logic kept_clk;
+
+    clock_gate u_kept_gate (
+      .clk        (clk),
+      .enable     (test_valid & accept & (test_ctx == 1'(c))),
+      .test_enable(scan_en),
+      .gated_clk  (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk) begin
       for (int t = 0; t < 3; t++) begin
-        kept_target[test_ctx][t] <= {candidate[test_ctx][t], current_u[test_ctx][t]};
+        kept_target_n[c][t] <= ~{candidate[c][t], current_u[c][t]};
       end
     end
   end
@@ -367,14 +428,23 @@ module order_test (
   logic [8:0] iterations [2];
   logic [2:0] flags [2];
 
-  always_ff @(posedge clk) begin
-    if (detect_done) begin
-      malformed[detect_done_ctx] <= detect_done_malformed;
-      range_bin[detect_done_ctx] <= detect_done_range;
-      doppler_bin[detect_done_ctx] <= detect_done_doppler;
-      bin_count[detect_done_ctx] <= detect_done_bins;
-      iterations[detect_done_ctx] <= detect_done_iterations;
-      flags[detect_done_ctx] <= detect_done_flags;
+  for (genvar c = 0; c < 2; c++) begin : g_detection
+    logic detection_clk;
+
+    clock_gate u_detection_gate (
+      .clk        (clk),
+      .enable     (detect_done & (detect_done_ctx == 1'(c))),
+      .test_enable(scan_en),
+      .gated_clk  (detection_clk)
+    );
+
+    always_ff @(posedge detection_clk) begin
+      malformed[c] <= detect_done_malformed;
+      range_bin[c] <= detect_done_range;
+      doppler_bin[c] <= detect_done_doppler;
+      bin_count[c] <= detect_done_bins;
+      iterations[c] <= detect_done_iterations;
+      flags[c] <= detect_done_flags;
     end
   end
 
@@ -432,7 +502,7 @@ module order_test (
     for (int t = 0; t < 3; t++) begin
       target_beat[t] = 64'd0;
       if (!malformed[res_ctx] && kept[res_ctx] > 2'(t)) begin
-        target_beat[t][57:0] = kept_target[res_ctx][t];
+        target_beat[t][57:0] = ~kept_target_n[res_ctx][t];
       end
     end
     res_beat2 = target_beat[0];

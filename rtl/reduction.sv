@@ -87,23 +87,29 @@ module reduction
   logic [39:0] lane_re [6];
   logic [39:0] lane_im [6];
   logic [12:0] tag_captured;
+  logic        capture_clk;
 
-  always_ff @(posedge gated_clk) begin
-    if (acc_valid[0]) begin
-      lane_re[0] <= acc_re0;
-      lane_re[1] <= acc_re1;
-      lane_re[2] <= acc_re2;
-      lane_re[3] <= acc_re3;
-      lane_re[4] <= acc_re4;
-      lane_re[5] <= acc_re5;
-      lane_im[0] <= acc_im0;
-      lane_im[1] <= acc_im1;
-      lane_im[2] <= acc_im2;
-      lane_im[3] <= acc_im3;
-      lane_im[4] <= acc_im4;
-      lane_im[5] <= acc_im5;
-      tag_captured <= tag_entry[tag_read];
-    end
+  clock_gate u_capture_gate (
+    .clk        (gated_clk),
+    .enable     (acc_valid[0]),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    lane_re[0] <= acc_re0;
+    lane_re[1] <= acc_re1;
+    lane_re[2] <= acc_re2;
+    lane_re[3] <= acc_re3;
+    lane_re[4] <= acc_re4;
+    lane_re[5] <= acc_re5;
+    lane_im[0] <= acc_im0;
+    lane_im[1] <= acc_im1;
+    lane_im[2] <= acc_im2;
+    lane_im[3] <= acc_im3;
+    lane_im[4] <= acc_im4;
+    lane_im[5] <= acc_im5;
+    tag_captured <= tag_entry[tag_read];
   end
 
   always_ff @(posedge gated_clk) begin
@@ -114,46 +120,56 @@ module reduction
     end
   end
 
-  // carry-save reduction of the six lanes
-  function automatic logic [85:0] compress(input logic [42:0] x, input logic [42:0] y, input logic [42:0] z);
+  // Carry-save reduction of the six lanes, worked on the complements. The kit's flip-flops give only the
+  // inverted output, so the lane registers are read as they come out and the rows are kept inverted. A full
+  // adder of inverted inputs gives the inverted sum and carry, so each carry row shifts in a one instead of a
+  // zero, and the rows come out as the exact complement of the rows of the true values.
+  function automatic logic [85:0] compress_inverted(input logic [42:0] x, input logic [42:0] y,
+                                                    input logic [42:0] z);
     logic [42:0] sum_row;
     logic [42:0] carry_row;
     sum_row = x ^ y ^ z;
-    carry_row = {(x[41:0] & y[41:0]) | (x[41:0] & z[41:0]) | (y[41:0] & z[41:0]), 1'b0};
+    carry_row = {(x[41:0] & y[41:0]) | (x[41:0] & z[41:0]) | (y[41:0] & z[41:0]), 1'b1};
     return {sum_row, carry_row};
   endfunction
 
-  function automatic logic [85:0] reduce_lanes(input logic [39:0] lanes [6]);
+  function automatic logic [85:0] reduce_inverted(input logic [39:0] lanes [6]);
     logic [42:0] extended [6];
     logic [42:0] first [4];
     logic [42:0] second [2];
     for (int i = 0; i < 6; i++) begin
-      extended[i] = 43'($signed(lanes[i]));
+      extended[i] = ~43'($signed(lanes[i]));
     end
-    {first[0], first[1]} = compress(extended[0], extended[1], extended[2]);
-    {first[2], first[3]} = compress(extended[3], extended[4], extended[5]);
-    {second[0], second[1]} = compress(first[0], first[1], first[2]);
-    return compress(second[0], second[1], first[3]);
+    {first[0], first[1]} = compress_inverted(extended[0], extended[1], extended[2]);
+    {first[2], first[3]} = compress_inverted(extended[3], extended[4], extended[5]);
+    {second[0], second[1]} = compress_inverted(first[0], first[1], first[2]);
+    return compress_inverted(second[0], second[1], first[3]);
   endfunction
 
   // The rows wrap at 43 bits, like the total, which six 40-bit lanes never overflow.
-  logic [85:0] rows_re;
-  logic [85:0] rows_im;
-  logic [42:0] partial_re [2];
-  logic [42:0] partial_im [2];
+  logic [85:0] rows_re_n;
+  logic [85:0] rows_im_n;
+  logic [42:0] partial_re_n [2];
+  logic [42:0] partial_im_n [2];
   logic [12:0] tag_half;
+  logic        partial_clk;
 
-  assign rows_re = reduce_lanes(lane_re);
-  assign rows_im = reduce_lanes(lane_im);
+  assign rows_re_n = reduce_inverted(lane_re);
+  assign rows_im_n = reduce_inverted(lane_im);
 
-  always_ff @(posedge gated_clk) begin
-    if (stage_valid[0]) begin
-      partial_re[0] <= rows_re[85:43];
-      partial_re[1] <= rows_re[42:0];
-      partial_im[0] <= rows_im[85:43];
-      partial_im[1] <= rows_im[42:0];
-      tag_half <= tag_captured;
-    end
+  clock_gate u_partial_gate (
+    .clk        (gated_clk),
+    .enable     (stage_valid[0]),
+    .test_enable(scan_en),
+    .gated_clk  (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial_re_n[0] <= rows_re_n[85:43];
+    partial_re_n[1] <= rows_re_n[42:0];
+    partial_im_n[0] <= rows_im_n[85:43];
+    partial_im_n[1] <= rows_im_n[42:0];
+    tag_half <= tag_captured;
   end
 
   logic [64:0] sum_re;
@@ -162,16 +178,22 @@ module reduction
   logic [42:0] total_im;
   logic [12:0] tag_total;
   logic [4:0]  scale;
+  logic        total_clk;
 
-  assign sum_re = fast_sum(64'(partial_re[0]), 64'(partial_re[1]), 1'b0);
-  assign sum_im = fast_sum(64'(partial_im[0]), 64'(partial_im[1]), 1'b0);
+  assign sum_re = fast_sum({21'd0, ~partial_re_n[0]}, {21'd0, ~partial_re_n[1]}, 1'b0);
+  assign sum_im = fast_sum({21'd0, ~partial_im_n[0]}, {21'd0, ~partial_im_n[1]}, 1'b0);
 
-  always_ff @(posedge gated_clk) begin
-    if (stage_valid[1]) begin
-      total_re <= sum_re[42:0];
-      total_im <= sum_im[42:0];
-      tag_total <= tag_half;
-    end
+  clock_gate u_total_gate (
+    .clk        (gated_clk),
+    .enable     (stage_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk  (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    total_re <= sum_re[42:0];
+    total_im <= sum_im[42:0];
+    tag_total <= tag_half;
   end
 
   // scale of each pass type

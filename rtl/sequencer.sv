@@ -9,6 +9,7 @@ module sequencer
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // crossing
   input  logic        fifo_valid,
@@ -91,7 +92,6 @@ module sequencer
   // register writes
   logic        write_valid;
   logic [15:0] write_address;
-  logic [63:0] write_data;
   logic [2:0]  cfg_cap;
 
   always_ff @(posedge clk) begin
@@ -102,19 +102,29 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (apply_write) begin
-      write_address <= fifo_entry[79:64];
-      write_data <= fifo_entry[63:0];
-    end
+  // The write's data is held as its complement, which the configuration's stages take without an inverter.
+  logic [63:0] write_data_n;
+  logic        write_clk;
+
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (apply_write),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= fifo_entry[79:64];
+    write_data_n <= ~fifo_entry[63:0];
   end
 
   sequencer_config u_config (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .write_valid  (write_valid),
     .write_address(write_address),
-    .write_data   (write_data),
+    .write_data_n (write_data_n),
     .cal_valid    (cal_valid),
     .cal_lane     (cal_lane),
     .cal_macro    (cal_macro),
@@ -149,6 +159,7 @@ module sequencer
   sequencer_context u_context0 (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .take             (take & ~take_ctx),
     .take_slot        (fifo_entry[51]),
     .take_malformed   (fifo_entry[50]),
@@ -194,6 +205,7 @@ module sequencer
   sequencer_context u_context1 (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .take             (take & take_ctx),
     .take_slot        (fifo_entry[51]),
     .take_malformed   (fifo_entry[50]),
@@ -262,14 +274,21 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|start_grant) begin
-      ctx_start_ctx <= start_pick;
-      ctx_start_bins <= coarse_bins[start_pick];
-      order_start_ctx <= start_pick;
-      order_start_k <= start_order[start_pick];
-      order_start_prev_valid <= start_prev_valid[start_pick];
-    end
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk        (clk),
+    .enable     (|start_grant),
+    .test_enable(scan_en),
+    .gated_clk  (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    ctx_start_ctx <= start_pick;
+    ctx_start_bins <= coarse_bins[start_pick];
+    order_start_ctx <= start_pick;
+    order_start_k <= start_order[start_pick];
+    order_start_prev_valid <= start_prev_valid[start_pick];
   end
 
   // lanes, one phase at a time, alternating between ready contexts
@@ -293,6 +312,7 @@ module sequencer
   sequencer_issue u_issue (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .start      (|phase_grant),
     .start_ctx  (issue_pick),
     .start_slot (slot[issue_pick]),
@@ -326,16 +346,23 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|report_grant) begin
-      detect_done_ctx <= report_pick;
-      detect_done_malformed <= malformed[report_pick];
-      detect_done_range <= range_bin[report_pick];
-      detect_done_doppler <= doppler_bin[report_pick];
-      detect_done_bins <= bin_count[report_pick];
-      detect_done_iterations <= iterations[report_pick];
-      detect_done_flags <= flags[report_pick];
-    end
+  logic report_clk;
+
+  clock_gate u_report_gate (
+    .clk        (clk),
+    .enable     (|report_grant),
+    .test_enable(scan_en),
+    .gated_clk  (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    detect_done_ctx <= report_pick;
+    detect_done_malformed <= malformed[report_pick];
+    detect_done_range <= range_bin[report_pick];
+    detect_done_doppler <= doppler_bin[report_pick];
+    detect_done_bins <= bin_count[report_pick];
+    detect_done_iterations <= iterations[report_pick];
+    detect_done_flags <= flags[report_pick];
   end
 
   // Loop latency check. When the lanes drain after the last pass of a phase of context c, that is at the

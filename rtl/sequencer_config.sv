@@ -4,10 +4,11 @@ module sequencer_config
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        write_valid,
   input  logic [15:0] write_address,
-  input  logic [63:0] write_data,
+  input  logic [63:0] write_data_n,
 
   // calibration writes, registered twice on their way to the lanes
   output logic        cal_valid,
@@ -55,19 +56,40 @@ module sequencer_config
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid && is_calibration) begin
-      decode_lane <= lane;
-      decode_macro <= local_channel[4:3];
-      decode_addr <= {local_channel[2:0], interval};
-      decode_data <= write_data;
-    end
-    if (decode_valid) begin
-      cal_lane <= decode_lane;
-      cal_macro <= decode_macro;
-      cal_addr <= decode_addr;
-      cal_data <= decode_data;
-    end
+  // The calibration data is held as its complement at the lanes' side, so that it leaves the flip-flops'
+  // inverted outputs as the true value.
+  logic [63:0] cal_data_n;
+  logic        decode_clk;
+  logic        cal_clk;
+
+  assign cal_data = ~cal_data_n;
+
+  clock_gate u_decode_gate (
+    .clk        (clk),
+    .enable     (write_valid & is_calibration),
+    .test_enable(scan_en),
+    .gated_clk  (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    decode_lane <= lane;
+    decode_macro <= local_channel[4:3];
+    decode_addr <= {local_channel[2:0], interval};
+    decode_data <= ~write_data_n;
+  end
+
+  clock_gate u_cal_gate (
+    .clk        (clk),
+    .enable     (decode_valid),
+    .test_enable(scan_en),
+    .gated_clk  (cal_clk)
+  );
+
+  always_ff @(posedge cal_clk) begin
+    cal_lane <= decode_lane;
+    cal_macro <= decode_macro;
+    cal_addr <= decode_addr;
+    cal_data_n <= ~decode_data;
   end
 
   // solver settings
@@ -78,17 +100,17 @@ module sequencer_config
       cfg_rho <= ORDER_RATIO_RESET;
     end else if (write_valid) begin
       case (write_address)
-        REG_STEP_TOL: cfg_tol <= write_data[15:0];
+        REG_STEP_TOL: cfg_tol <= ~write_data_n[15:0];
         REG_ITER_CAP: begin
-          if (write_data[2:0] == 3'd0) begin
+          if (write_data_n[2:0] == 3'b111) begin
             cfg_cap <= 3'd1;
-          end else if (write_data[2:0] > 3'd4) begin
+          end else if (~write_data_n[2:0] > 3'd4) begin
             cfg_cap <= 3'd4;
           end else begin
-            cfg_cap <= write_data[2:0];
+            cfg_cap <= ~write_data_n[2:0];
           end
         end
-        REG_ORDER_RATIO: cfg_rho <= write_data[20:0];
+        REG_ORDER_RATIO: cfg_rho <= ~write_data_n[20:0];
         default: ;
       endcase
     end

@@ -9,6 +9,7 @@ module sequencer_context
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // descriptor
   input  logic        take,
@@ -176,15 +177,22 @@ module sequencer_context
   assign report_request = (state == CONTEXT_FINISHED) & ~behind_other;
 
   // descriptor fields
-  always_ff @(posedge clk) begin
-    if (take) begin
-      slot <= take_slot;
-      malformed <= take_malformed;
-      range_bin <= take_range;
-      doppler_bin <= take_doppler;
-      bin_count <= take_bin_count;
-      coarse_bins <= take_bins;
-    end
+  logic descriptor_clk;
+
+  clock_gate u_descriptor_gate (
+    .clk        (clk),
+    .enable     (take),
+    .test_enable(scan_en),
+    .gated_clk  (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    slot <= take_slot;
+    malformed <= take_malformed;
+    range_bin <= take_range;
+    doppler_bin <= take_doppler;
+    bin_count <= take_bin_count;
+    coarse_bins <= take_bins;
   end
 
   // orders, phases and counts

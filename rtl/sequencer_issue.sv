@@ -9,6 +9,7 @@ module sequencer_issue
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic        start_ctx,
@@ -158,16 +159,23 @@ module sequencer_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      cmd_ctx <= ctx;
-      cmd_type <= pass_type;
-      cmd_j <= j;
-      cmd_k <= k;
-      cmd_m <= m;
-      cmd_slot <= slot;
-      tag <= {ctx, phase, order, pass_type, j, k, last_pass};
-    end
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk        (clk),
+    .enable     (run),
+    .test_enable(scan_en),
+    .gated_clk  (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cmd_ctx <= ctx;
+    cmd_type <= pass_type;
+    cmd_j <= j;
+    cmd_k <= k;
+    cmd_m <= m;
+    cmd_slot <= slot;
+    tag <= {ctx, phase, order, pass_type, j, k, last_pass};
   end
 
 endmodule

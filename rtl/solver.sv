@@ -207,7 +207,7 @@ module solver
 
   // scoreboard and register file
   logic [REGISTERS-1:0] ready_bits;
-  logic [20:0]          registers [REGISTERS];
+  logic [20:0]          registers_n [REGISTERS];
   logic [20:0]          outputs [OUTPUTS];
 
   logic [20:0] add_result;
@@ -267,7 +267,7 @@ module solver
     if (address[6]) begin
       return 21'd0;
     end
-    return registers[address[5:0]];
+    return ~registers_n[address[5:0]];
   endfunction
 
   always_ff @(posedge gated_clk) begin
@@ -432,9 +432,20 @@ module solver
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (write_enable && !write_address[6]) begin
-      registers[write_address[5:0]] <= write_data;
+  // Each register has a gate of its own, which opens only for its writes. The registers hold the complement
+  // of their value, because the flip-flops give only the inverted output and every reader wants the true one.
+  for (genvar r = 0; r < REGISTERS; r++) begin : g_register
+    logic register_clk;
+
+    clock_gate u_register_gate (
+      .clk        (gated_clk),
+      .enable     (write_enable & ~write_address[6] & (write_address[5:0] == 6'(r))),
+      .test_enable(scan_en),
+      .gated_clk  (register_clk)
+    );
+
+    always_ff @(posedge register_clk) begin
+      registers_n[r] <= ~write_data;
     end
   end
 
