@@ -18,14 +18,22 @@ cases:
 	python3 -m model.gen_bin_table
 	python3 -m model.gen_solver_program
 
-# Formal proofs of the project's own (mutants that no port can see). Each proof has a variant that must fail.
+# Formal proofs of the project's own: mutants that no port can see, and the clock gates of the banks. Each proof
+# has a variant that must fail; the gate proof's is a copy of the CORDIC whose busy term drops its last stage.
 .PHONY: proofs
 proofs:
-	rm -rf build/formal/eco1_tree
-	python3 tests/formal/patched_sources.py eco/eco1.patch build/formal/eco1_tree rtl/aoa_pkg.sv rtl/sequencer_issue.sv
+	rm -rf build/formal/eco1_tree build/formal/early
+	python3 tests/formal/patched_sources.py eco/eco1.patch build/formal/eco1_tree rtl/aoa_pkg.sv rtl/sequencer_issue.sv \
+	  rtl/angle_update.sv rtl/order_test.sv
 	sby -f --prefix build/formal/lane_busy tests/formal/lane_busy.sby > build/formal/lane_busy.log 2>&1 \
 	  || { grep DONE build/formal/lane_busy.log; exit 1; }
 	grep DONE build/formal/lane_busy.log
+	mkdir -p build/formal/early
+	sed 's/ | result_valid;/;/' rtl/angle_theta_cordic.sv > build/formal/early/angle_theta_cordic.sv
+	! cmp -s rtl/angle_theta_cordic.sv build/formal/early/angle_theta_cordic.sv
+	sby -f --prefix build/formal/spine_gates tests/formal/spine_gates.sby > build/formal/spine_gates.log 2>&1 \
+	  || { grep DONE build/formal/spine_gates.log; exit 1; }
+	grep DONE build/formal/spine_gates.log
 
 # Testbench on the RTL, with coverage and mutants
 bench:

@@ -23,7 +23,7 @@ module busy_harness
   logic [12:0] tag;
 
   sequencer_issue u_issue (
-    .clk(clk), .rst(rst), .start(start), .start_ctx(start_ctx), .start_slot(start_slot),
+    .clk(clk), .rst(rst), .scan_en(1'b0), .start(start), .start_ctx(start_ctx), .start_slot(start_slot),
     .start_phase(start_phase), .start_order(start_order), .busy(busy_walker), .phase_end(phase_end),
     .phase_end_ctx(phase_end_ctx), .cmd_valid(walker_valid), .cmd_ctx(cmd_ctx), .cmd_type(cmd_type),
     .cmd_j(cmd_j), .cmd_k(cmd_k), .cmd_m(cmd_m), .cmd_slot(cmd_slot), .tag_valid(tag_valid), .tag(tag)

@@ -1,0 +1,523 @@
+// Proof that each clock gate of the spine and of the lane's banks is open on every edge on which a register
+// of its bank changes in the RTL without the gate. The conditions below are the bank's load conditions and the
+// flags that move its pipeline, as the RTL without the gates has them. Each harness drives one unit from free
+// inputs, and the unit's own interface assertions are taken as assumptions.
+
+module angle_gates
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic [15:0] cfg_tol,
+  input  logic ctx_start,
+  input  logic ctx_start_ctx,
+  input  logic [23:0] ctx_start_bins,
+  input  logic order_start,
+  input  logic order_start_ctx,
+  input  logic [1:0] order_start_k,
+  input  logic order_start_prev_valid,
+  input  logic step_valid,
+  input  logic step_ctx,
+  input  logic step_flagged,
+  input  logic [20:0] step_du0,
+  input  logic [20:0] step_du1,
+  input  logic [20:0] step_du2,
+  input  logic amp_out_valid,
+  input  logic amp_out_ctx,
+  input  logic amp_out_flagged,
+  input  logic [20:0] amp_out_s0re,
+  input  logic [20:0] amp_out_s0im,
+  input  logic [20:0] amp_out_s1re,
+  input  logic [20:0] amp_out_s1im,
+  input  logic [20:0] amp_out_s2re,
+  input  logic [20:0] amp_out_s2im
+`ifdef ECO1
+,
+  input  logic check_valid,
+  input  logic check_ctx,
+  input  logic check_rise,
+  input  logic [11:0] backoff_read_step
+`endif
+);
+  logic scan_en;
+  logic prm_valid;
+  logic prm_ctx;
+  logic [1:0] prm_target;
+  logic [15:0] prm_u;
+  logic [16:0] prm_sin;
+  logic [15:0] prm_cos;
+  logic amp_valid;
+  logic amp_ctx;
+  logic [1:0] amp_target;
+  logic [13:0] amp_re;
+  logic [13:0] amp_im;
+  logic [5:0] amp_shift;
+  logic params_ready;
+  logic params_ready_ctx;
+  logic step_done;
+  logic step_done_ctx;
+  logic step_done_converged;
+  logic step_done_flagged;
+  logic eval_done;
+  logic eval_done_ctx;
+  logic eval_done_flagged;
+  logic [15:0] u_ctx0_0;
+  logic [15:0] u_ctx0_1;
+  logic [15:0] u_ctx0_2;
+  logic [15:0] u_ctx1_0;
+  logic [15:0] u_ctx1_1;
+  logic [15:0] u_ctx1_2;
+`ifdef ECO1
+  logic backoff_write;
+  logic backoff_write_ctx;
+  logic [1:0] backoff_write_target;
+  logic [11:0] backoff_write_step;
+  logic backoff_read_ctx;
+  logic [1:0] backoff_read_target;
+`endif
+
+  assign scan_en = 1'b0;
+
+  angle_update u (.*);
+
+  // unit gate: every arrival, and every flag that is set
+  logic unit_open;
+
+  assign unit_open = u.u_clock_gate.enable;
+
+  always_comb begin
+    if (rst || ctx_start || order_start || step_valid || amp_out_valid) assert (unit_open);
+    if (u.step_pending || u.load_pending != 2'b00 || u.job_active) assert (unit_open);
+    if (u.launch_valid || u.convert_valid || u.cordic_start) assert (unit_open);
+    if (u.u_theta_cordic.ring[0].valid || u.u_theta_cordic.ring[1].valid || u.u_theta_cordic.ring[2].valid)
+      assert (unit_open);
+    if (u.u_theta_cordic.result_valid) assert (unit_open);
+    if (u.prm_valid || u.params_ready || u.step_done) assert (unit_open);
+    if (u.amp_pending || u.amp_launch_valid || u.amp_valid || u.eval_done) assert (unit_open);
+`ifdef ECO1
+    if (check_valid || u.check_pending) assert (unit_open);
+`endif
+  end
+
+  // banks behind the unit gate
+  for (genvar c = 0; c < 2; c++) begin : g_context
+    for (genvar t = 0; t < 3; t++) begin : g_target
+      always_comb begin
+        if (rst || (u.convert_valid && u.convert_tag.write && u.convert_tag.ctx == 1'(c)
+                    && u.convert_tag.target == 2'(t)))
+          assert (unit_open && u.g_context[c].g_target[t].u_angle_gate.enable);
+      end
+    end
+
+    always_comb begin
+      if (u.convert_valid && !u.convert_tag.step && u.convert_tag.target == 2'd0 && u.convert_tag.ctx == 1'(c))
+        assert (unit_open && u.g_context[c].u_first_gate.enable);
+      if (ctx_start && ctx_start_ctx == 1'(c)) assert (unit_open && u.g_bins[c].u_bins_gate.enable);
+    end
+  end
+
+  always_comb begin
+    if (step_valid) assert (unit_open && u.u_step_arrival_gate.enable);
+    if (step_valid || (u.launch_valid && u.launch_step)) assert (unit_open && u.u_step_move_gate.enable);
+    if (amp_out_valid) assert (unit_open && u.u_amp_arrival_gate.enable);
+    if (amp_out_valid || u.amp_launch_valid) assert (unit_open && u.u_amp_move_gate.enable);
+  end
+endmodule
+
+module order_gates
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic [20:0] cfg_rho,
+  input  logic ctx_start,
+  input  logic ctx_start_ctx,
+  input  logic order_start,
+  input  logic order_start_ctx,
+  input  logic [1:0] order_start_k,
+  input  logic resid_valid,
+  input  logic resid_ctx,
+  input  logic [20:0] resid_value,
+  input  logic amp_out_valid,
+  input  logic amp_out_ctx,
+  input  logic amp_out_flagged,
+  input  logic [20:0] amp_out_s0re,
+  input  logic [20:0] amp_out_s0im,
+  input  logic [20:0] amp_out_s1re,
+  input  logic [20:0] amp_out_s1im,
+  input  logic [20:0] amp_out_s2re,
+  input  logic [20:0] amp_out_s2im,
+  input  logic [15:0] u_ctx0_0,
+  input  logic [15:0] u_ctx0_1,
+  input  logic [15:0] u_ctx0_2,
+  input  logic [15:0] u_ctx1_0,
+  input  logic [15:0] u_ctx1_1,
+  input  logic [15:0] u_ctx1_2,
+  input  logic detect_done,
+  input  logic detect_done_ctx,
+  input  logic detect_done_malformed,
+  input  logic [11:0] detect_done_range,
+  input  logic [11:0] detect_done_doppler,
+  input  logic [1:0] detect_done_bins,
+  input  logic [8:0] detect_done_iterations,
+  input  logic [2:0] detect_done_flags,
+  input  logic res_ready
+`ifdef ECO1
+,
+  input  logic backoff_write,
+  input  logic backoff_write_ctx,
+  input  logic [1:0] backoff_write_target,
+  input  logic [11:0] backoff_write_step,
+  input  logic backoff_read_ctx,
+  input  logic [1:0] backoff_read_target
+`endif
+);
+  logic scan_en;
+  logic resid_done;
+  logic resid_done_ctx;
+  logic res_valid;
+  logic res_ctx;
+  logic [63:0] res_beat0;
+  logic [63:0] res_beat1;
+  logic [63:0] res_beat2;
+  logic [63:0] res_beat3;
+  logic [63:0] res_beat4;
+`ifdef ECO1
+  logic [11:0] backoff_read_step;
+`endif
+
+  assign scan_en = 1'b0;
+
+  order_test u (.*);
+
+  for (genvar c = 0; c < 2; c++) begin : g_context
+    always_comb begin
+      if (amp_out_valid && !amp_out_flagged && amp_out_ctx == 1'(c)) assert (u.g_candidate[c].u_high_gate.enable);
+      if (u.test_valid && u.accept && u.test_ctx == 1'(c)) assert (u.g_kept[c].u_kept_gate.enable);
+      if (u.sum_valid && u.sum_accept && u.sum_ctx == 1'(c)) assert (u.g_limit[c].u_limit_gate.enable);
+      if (detect_done && detect_done_ctx == 1'(c)) assert (u.g_detection[c].u_detection_gate.enable);
+    end
+
+    for (genvar t = 0; t < 3; t++) begin : g_target
+      always_comb begin
+        if (amp_out_valid && !amp_out_flagged && amp_out_ctx == 1'(c))
+          assert (u.g_candidate[c].g_target[t].u_low_gate.enable);
+`ifdef ECO1
+        if (backoff_write && backoff_write_ctx == 1'(c) && backoff_write_target == 2'(t))
+          assert (u.g_candidate[c].g_target[t].u_low_gate.enable);
+`endif
+      end
+    end
+  end
+
+  // each stage of the limit product loads behind a valid entry
+  always_comb begin
+    if (resid_valid || u.test_valid || u.product_valid || u.low_valid) assert (u.u_pipeline_gate.enable);
+  end
+endmodule
+
+module formatter_gates
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic res_valid,
+  input  logic res_ctx,
+  input  logic [63:0] res_beat0,
+  input  logic [63:0] res_beat1,
+  input  logic [63:0] res_beat2,
+  input  logic [63:0] res_beat3,
+  input  logic [63:0] res_beat4,
+  input  logic m_axis_tready
+);
+  logic scan_en;
+  logic res_ready;
+  logic result_taken;
+  logic result_taken_ctx;
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tlast;
+
+  assign scan_en = 1'b0;
+
+  formatter u (.*);
+
+  always_comb begin
+    if (res_valid && res_ready) assert (u.u_buffer_gate.enable);
+    if (!u.output_free && u.send_valid && u.send_ready) assert (u.u_skid_gate.enable);
+    if (rst || (u.output_free && (u.skid_valid || u.send_valid))) assert (u.u_output_gate.enable);
+  end
+endmodule
+
+module sequencer_gates
+  import aoa_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic fifo_valid,
+  input  logic [80:0] fifo_entry,
+  input  logic params_ready,
+  input  logic params_ready_ctx,
+  input  logic step_done,
+  input  logic step_done_ctx,
+  input  logic step_done_converged,
+  input  logic step_done_flagged,
+  input  logic eval_done,
+  input  logic eval_done_ctx,
+  input  logic eval_done_flagged,
+  input  logic resid_done,
+  input  logic resid_done_ctx,
+  input  logic result_taken,
+  input  logic result_taken_ctx,
+  input  logic lane_table_first,
+  input  logic lane_mac_last
+);
+  logic scan_en;
+  logic fifo_pop;
+  logic [1:0] core_busy;
+  logic cmd_valid;
+  logic cmd_ctx;
+  logic [2:0] cmd_type;
+  logic [1:0] cmd_j;
+  logic [1:0] cmd_k;
+  logic [4:0] cmd_m;
+  logic cmd_slot;
+  logic tag_valid;
+  logic [12:0] tag;
+  logic cal_valid;
+  logic [2:0] cal_lane;
+  logic [1:0] cal_macro;
+  logic [7:0] cal_addr;
+  logic [63:0] cal_data;
+  logic [15:0] cfg_tol;
+  logic [20:0] cfg_rho;
+  logic ctx_start;
+  logic ctx_start_ctx;
+  logic [23:0] ctx_start_bins;
+  logic order_start;
+  logic order_start_ctx;
+  logic [1:0] order_start_k;
+  logic order_start_prev_valid;
+  logic detect_done;
+  logic detect_done_ctx;
+  logic detect_done_malformed;
+  logic [11:0] detect_done_range;
+  logic [11:0] detect_done_doppler;
+  logic [1:0] detect_done_bins;
+  logic [8:0] detect_done_iterations;
+  logic [2:0] detect_done_flags;
+
+  assign scan_en = 1'b0;
+
+  sequencer u (.*);
+
+  always_comb begin
+    if (u.apply_write) assert (u.u_write_gate.enable);
+    if (u.start_grant != 2'b00) assert (u.u_start_gate.enable);
+    if (u.report_grant != 2'b00) assert (u.u_report_gate.enable);
+    if (u.u_context0.take) assert (u.u_context0.u_descriptor_gate.enable);
+    if (u.u_context1.take) assert (u.u_context1.u_descriptor_gate.enable);
+    if (u.u_issue.run) assert (u.u_issue.u_command_gate.enable);
+    if (u.u_config.write_valid && u.u_config.is_calibration) assert (u.u_config.u_decode_gate.enable);
+    if (u.u_config.decode_valid) assert (u.u_config.u_cal_gate.enable);
+  end
+endmodule
+
+module fifo_gates
+(
+  input  logic in_clk,
+  input  logic wr_end_reset,
+  input  logic wr_valid,
+  input  logic [80:0] wr_entry,
+  input  logic core_clk,
+  input  logic rd_end_reset,
+  input  logic rd_pop
+);
+  logic scan_en;
+  logic wr_ready;
+  logic wr_live;
+  logic rd_valid;
+  logic [80:0] rd_entry;
+
+  assign scan_en = 1'b0;
+
+  crossing_gray_fifo #(.WIDTH(81)) u (.*);
+
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    always_comb begin
+      if (u.wr_accept && u.wr_binary[2:0] == 3'(e)) assert (u.g_entry[e].u_entry_gate.enable);
+    end
+  end
+endmodule
+
+module reduction_gates
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic [5:0] acc_valid,
+  input  logic [39:0] acc_re0,
+  input  logic [39:0] acc_re1,
+  input  logic [39:0] acc_re2,
+  input  logic [39:0] acc_re3,
+  input  logic [39:0] acc_re4,
+  input  logic [39:0] acc_re5,
+  input  logic [39:0] acc_im0,
+  input  logic [39:0] acc_im1,
+  input  logic [39:0] acc_im2,
+  input  logic [39:0] acc_im3,
+  input  logic [39:0] acc_im4,
+  input  logic [39:0] acc_im5,
+  input  logic tag_valid,
+  input  logic [12:0] tag
+);
+  logic scan_en;
+  logic prod_valid;
+  logic [12:0] prod_tag;
+  logic [20:0] prod_re;
+  logic [20:0] prod_im;
+
+  assign scan_en = 1'b0;
+
+  reduction u (.*);
+
+  // Every bank was already behind the unit gate, so it loads on edges on which both are open.
+  logic unit_open;
+
+  assign unit_open = u.u_clock_gate.enable;
+
+  always_comb begin
+    if (unit_open && acc_valid[0]) assert (u.u_capture_gate.enable);
+    if (unit_open && u.stage_valid[0]) assert (u.u_partial_gate.enable);
+    if (unit_open && u.stage_valid[1]) assert (u.u_total_gate.enable);
+  end
+endmodule
+
+module solver_gates
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic prod_valid,
+  input  logic [12:0] prod_tag,
+  input  logic [20:0] prod_re,
+  input  logic [20:0] prod_im
+);
+  logic scan_en;
+  logic step_valid;
+  logic step_ctx;
+  logic step_flagged;
+  logic [20:0] step_du0;
+  logic [20:0] step_du1;
+  logic [20:0] step_du2;
+  logic amp_out_valid;
+  logic amp_out_ctx;
+  logic amp_out_flagged;
+  logic [20:0] amp_out_s0re;
+  logic [20:0] amp_out_s0im;
+  logic [20:0] amp_out_s1re;
+  logic [20:0] amp_out_s1im;
+  logic [20:0] amp_out_s2re;
+  logic [20:0] amp_out_s2im;
+  logic resid_valid;
+  logic resid_ctx;
+  logic [20:0] resid_value;
+
+  assign scan_en = 1'b0;
+
+  solver u (.*);
+
+  logic unit_open;
+
+  assign unit_open = u.u_clock_gate.enable;
+
+  for (genvar r = 0; r < 64; r++) begin : g_register
+    always_comb begin
+      if (unit_open && u.write_enable && !u.write_address[6] && u.write_address[5:0] == 6'(r))
+        assert (u.g_register[r].u_register_gate.enable);
+    end
+  end
+endmodule
+
+module params_gates
+(
+  input  logic clk,
+  input  logic prm_valid,
+  input  logic prm_ctx,
+  input  logic [1:0] prm_target,
+  input  logic [15:0] prm_u,
+  input  logic [16:0] prm_sin,
+  input  logic [12:0] prm_cos,
+  input  logic amp_valid,
+  input  logic amp_ctx,
+  input  logic [1:0] amp_target,
+  input  logic [13:0] amp_re,
+  input  logic [13:0] amp_im,
+  input  logic [5:0] amp_shift,
+  input  logic phase_ctx,
+  input  logic [1:0] phase_target,
+  input  logic table_ctx,
+  input  logic [1:0] table_target,
+  input  logic fraction_ctx,
+  input  logic [1:0] fraction_target,
+  input  logic kappa_ctx,
+  input  logic [1:0] kappa_target,
+  input  logic amplitude_ctx,
+  input  logic [1:0] amplitude_target
+);
+  logic scan_en;
+  logic signed [16:0] sine;
+  logic [4:0] interval;
+  logic [10:0] fraction;
+  logic [12:0] cosine;
+  logic signed [13:0] amplitude_re;
+  logic signed [13:0] amplitude_im;
+  logic [5:0] amplitude_shift;
+
+  assign scan_en = 1'b0;
+
+  lane_params u (.*);
+
+  // Target 3 has no entry, so its writes, which the RTL without the gates dropped too, need no gate.
+  for (genvar c = 0; c < 2; c++) begin : g_context
+    for (genvar t = 0; t < 3; t++) begin : g_target
+      always_comb begin
+        if (prm_valid && prm_ctx == 1'(c) && prm_target == 2'(t))
+          assert (u.g_context[c].g_target[t].u_parameter_gate.enable);
+        if (amp_valid && amp_ctx == 1'(c) && amp_target == 2'(t))
+          assert (u.g_context[c].g_target[t].u_amplitude_gate.enable);
+      end
+    end
+  end
+endmodule
+
+module mac_gates
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic valid,
+  input  logic [2:0] kind,
+  input  logic same_target,
+  input  logic first_target,
+  input  logic first_channel,
+  input  logic last_channel,
+  input  logic signed [15:0] element_re,
+  input  logic signed [15:0] element_im,
+  input  logic signed [15:0] derivative_re,
+  input  logic signed [15:0] derivative_im,
+  input  logic [31:0] sample,
+  input  logic [63:0] steering,
+  input  logic signed [13:0] amplitude_re,
+  input  logic signed [13:0] amplitude_im,
+  input  logic [5:0] amplitude_shift
+);
+  logic scan_en;
+  logic acc_valid;
+  logic signed [39:0] acc_re;
+  logic signed [39:0] acc_im;
+  logic residual_valid;
+  logic [31:0] residual;
+
+  assign scan_en = 1'b0;
+
+  lane_mac u (.*);
+
+  always_comb begin
+    if (u.valid_p && u.accumulate_p && u.last_p) assert (u.u_sum_gate.enable);
+  end
+endmodule
