@@ -242,12 +242,18 @@ module angle_theta_cordic #(
   end
 
   logic [SCALE_BITS-1:0] cos_sum;
+  logic [16:0] sine_n;
+  logic [15:0] cosine_n;
+
+  // The outputs are held as complements and leave from the flip-flops' inverted outputs.
+  assign sine = ~sine_n;
+  assign cosine = ~cosine_n;
 
   assign cos_sum = scale_sum + scale_carry + SCALE_BITS'(1 << 20);
 
   always_ff @(posedge clk) begin
-    sine <= sine_next;
-    cosine <= 16'(cos_sum >> 21);
+    sine_n <= ~sine_next;
+    cosine_n <= ~16'(cos_sum >> 21);
   end
 
 endmodule

@@ -143,19 +143,20 @@ module angle_update (
   logic step_pending;
   logic step_held_ctx;
   logic step_held_flagged;
-  logic [20:0] step_held [3];
+  logic [20:0] step_held_n [3];
   logic amp_pending;
   logic amp_held_ctx;
   logic amp_held_flagged;
-  logic [20:0] amp_held_re [3];
-  logic [20:0] amp_held_im [3];
+  logic [20:0] amp_held_re_n [3];
+  logic [20:0] amp_held_im_n [3];
 
   logic launch_valid;
   logic launch_step;
   logic amp_launch_valid;
 
   // The held values move down one place per converted target, so that the converters
-  // always read place 0 and see no select in front of them. Places 0 and 1 have a gate that also opens
+  // always read place 0 and see no select in front of them. They are held as complements, which the
+  // converters take from the flip-flops' inverted outputs. Places 0 and 1 have a gate that also opens
   // for the move, and the rest one that opens only for the arrival.
   logic step_arrival_clk;
   logic step_move_clk;
@@ -179,16 +180,16 @@ module angle_update (
   always_ff @(posedge step_arrival_clk) begin
     step_held_ctx <= step_ctx;
     step_held_flagged <= step_flagged;
-    step_held[2] <= step_du2;
+    step_held_n[2] <= ~step_du2;
   end
 
   always_ff @(posedge step_move_clk) begin
     if (step_valid) begin
-      step_held[0] <= step_du0;
-      step_held[1] <= step_du1;
+      step_held_n[0] <= ~step_du0;
+      step_held_n[1] <= ~step_du1;
     end else begin
-      step_held[0] <= step_held[1];
-      step_held[1] <= step_held[2];
+      step_held_n[0] <= step_held_n[1];
+      step_held_n[1] <= step_held_n[2];
     end
   end
 
@@ -209,21 +210,21 @@ module angle_update (
   always_ff @(posedge amp_arrival_clk) begin
     amp_held_ctx <= amp_out_ctx;
     amp_held_flagged <= amp_out_flagged;
-    amp_held_re[2] <= amp_out_s2re;
-    amp_held_im[2] <= amp_out_s2im;
+    amp_held_re_n[2] <= ~amp_out_s2re;
+    amp_held_im_n[2] <= ~amp_out_s2im;
   end
 
   always_ff @(posedge amp_move_clk) begin
     if (amp_out_valid) begin
-      amp_held_re[0] <= amp_out_s0re;
-      amp_held_im[0] <= amp_out_s0im;
-      amp_held_re[1] <= amp_out_s1re;
-      amp_held_im[1] <= amp_out_s1im;
+      amp_held_re_n[0] <= ~amp_out_s0re;
+      amp_held_im_n[0] <= ~amp_out_s0im;
+      amp_held_re_n[1] <= ~amp_out_s1re;
+      amp_held_im_n[1] <= ~amp_out_s1im;
     end else begin
-      amp_held_re[0] <= amp_held_re[1];
-      amp_held_im[0] <= amp_held_im[1];
-      amp_held_re[1] <= amp_held_re[2];
-      amp_held_im[1] <= amp_held_im[2];
+      amp_held_re_n[0] <= amp_held_re_n[1];
+      amp_held_im_n[0] <= amp_held_im_n[1];
+      amp_held_re_n[1] <= amp_held_re_n[2];
+      amp_held_im_n[1] <= amp_held_im_n[2];
     end
   end
 
@@ -336,7 +337,7 @@ module angle_update (
   logic [15:0] table_angle;
 
   angle_step_fixed u_step_fixed (
-    .du(step_held[0]),
+    .du(~step_held_n[0]),
     .magnitude(converted_magnitude)
   );
 
@@ -379,7 +380,7 @@ module angle_update (
     convert_tag.write <= launch_write;
     convert_tag.converged <= 1'b0;
     convert_first <= launch_target == 2'd0;
-    convert_negative <= step_held[0][20];
+    convert_negative <= ~step_held_n[0][20];
     convert_magnitude <= converted_magnitude;
     if (launch_step || (launch_keep && !launch_last)) begin
       convert_base <= launch_angle;
@@ -498,12 +499,17 @@ module angle_update (
     .cosine(prm_cos)
   );
 
-  // lane parameters, in step with the CORDIC's sine and cosine registers
+  // Lane parameters, in step with the CORDIC's sine and cosine registers. The registers that drive the lanes
+  // hold complements, so that the pins are driven from the flip-flops' inverted outputs.
+  logic [15:0] prm_u_n;
+
+  assign prm_u = ~prm_u_n;
+
   always_ff @(posedge gated_clk) begin
     case (result_tag.target)
-      2'd0: prm_u <= angle[result_tag.ctx][0];
-      2'd1: prm_u <= angle[result_tag.ctx][1];
-      default: prm_u <= angle[result_tag.ctx][2];
+      2'd0: prm_u_n <= ~angle[result_tag.ctx][0];
+      2'd1: prm_u_n <= ~angle[result_tag.ctx][1];
+      default: prm_u_n <= ~angle[result_tag.ctx][2];
     endcase
   end
 
@@ -584,19 +590,26 @@ module angle_update (
   logic signed [13:0] converted_re;
   logic signed [13:0] converted_im;
   logic [5:0] converted_shift;
+  logic [13:0] amp_re_n;
+  logic [13:0] amp_im_n;
+  logic [5:0] amp_shift_n;
+
+  assign amp_re = ~amp_re_n;
+  assign amp_im = ~amp_im_n;
+  assign amp_shift = ~amp_shift_n;
 
   angle_amplitude u_amplitude (
-    .amplitude_re(amp_held_re[0]),
-    .amplitude_im(amp_held_im[0]),
+    .amplitude_re(~amp_held_re_n[0]),
+    .amplitude_im(~amp_held_im_n[0]),
     .significand_re(converted_re),
     .significand_im(converted_im),
     .shift(converted_shift)
   );
 
   always_ff @(posedge gated_clk) begin
-    amp_re <= converted_re;
-    amp_im <= converted_im;
-    amp_shift <= converted_shift;
+    amp_re_n <= ~converted_re;
+    amp_im_n <= ~converted_im;
+    amp_shift_n <= ~converted_shift;
   end
 
   always_ff @(posedge gated_clk) begin

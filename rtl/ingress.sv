@@ -289,18 +289,32 @@ module ingress
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (consume && push_write) begin
-      fifo_wr_entry <= write_entry;
-    end else if (consume && push_descriptor) begin
-      fifo_wr_entry <= descriptor;
+  // The entry register has a gate of its own and holds the complement of the entry, which the FIFO's storage
+  // takes from its inverted output without an inverter.
+  logic [80:0] fifo_wr_entry_n;
+  logic        entry_clk;
+
+  assign fifo_wr_entry = ~fifo_wr_entry_n;
+
+  clock_gate u_entry_gate (
+    .clk        (gated_clk),
+    .enable     (consume & (push_write | push_descriptor)),
+    .test_enable(scan_en),
+    .gated_clk  (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    if (push_write) begin
+      fifo_wr_entry_n <= ~write_entry;
+    end else begin
+      fifo_wr_entry_n <= ~descriptor;
     end
   end
 
   // snapshot writes: lane l takes word (l - lane_base) mod 6 of the beat when that is below 4
   logic [5:0]  write_lane;
-  logic [5:0]  write_addr [LANES];
-  logic [31:0] write_data [LANES];
+  logic [5:0]  write_addr_n [LANES];
+  logic [31:0] write_data_n [LANES];
   logic [2:0]  word_offset [LANES];
   logic [5:0]  lane_wraps;
 
@@ -321,27 +335,36 @@ module ingress
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (consume && state == PARSE_DETECTION) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        write_addr[lane] <= {slot, local_base + {4'd0, lane_wraps[lane]}};
-        write_data[lane] <= head_data[32 * word_offset[lane][1:0] +: 32];
-      end
+  // The write registers have a gate of their own and hold the complement, so that the lanes' pins are driven
+  // straight from the inverted outputs.
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk        (gated_clk),
+    .enable     (consume & (state == PARSE_DETECTION)),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_addr_n[lane] <= ~{slot, local_base + {4'd0, lane_wraps[lane]}};
+      write_data_n[lane] <= ~head_data[32 * word_offset[lane][1:0] +: 32];
     end
   end
 
   assign snap_we = write_lane;
-  assign snap_addr0 = write_addr[0];
-  assign snap_addr1 = write_addr[1];
-  assign snap_addr2 = write_addr[2];
-  assign snap_addr3 = write_addr[3];
-  assign snap_addr4 = write_addr[4];
-  assign snap_addr5 = write_addr[5];
-  assign snap_data0 = write_data[0];
-  assign snap_data1 = write_data[1];
-  assign snap_data2 = write_data[2];
-  assign snap_data3 = write_data[3];
-  assign snap_data4 = write_data[4];
-  assign snap_data5 = write_data[5];
+  assign snap_addr0 = ~write_addr_n[0];
+  assign snap_addr1 = ~write_addr_n[1];
+  assign snap_addr2 = ~write_addr_n[2];
+  assign snap_addr3 = ~write_addr_n[3];
+  assign snap_addr4 = ~write_addr_n[4];
+  assign snap_addr5 = ~write_addr_n[5];
+  assign snap_data0 = ~write_data_n[0];
+  assign snap_data1 = ~write_data_n[1];
+  assign snap_data2 = ~write_data_n[2];
+  assign snap_data3 = ~write_data_n[3];
+  assign snap_data4 = ~write_data_n[4];
+  assign snap_data5 = ~write_data_n[5];
 
 endmodule

@@ -331,7 +331,8 @@ module lane
   logic signed [15:0] low_re_a, low_im_a;
   logic signed [16:0] delta_re_a, delta_im_a;
   logic signed [15:0] low_re_b, low_im_b;
-  logic signed [16:0] delta_re_b, delta_im_b;
+  // The gain step's middle stage holds the complement, taken from the inverted output of the stage before it.
+  logic signed [16:0] delta_re_b_n, delta_im_b_n;
   logic signed [28:0] step_re_b, step_im_b;
   logic signed [15:0] gain_re_c, gain_im_c;
   logic signed [16:0] delta_re_c, delta_im_c;
@@ -352,16 +353,16 @@ module lane
     step_im_b <= product(delta_im_a, fraction_a, 6);
     low_re_b <= low_re_a;
     low_im_b <= low_im_a;
-    delta_re_b <= delta_re_a;
-    delta_im_b <= delta_im_a;
+    delta_re_b_n <= ~delta_re_a;
+    delta_im_b_n <= ~delta_im_a;
   end
 
   // The interpolated gain lies between the two table gains, so 16 bits hold it.
   always_ff @(posedge gated_clk) begin
     gain_re_c <= low_re_b + 16'(step_re_b >>> 11);
     gain_im_c <= low_im_b + 16'(step_im_b >>> 11);
-    delta_re_c <= delta_re_b;
-    delta_im_c <= delta_im_b;
+    delta_re_c <= ~delta_re_b_n;
+    delta_im_c <= ~delta_im_b_n;
   end
 
   // array phase and its slope

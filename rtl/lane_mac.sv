@@ -159,17 +159,19 @@ module lane_mac
   // products by the high and low four digits of B, each a sum of two in one adder tree
   logic signed [24:0] high_re, high_im, low_re, low_im;
   logic               valid_h, accumulate_h, residual_h, first_h, last_h;
-  logic signed [15:0] base_h_re, base_h_im;
-  logic [5:0]         shift_h;
+  // The middle stages of the base copy hold complements, so that each stage takes the inverted output of the
+  // stage before it as it is.
+  logic signed [15:0] base_h_re_n, base_h_im_n;
+  logic [5:0]         shift_h_n;
 
   always_ff @(posedge clk) begin
     high_re <= product(a_re, b_re[31:16]) + product(a_im, b_im[31:16]);
     high_im <= product(a_re, b_im[31:16]) + product(a_im, negate(b_re[31:16]));
     low_re <= product(a_re, b_re[15:0]) + product(a_im, b_im[15:0]);
     low_im <= product(a_re, b_im[15:0]) + product(a_im, negate(b_re[15:0]));
-    base_h_re <= base_m_re;
-    base_h_im <= base_m_im;
-    shift_h <= shift_m;
+    base_h_re_n <= ~base_m_re;
+    base_h_im_n <= ~base_m_im;
+    shift_h_n <= ~shift_m;
     first_h <= first_m;
     last_h <= last_m;
     accumulate_h <= accumulate_m;
@@ -193,9 +195,9 @@ module lane_mac
   always_ff @(posedge clk) begin
     sum_re <= (33'(high_re) <<< 8) + 33'(low_re);
     sum_im <= (33'(high_im) <<< 8) + 33'(low_im);
-    base_p_re <= base_h_re;
-    base_p_im <= base_h_im;
-    shift_p <= shift_h;
+    base_p_re <= ~base_h_re_n;
+    base_p_im <= ~base_h_im_n;
+    shift_p <= ~shift_h_n;
     last_p <= last_h;
     accumulate_p <= accumulate_h;
     residual_p <= residual_h;

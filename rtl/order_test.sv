@@ -249,10 +249,14 @@ module order_test (
   endfunction
 
   // rho comes from the configuration registers across the block, so a local copy starts the product
+  // The copy of rho is held as its complement, taken from the inverted outputs of the register it copies.
   logic [20:0] rho;
+  logic [20:0] rho_n;
+
+  assign rho = ~rho_n;
 
   always_ff @(posedge pipeline_clk) begin
-    rho <= cfg_rho;
+    rho_n <= ~cfg_rho;
   end
 
   logic product_accept;

@@ -274,7 +274,16 @@ module sequencer
     end
   end
 
-  logic start_clk;
+  // The bins and the result's range and Doppler bins are held as complements, which the flip-flops' inverted
+  // outputs hand on as true values.
+  logic [23:0] ctx_start_bins_n;
+  logic [11:0] detect_done_range_n;
+  logic [11:0] detect_done_doppler_n;
+  logic        start_clk;
+
+  assign ctx_start_bins = ~ctx_start_bins_n;
+  assign detect_done_range = ~detect_done_range_n;
+  assign detect_done_doppler = ~detect_done_doppler_n;
 
   clock_gate u_start_gate (
     .clk        (clk),
@@ -285,7 +294,7 @@ module sequencer
 
   always_ff @(posedge start_clk) begin
     ctx_start_ctx <= start_pick;
-    ctx_start_bins <= coarse_bins[start_pick];
+    ctx_start_bins_n <= ~coarse_bins[start_pick];
     order_start_ctx <= start_pick;
     order_start_k <= start_order[start_pick];
     order_start_prev_valid <= start_prev_valid[start_pick];
@@ -358,8 +367,8 @@ module sequencer
   always_ff @(posedge report_clk) begin
     detect_done_ctx <= report_pick;
     detect_done_malformed <= malformed[report_pick];
-    detect_done_range <= range_bin[report_pick];
-    detect_done_doppler <= doppler_bin[report_pick];
+    detect_done_range_n <= ~range_bin[report_pick];
+    detect_done_doppler_n <= ~doppler_bin[report_pick];
     detect_done_bins <= bin_count[report_pick];
     detect_done_iterations <= iterations[report_pick];
     detect_done_flags <= flags[report_pick];
