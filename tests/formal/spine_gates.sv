@@ -5,7 +5,6 @@
 
 module angle_gates
 (
-  input  logic clk,
   input  logic rst,
   input  logic [15:0] cfg_tol,
   input  logic ctx_start,
@@ -29,14 +28,14 @@ module angle_gates
   input  logic [20:0] amp_out_s1re,
   input  logic [20:0] amp_out_s1im,
   input  logic [20:0] amp_out_s2re,
-  input  logic [20:0] amp_out_s2im
+  input  logic [20:0] amp_out_s2im,
 `ifdef ECO1
-,
   input  logic check_valid,
   input  logic check_ctx,
   input  logic check_rise,
-  input  logic [11:0] backoff_read_step
+  input  logic [11:0] backoff_read_step,
 `endif
+  input  logic clk
 );
   logic scan_en;
   logic prm_valid;
@@ -125,7 +124,6 @@ endmodule
 
 module order_gates
 (
-  input  logic clk,
   input  logic rst,
   input  logic [20:0] cfg_rho,
   input  logic ctx_start,
@@ -159,16 +157,16 @@ module order_gates
   input  logic [1:0] detect_done_bins,
   input  logic [8:0] detect_done_iterations,
   input  logic [2:0] detect_done_flags,
-  input  logic res_ready
+  input  logic res_ready,
 `ifdef ECO1
-,
   input  logic backoff_write,
   input  logic backoff_write_ctx,
   input  logic [1:0] backoff_write_target,
   input  logic [11:0] backoff_write_step,
   input  logic backoff_read_ctx,
-  input  logic [1:0] backoff_read_target
+  input  logic [1:0] backoff_read_target,
 `endif
+  input  logic clk
 );
   logic scan_en;
   logic resid_done;
@@ -216,7 +214,6 @@ endmodule
 
 module formatter_gates
 (
-  input  logic clk,
   input  logic rst,
   input  logic res_valid,
   input  logic res_ctx,
@@ -225,7 +222,8 @@ module formatter_gates
   input  logic [63:0] res_beat2,
   input  logic [63:0] res_beat3,
   input  logic [63:0] res_beat4,
-  input  logic m_axis_tready
+  input  logic m_axis_tready,
+  input  logic clk
 );
   logic scan_en;
   logic res_ready;
@@ -249,7 +247,6 @@ endmodule
 module sequencer_gates
   import aoa_pkg::*;
 (
-  input  logic clk,
   input  logic rst,
   input  logic fifo_valid,
   input  logic [80:0] fifo_entry,
@@ -267,7 +264,8 @@ module sequencer_gates
   input  logic result_taken,
   input  logic result_taken_ctx,
   input  logic lane_table_first,
-  input  logic lane_mac_last
+  input  logic lane_mac_last,
+  input  logic clk
 );
   logic scan_en;
   logic fifo_pop;
@@ -322,13 +320,13 @@ endmodule
 
 module fifo_gates
 (
-  input  logic in_clk,
   input  logic wr_end_reset,
   input  logic wr_valid,
   input  logic [80:0] wr_entry,
-  input  logic core_clk,
   input  logic rd_end_reset,
-  input  logic rd_pop
+  input  logic rd_pop,
+  input  logic in_clk,
+  input  logic core_clk
 );
   logic scan_en;
   logic wr_ready;
@@ -349,7 +347,6 @@ endmodule
 
 module reduction_gates
 (
-  input  logic clk,
   input  logic rst,
   input  logic [5:0] acc_valid,
   input  logic [39:0] acc_re0,
@@ -365,7 +362,8 @@ module reduction_gates
   input  logic [39:0] acc_im4,
   input  logic [39:0] acc_im5,
   input  logic tag_valid,
-  input  logic [12:0] tag
+  input  logic [12:0] tag,
+  input  logic clk
 );
   logic scan_en;
   logic prod_valid;
@@ -391,12 +389,12 @@ endmodule
 
 module solver_gates
 (
-  input  logic clk,
   input  logic rst,
   input  logic prod_valid,
   input  logic [12:0] prod_tag,
   input  logic [20:0] prod_re,
-  input  logic [20:0] prod_im
+  input  logic [20:0] prod_im,
+  input  logic clk
 );
   logic scan_en;
   logic step_valid;
@@ -436,7 +434,6 @@ endmodule
 
 module params_gates
 (
-  input  logic clk,
   input  logic prm_valid,
   input  logic prm_ctx,
   input  logic [1:0] prm_target,
@@ -458,7 +455,8 @@ module params_gates
   input  logic kappa_ctx,
   input  logic [1:0] kappa_target,
   input  logic amplitude_ctx,
-  input  logic [1:0] amplitude_target
+  input  logic [1:0] amplitude_target,
+  input  logic clk
 );
   logic scan_en;
   logic signed [16:0] sine;
@@ -488,7 +486,6 @@ endmodule
 
 module mac_gates
 (
-  input  logic clk,
   input  logic rst,
   input  logic valid,
   input  logic [2:0] kind,
@@ -504,7 +501,8 @@ module mac_gates
   input  logic [63:0] steering,
   input  logic signed [13:0] amplitude_re,
   input  logic signed [13:0] amplitude_im,
-  input  logic [5:0] amplitude_shift
+  input  logic [5:0] amplitude_shift,
+  input  logic clk
 );
   logic scan_en;
   logic acc_valid;
@@ -519,5 +517,50 @@ module mac_gates
 
   always_comb begin
     if (u.valid_p && u.accumulate_p && u.last_p) assert (u.u_sum_gate.enable);
+  end
+endmodule
+
+module ingress_gates
+(
+  input  logic rst,
+  input  logic [127:0] s_axis_tdata,
+  input  logic s_axis_tvalid,
+  input  logic s_axis_tlast,
+  input  logic fifo_wr_ready,
+  input  logic [1:0] core_busy_sync,
+  input  logic core_in_reset_sync,
+  input  logic status_fresh,
+  input  logic clk
+);
+  logic scan_en;
+  logic s_axis_tready;
+  logic [5:0] snap_we;
+  logic [5:0] snap_addr0;
+  logic [5:0] snap_addr1;
+  logic [5:0] snap_addr2;
+  logic [5:0] snap_addr3;
+  logic [5:0] snap_addr4;
+  logic [5:0] snap_addr5;
+  logic [31:0] snap_data0;
+  logic [31:0] snap_data1;
+  logic [31:0] snap_data2;
+  logic [31:0] snap_data3;
+  logic [31:0] snap_data4;
+  logic [31:0] snap_data5;
+  logic fifo_wr_valid;
+  logic [80:0] fifo_wr_entry;
+
+  assign scan_en = 1'b0;
+
+  ingress u (.*);
+
+  // The ingress's write and entry registers were already behind the datapath gate. State 1 is PARSE_DETECTION.
+  logic unit_open;
+
+  assign unit_open = u.u_clock_gate.enable;
+
+  always_comb begin
+    if (unit_open && u.consume && (u.push_write || u.push_descriptor)) assert (u.u_entry_gate.enable);
+    if (unit_open && u.consume && u.state == 2'd1) assert (u.u_write_gate.enable);
   end
 endmodule
