@@ -478,6 +478,7 @@ cause or a reason for none.
        in-phase derivative just under a rounding point, with the digit and
        sign that the bit needs, and the bit then moves the result.
      - edges run, ``model/tests/test_derivative_edge.py``, run r13
+     - fixed
    * - FR-14
      - The hand-off Liberty and SPEF were never compared with the signed-off
        block. The SPEF was the layout tool's own grounded extraction, 9.6%
@@ -496,4 +497,25 @@ cause or a reason for none.
        notes give the SoC as margin.
      - run r12 (``runs/r12_handoff_views.rst``), ``make handoff``,
        ``make handoff-eco``
+     - fixed
+   * - FR-15
+     - Each lane's parameter banks held entries for target 3 (160 flip-flops
+       a lane, 960 in the block) that no write reaches, since the angle update
+       never sends target 3. Synthesis kept them because it keeps every
+       register by name, and the lookups could read them.
+     - low
+     - The banks hold targets 0 to 2 only, and a lookup of target 3, which no
+       pass makes, reads target 2.
+     - lane bench, ``make proofs`` (params), run r16
+     - fixed
+   * - FR-16
+     - The specification said that synthesis infers clock gates on register
+       enables below the unit gates. The synthesis script asks for no such
+       inference, and the netlists of release 1.0.1 held only the four unit
+       gates, so the spine's banks ran on the free clock (61% of the spine's
+       load power when idle).
+     - medium
+     - Every bank that holds its value between loads has a gate of its own in
+       the RTL, and the specification lists them (Power and area recovery).
+     - ``make proofs`` (spine gates), run r16
      - fixed

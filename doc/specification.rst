@@ -959,7 +959,9 @@ Test and clock gating
 
 All functional flip-flops and the spare flip-flops are scanned. Each lane has two
 chains of 1,649 flip-flops (six spares in each), and the top has 16 chains. No
-chain mixes clocks.
+chain mixes clocks. These are the chains of release 1.0.1. The lane of the next
+release has 160 fewer flip-flops, so each of its chains holds 1,569, and the
+spine's share of chains 1 to 12 is set again from that length.
 
 =========  ========  ==============================================  ==============
 chains     clock     flip-flops                                      per chain
@@ -977,14 +979,18 @@ and no chain ends on the first stage of a synchronizer. The RTL ties scan_out
 to 0 at both levels, and the layout flow stitches the chains.
 
 Clock gates are ASAP7 ICG cells behind a wrapper, with scan_en on the test
-enable. Each lane, the solver, the reduction and the ingress datapath have a gate
-of their own, and synthesis infers more gates on register enables below them.
+enable, so scan shift opens every gate. Each lane, the solver, the reduction,
+the angle update and the ingress datapath have a unit gate. Every register bank
+that holds its value between loads has a gate of its own, whose enable is the
+bank's load condition (see Power and area recovery), which makes 14 gates in a
+lane and 121 at the top. Synthesis infers no gates of its own.
 Standard-cell power with clocks running and no detections must be 15% of full
-load or less, so the clock trunk above the unit gates is kept short. Measured on
-the workload's idle and load windows, the whole block's cells draw 9.2% (run r08).
-The lanes, each behind its gate, draw under 1% of their load power when idle, and
-the spine 61%, because the angle update, order test, sequencer, formatter and
-crossing have no gate of their own.
+load or less, so the clock trunk above the gates is kept short. Measured on the
+workload's idle and load windows with the gates of release 1.0.1, the whole
+block's cells drew 9.2% (run r08). The lanes, each behind its gate, drew under
+1% of their load power when idle, and the spine 61%, because the angle update,
+order test, sequencer, formatter and crossing had no gate. With the bank gates
+the estimate is about 3%, which the next layout's power run will measure.
 
 A lane's gate is open in each cycle in which a command, a parameter or amplitude
 write, or a calibration write for that lane arrives, and while its channel
@@ -1250,7 +1256,6 @@ channel 100 just before its reset, and the detections after the reset must show
 no exclusion.
 
 
-
 Power and area recovery
 =======================
 
@@ -1290,8 +1295,9 @@ Every gate is the ``clock_gate`` wrapper on the kit's ICG, with scan_en on its
 test enable, so scan shift opens every gate and every flip-flop takes every
 shift edge. A register bank that loads on one condition gets a gate whose enable
 is exactly that condition, and its hold multiplexer goes. A gate inside a unit
-that already has a unit gate takes the unit's gated clock, so that in idle only
-the unit gate sees the clock. Banks that reset have their reset in the enable.
+that already has a unit gate takes the unit's gated clock (unit, lane or
+datapath in the last column), so that in idle only the unit gate sees the
+clock. Banks that reset have their reset in the enable.
 
 ===============  ======================  ==========================================================  =========
 unit             bank (gates)            enable                                                      clock
@@ -1327,6 +1333,8 @@ sequencer        commands (1)            the walker's run bit                   
 sequencer        calibration (2)         decode stage: write_valid of a table write; lane stage:     core_clk
                                          decode_valid
 crossing         FIFO entry (8)          a write accepted into entry e                               in_clk
+ingress          entry and lane writes   a consumed beat that pushes an entry; a consumed body beat  datapath
+                 (2)
 reduction        capture, rows, total    acc_valid[0], stage_valid[0], stage_valid[1]                unit
                  (3)
 solver           register r (64)         a write to register r                                       unit
@@ -1411,6 +1419,21 @@ reduction ``partial_re/im``    ``partial_re_n/im_n``      the rows are formed fr
 formatter ``m_axis_tdata``     ``tdata_n``                drives the port
 sequencer ``write_data``       ``write_data_n``           copied from the FIFO entry
 configuration ``cal_data``     ``cal_data_n``             drives the lanes' pins
+ingress ``write_data``,        ``write_data_n``,          drive the lanes' snapshot pins, taken from
+``write_addr``                 ``write_addr_n``           the port register's inverted outputs
+ingress ``fifo_wr_entry``      ``fifo_wr_entry_n``        copied into the FIFO's storage
+angle update ``step_held``,    ``step_held_n``,           copied from the solver's output registers,
+``amp_held_re/im``             ``amp_held_re_n/im_n``     read as true by the converters
+angle update ``prm_u``,        ``prm_u_n``, ``amp_re_n``  drive the lanes' pins
+``amp_re/im/shift``            and so on
+CORDIC ``sine``, ``cosine``    ``sine_n``, ``cosine_n``   drive the lanes' pins, ``sine_n`` copies
+                                                          ``sine_next``
+sequencer ``ctx_start_bins``,  ``*_n``                    copied from the contexts, and copied again
+``detect_done_range/doppler``                             into the angle update and the order test
+order test ``rho``             ``rho_n``                  copied from ORDER_RATIO
+lane ``delta_re_b/im_b``       ``delta_re_b_n/im_b_n``    middle of a three-stage copy
+MAC ``base_h_re/im``,          ``base_h_re_n/im_n``,      middle of a four-stage copy
+``shift_h``                    ``shift_h_n``
 =============================  =========================  ============================================
 
 The reduction keeps its lane registers as they are (their data comes from the
@@ -1418,39 +1441,49 @@ lanes' ports) and adds the complements. A full adder of inverted inputs gives
 the inverted sum and carry, so the carry-save rows shift in a one where they
 shifted in a zero, and the two rows come out as the exact complement of the
 rows of release 1.0.1. A bank whose readers already take the inverted value, or
-whose data input would need the inverter instead (the lane's sums, tried and
-dropped), keeps its polarity.
+whose data input would need the inverter instead, keeps its polarity. Three
+were tried and dropped for that reason: the lane's sums (``acc_re/im``), whose
+data comes from the accumulator's adder, the order test's ``test_residual``,
+whose readers in the limit product want the complement, and the formation's
+Booth digits, which the partial products select with both polarities.
 
-Expected figures
-----------------
+Figures
+-------
 
 Synthesis with the flow's settings (``make -f flow/flow.mk LEVEL=lane synth``
 and ``LEVEL=top``, the top reading the lane views of release 1.0.1), on release
-1.0.1 and on the prototype of this plan:
+1.0.1 and on this release (run r16):
 
 ====================================  ===============  ===============
 figure                                lane             top
 ====================================  ===============  ===============
-cells                                 22,887 / 21,470  34,982 / 26,865
+cells                                 22,887 / 21,268  34,982 / 26,218
 flip-flops                            3,286 / 3,126    7,629 / 7,629
-inverters                             4,973 / 4,365    7,680 / 4,179
-inverters right behind a flip-flop    2,416 / 1,595    5,194 / 2,254
+inverters                             4,973 / 4,238    7,680 / 3,660
+inverters right behind a flip-flop    2,416 / 1,507    5,194 / 1,620
 buffers                               3 / 3            16 / 16
-clock gates                           1 / 14           3 / 119
-area without macros and lanes (µm²)   6,420 / 6,263    4,987 / 4,288
+clock gates                           1 / 14           3 / 121
+flip-flops on an ungated clock        0 / 0            3,986 / 626
+area without macros and lanes (µm²)   6,420 / 6,253    4,987 / 4,244
 synthesis estimate of the clock       met by 1 ps /    missed by 38 ps /
-                                      met by 6 ps      met
+                                      met by 1 ps      missed by 31 ps
 ====================================  ===============  ===============
 
-The block goes from 172,304 to 155,685 cells at synthesis. The top's area is
-taken from its total less the six lane boxes. The remaining inverters are
-mostly inside the lane's formation, CORDIC and multiply-accumulate and the
-solver's datapath, where readers want both polarities.
+The block goes from 172,304 to 153,826 cells at synthesis (10.7% fewer), and
+its inverters from 37,518 to 29,088. The lane loses 160 flip-flops, the
+parameter entries of target 3 that were never written, so at the next layout
+each of its two chains holds 1,569 flip-flops with its six spares, where it held
+1,649. The remaining inverters are mostly inside the lane's formation, CORDIC
+and multiply-accumulate and the solver's datapath, where readers want both
+polarities. The synthesis estimate of the top misses the clock by about the
+same amount before and after, on a path in the solver's multiplier that this
+release does not change. Layout repairs such misses, and the r08 layout met
+timing from the same estimate.
 
 Idle power is an estimate until a layout and sign-off's power run measure it.
 The flip-flops of the five ungated units drew 1.53 µW each in the idle window
 (5.64 mW over 3,692 flip-flops). Of them 332 stay on the ungated clock (0.51 mW),
-with 36 clock gates on the root clock. The ingress stays at 0.35 mW. The clock
+with 38 clock gates on the root clocks. The ingress stays at 0.35 mW. The clock
 tree drives about 670 sinks at idle instead of 4,000, which we take as at most
 1.0 mW of its 2.56 mW. The CORDIC's logic stops with its clock. Leaving the
 unattributed 1.03 mW as it is, the top's cells come to about 3.0 mW idle
@@ -1461,16 +1494,20 @@ clock only when they load.
 Verification
 ------------
 
-The locked testbench must pass on the new RTL at both levels, with its lane
-gating checks. A formal proof in ``make proofs`` checks every new gate: its
-harness reads each gated unit with its own interface assertions taken as
-assumptions, and asserts that the gate is open on every edge on which, in
-release 1.0.1's RTL, a register of its bank would change (for the flags, their
-next value differs; for a hold bank, its load condition holds; for a valid
-pipeline, a valid entry moves in). A variant with a gate that closes one cycle
-early (the CORDIC's unit term without result_valid) must fail. The four-state
-reset run, synthesis of both levels and the equivalence proof of each
-synthesized level close the change. Mutants run once at each level.
+The locked testbench passes on this RTL at both levels, with its lane gating
+checks, and on the revision with both late changes at the top, the changed
+lane and the ECO 1 top. ``make proofs`` checks every new gate
+(``tests/formal/spine_gates.sby``). A harness per unit drives the unit from
+free inputs, takes the unit's own interface assertions as assumptions, and
+asserts that each gate is open on every edge on which, in the RTL of release
+1.0.1, a register of its bank would change: for a hold bank, on its load
+condition, and for the angle update's unit gate, on every arrival and whenever
+one of its flags is set. ECO 1's angle update and order test are proved from a
+copy with the patch applied. A copy of the CORDIC whose busy term drops
+result_valid, a gate that closes a cycle early, must fail. The four-state reset
+run passes on this RTL, and the equivalence checker proves each level's
+synthesized netlist equal to the RTL.
+
 
 Sizes and margins
 =================
@@ -1485,7 +1522,7 @@ iteration loop                   84 cycles         96 cycles          12 cycles
 lane accumulator                 2^36              2^39               3 bits
 derivative magnitude             43.3              64 (Q6.9)          1.48×
 κ as an integer                  1,286,958         2^21               1.6×
-cells in one sign-off level      35,084 (top)      about 110,000      about 75,000 cells
+cells in one sign-off level      26,218 (top)      about 110,000      about 84,000 cells
 three lanes across the core      325.296 µm        326.322 µm         1.026 µm
 calibration row in a lane        86.86 µm          106.272 µm (lane)  19.4 µm
 spine height                     36.18 µm          36 µm (planned)    0.18 µm
