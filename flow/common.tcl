@@ -32,6 +32,7 @@ proc stage_file {name extension} {
 proc load_stage {name {corners slow} {tree 0}} {
     set_thread_count $::env(THREADS)
     read_db [stage_file $name odb]
+    source $::env(LAYOUT_SETTINGS_SCRIPT)
     read_timing_views $corners
     set ::clock_tree_built $tree
     read_constraints

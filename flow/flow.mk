@@ -9,7 +9,7 @@ export SYNTH_STAGES = $(BUILD_DIR)/synth_stages
 export SYNTH_CHOICES = $(BUILD_DIR)/synth_choices.txt
 LOGS = $(BUILD_DIR)/logs
 SDC_FILES = $(wildcard constraints/*.sdc)
-STAGE_SCRIPTS = flow/common.tcl flow/config.mk
+STAGE_SCRIPTS = flow/common.tcl flow/config.mk $(LAYOUT_SETTINGS_SCRIPT)
 
 # Stages whose script differs between the levels
 ifeq ($(LEVEL),lane)
