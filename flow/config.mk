@@ -143,7 +143,9 @@ export CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 30
-export HOLD_MARGIN = 10
+# Hold is repaired to 5 ps beyond the constraints' 8 ps of uncertainty, because the flow's hold read within
+# 1 ps of sign-off's (run r08).
+export HOLD_MARGIN = 5
 
 # Routing: capacity held back on each layer for the router's detours. The top holds back the platform's 25% on
 # M2 and M4 and 20% on the other layers: its detailed router routed the spine clean where the global router
