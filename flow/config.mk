@@ -140,7 +140,13 @@ endif
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+# Lane leaves take up to 30 registers. That keeps the clock slew at its registers far under sign-off's 60 ps
+# at TT (24 ps with 20) and needs half the leaf buffers. At the top 30 saved few buffers and cost setup slack.
+ifeq ($(LEVEL),lane)
+export CTS_CLUSTER_SIZE = 30
+else
 export CTS_CLUSTER_SIZE = 20
+endif
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 30
 # Hold is repaired to 5 ps beyond the constraints' 8 ps of uncertainty, because the flow's hold read within
