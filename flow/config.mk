@@ -114,7 +114,14 @@ export MICROPROGRAM_PADDING = 1
 export MICROPROGRAM_UTILIZATION = 0.60
 export LANE_EDGE_WIDTH = 6.48
 export LANE_EDGE_DENSITY = 40
+# Longest wire that placement's repair leaves unbuffered, in um. No limit asks for one. At the top the cut at
+# 100 um took some 330 buffers, which the slew and load repair does not need there, so it has none. In the lane
+# it takes about ten, and setup at global route was better with them.
+ifeq ($(LEVEL),lane)
 export MAX_WIRE_LENGTH = 100
+else
+export MAX_WIRE_LENGTH = 0
+endif
 # The lane routes up to M6, under the top's M7 straps and wires.
 export MIN_ROUTING_LAYER = M2
 ifeq ($(LEVEL),lane)
