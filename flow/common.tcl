@@ -49,6 +49,26 @@ proc save_stage {name args} {
     }
 }
 
+# Pins go back to the places they were frozen at, from a table that flow/freeze_pins.py writes. place_pins
+# places them from the netlist, so a new synthesis would move them otherwise. They are left PLACED, not FIXED,
+# because the scan stitch still moves each scan pin within its window.
+proc place_frozen_pins {table} {
+    source $table
+    set block [ord::get_db_block]
+    foreach entry $frozen_pins {
+        lassign $entry name layer x y width height
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "frozen pin $name is no port of [$block getName]"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        foreach pin [$bterm getBPins] {
+            $pin setPlacementStatus PLACED
+        }
+    }
+    puts "Frozen pins: [llength $frozen_pins] placed from $table"
+}
+
 proc core_box {} {
     set core [[ord::get_db_block] getCoreArea]
     set micron [[ord::get_db_block] getDbUnitsPerMicron]

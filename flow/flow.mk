@@ -61,6 +61,9 @@ $(eval $(call STAGE_RULE,13_route,$(BUILD_DIR)/12_groute.odb,detail_route))
 $(eval $(call STAGE_RULE,14_eco,$(BUILD_DIR)/13_route.odb,route_eco))
 $(eval $(call STAGE_RULE,15_final,$(BUILD_DIR)/14_eco.odb,finish))
 
+# Pin places frozen with the outline
+$(BUILD_DIR)/3_pins.odb: flow/$(LEVEL)_pin_places.tcl
+
 # Stages that source commands kept in the tool layer
 $(BUILD_DIR)/13_route.odb: $(WIRING_CHECK_SCRIPT)
 $(BUILD_DIR)/14_eco.odb: $(ROUTED_REPAIR_SCRIPT) $(TIMING_EXTRACTION_SCRIPT)

@@ -15,5 +15,6 @@ foreach inst [$block getInsts] {
 set pins [lmap port [get_ports *] { get_full_name $port }]
 set_io_pin_constraint -pin_names $pins -region [format "bottom:%.3f-%.3f" $left $right]
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 0
+place_frozen_pins flow/lane_pin_places.tcl
 
 save_stage 3_pins

@@ -23,5 +23,6 @@ set_io_pin_constraint -pin_names {in_clk in_rst_n} \
 set_io_pin_constraint -pin_names [concat scan_en [port_names scan_in*] [port_names scan_out*]] -region bottom:*
 
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 5
+place_frozen_pins flow/top_pin_places.tcl
 
 save_stage 3_pins
