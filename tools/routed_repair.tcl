@@ -1,2 +1,4 @@
 # Setup, hold and slew repair on the routed database, with the layout tool's own extraction between rounds
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $::env(HOLD_MARGIN)
+set hold_options [expr {$::env(HOLD_PADDING) ? {} : {-hold_missed_only}}]
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_margin $::env(HOLD_MARGIN) \
+    -hold_args $hold_options

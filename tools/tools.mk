@@ -11,6 +11,7 @@ LAYOUT_COMMAND = $(LAYOUT_TOOL) -exit -no_init
 
 # Layout commands of the tool's own, sourced by the stages that need them
 export LAYOUT_SETTINGS_SCRIPT = tools/layout_settings.tcl
+export HOLD_REPAIR_SCRIPT = tools/hold_repair.tcl
 export ROUTED_REPAIR_SCRIPT = tools/routed_repair.tcl
 export WIRING_CHECK_SCRIPT = tools/wiring_check.tcl
 export TIMING_EXTRACTION_SCRIPT = tools/timing_extraction.tcl
