@@ -37,7 +37,7 @@ estimate_parasitics -placement
 report_clock_slack tree
 
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+source $::env(HOLD_REPAIR_SCRIPT)
 detailed_placement
 check_placement -verbose
 

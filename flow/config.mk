@@ -159,6 +159,14 @@ export CTS_MAX_SKEW = 30
 # Hold is repaired to 5 ps beyond the constraints' 8 ps of uncertainty, because the flow's hold read within
 # 1 ps of sign-off's (run r08).
 export HOLD_MARGIN = 5
+# Hold repair pads ends that already meet the margin, against coupling and variation that sign-off's timing
+# does not count. The top goes without: some 840 fewer hold buffers, and 5.2 ps of hold after the routed repair.
+# In the lane, leaving it out saved about 200 cells but cost 8.6 ps of setup at global route.
+ifeq ($(LEVEL),lane)
+export HOLD_PADDING = 1
+else
+export HOLD_PADDING = 0
+endif
 
 # Routing: capacity held back on each layer for the router's detours. The top holds back the platform's 25% on
 # M2 and M4 and 20% on the other layers: its detailed router routed the spine clean where the global router

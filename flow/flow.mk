@@ -65,6 +65,7 @@ $(eval $(call STAGE_RULE,15_final,$(BUILD_DIR)/14_eco.odb,finish))
 $(BUILD_DIR)/3_pins.odb: flow/$(LEVEL)_pin_places.tcl
 
 # Stages that source commands kept in the tool layer
+$(BUILD_DIR)/11_cts.odb $(BUILD_DIR)/12_groute.odb: $(HOLD_REPAIR_SCRIPT)
 $(BUILD_DIR)/13_route.odb: $(WIRING_CHECK_SCRIPT)
 $(BUILD_DIR)/14_eco.odb: $(ROUTED_REPAIR_SCRIPT) $(TIMING_EXTRACTION_SCRIPT)
 $(BUILD_DIR)/15_final.odb: $(TIMING_EXTRACTION_SCRIPT)

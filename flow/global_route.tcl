@@ -13,7 +13,7 @@ estimate_parasitics -global_routing
 report_clock_slack routed
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+source $::env(HOLD_REPAIR_SCRIPT)
 detailed_placement
 check_placement -verbose
 
