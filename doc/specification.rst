@@ -822,7 +822,9 @@ All of a lane's signal pins are on its spine edge, placed between its two stores
 and 2 µm clear of each. The scan stitch then moves each scan pin toward the end of
 its chain, but never out of that window, and the top's pins stay 5 µm from the
 corners in the same way. The floorplan check fails a pin outside its window. The
-lane's supply pins are its M6 straps.
+pin placer works from the netlist, so a new synthesis would move the pins. Both
+levels therefore place them from a table of run r08's pin stage, and only the
+scan pins still move with their chains. The lane's supply pins are its M6 straps.
 
 ====================  ====================================  ======  =====
 lane pins             place                                 layer   count
