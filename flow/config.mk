@@ -114,7 +114,14 @@ export MICROPROGRAM_PADDING = 1
 export MICROPROGRAM_UTILIZATION = 0.60
 export LANE_EDGE_WIDTH = 6.48
 export LANE_EDGE_DENSITY = 40
+# Longest wire that placement's repair leaves unbuffered, in um. No limit asks for one. At the top the cut at
+# 100 um took some 330 buffers, which the slew and load repair does not need there, so it has none. In the lane
+# it takes about ten, and setup at global route was better with them.
+ifeq ($(LEVEL),lane)
 export MAX_WIRE_LENGTH = 100
+else
+export MAX_WIRE_LENGTH = 0
+endif
 # The lane routes up to M6, under the top's M7 straps and wires.
 export MIN_ROUTING_LAYER = M2
 ifeq ($(LEVEL),lane)
@@ -140,10 +147,26 @@ endif
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+# Lane leaves take up to 30 registers. That keeps the clock slew at its registers far under sign-off's 60 ps
+# at TT (24 ps with 20) and needs half the leaf buffers. At the top 30 saved few buffers and cost setup slack.
+ifeq ($(LEVEL),lane)
+export CTS_CLUSTER_SIZE = 30
+else
 export CTS_CLUSTER_SIZE = 20
+endif
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 30
-export HOLD_MARGIN = 10
+# Hold is repaired to 5 ps beyond the constraints' 8 ps of uncertainty, because the flow's hold read within
+# 1 ps of sign-off's (run r08).
+export HOLD_MARGIN = 5
+# Hold repair pads ends that already meet the margin, against coupling and variation that sign-off's timing
+# does not count. The top goes without: some 840 fewer hold buffers, and 5.2 ps of hold after the routed repair.
+# In the lane, leaving it out saved about 200 cells but cost 8.6 ps of setup at global route.
+ifeq ($(LEVEL),lane)
+export HOLD_PADDING = 1
+else
+export HOLD_PADDING = 0
+endif
 
 # Routing: capacity held back on each layer for the router's detours. The top holds back the platform's 25% on
 # M2 and M4 and 20% on the other layers: its detailed router routed the spine clean where the global router

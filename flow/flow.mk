@@ -9,7 +9,7 @@ export SYNTH_STAGES = $(BUILD_DIR)/synth_stages
 export SYNTH_CHOICES = $(BUILD_DIR)/synth_choices.txt
 LOGS = $(BUILD_DIR)/logs
 SDC_FILES = $(wildcard constraints/*.sdc)
-STAGE_SCRIPTS = flow/common.tcl flow/config.mk
+STAGE_SCRIPTS = flow/common.tcl flow/config.mk $(LAYOUT_SETTINGS_SCRIPT)
 
 # Stages whose script differs between the levels
 ifeq ($(LEVEL),lane)
@@ -61,7 +61,11 @@ $(eval $(call STAGE_RULE,13_route,$(BUILD_DIR)/12_groute.odb,detail_route))
 $(eval $(call STAGE_RULE,14_eco,$(BUILD_DIR)/13_route.odb,route_eco))
 $(eval $(call STAGE_RULE,15_final,$(BUILD_DIR)/14_eco.odb,finish))
 
+# Pin places frozen with the outline
+$(BUILD_DIR)/3_pins.odb: flow/$(LEVEL)_pin_places.tcl
+
 # Stages that source commands kept in the tool layer
+$(BUILD_DIR)/11_cts.odb $(BUILD_DIR)/12_groute.odb: $(HOLD_REPAIR_SCRIPT)
 $(BUILD_DIR)/13_route.odb: $(WIRING_CHECK_SCRIPT)
 $(BUILD_DIR)/14_eco.odb: $(ROUTED_REPAIR_SCRIPT) $(TIMING_EXTRACTION_SCRIPT)
 $(BUILD_DIR)/15_final.odb: $(TIMING_EXTRACTION_SCRIPT)
