@@ -67,7 +67,26 @@ proc first_stage {flop clock} {
     return 0
 }
 
-# Serpentine order over strips of the core
+# The clock gate (or clock port) behind a flop, before the tree is built
+proc gate_of {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        lassign [driver_of $net] kind driver
+        if {$kind ne "inst"} {
+            return port
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB\d|CKINV)} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return none
+}
+
+# Serpentine order over strips of the core, one clock gate's flops after another. A chain that steps from
+# one gate's branch to another's crosses the skew between them, which took most of the hold buffers on
+# scan inputs, so each gate's flops stay together, and the gates follow their first flop's place.
 set strip [microns 5.4]
 proc serpentine {insts} {
     set keyed {}
@@ -78,7 +97,11 @@ proc serpentine {insts} {
         set band [expr {$y / $::strip}]
         lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
     }
-    lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+    set groups {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        dict lappend groups [gate_of [lindex $item 2]] [lindex $item 2]
+    }
+    concat {*}[dict values $groups]
 }
 
 proc port_net {name} {
