@@ -110,7 +110,7 @@ def main():
     parser.add_argument("--lane-netlist", help="synthesized lane, by default the lane's build folder")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
     parser.add_argument("--start-tolerance", type=float, default=1.0,
-                        help="points that the start utilization may differ from the plan once the outline is frozen")
+                        help="points that the start utilization may exceed the plan once the outline is frozen")
     parser.add_argument("--settings", default="flow/config.mk")
     parser.add_argument("--limits", default="signoff/aoa_estimator.limits.toml")
     parser.add_argument("--lane-limits", default="signoff/lane.limits.toml")
@@ -169,9 +169,11 @@ def main():
     frozen = len(settings["CORE_SIZE"].split()) == 2
     report("start utilization", f"{start:.1f}%", f"cells at scan size {start_cells:.0f} um2 and memories "
            f"{start_memories:.0f} um2 over {core_area:.0f} um2 of core, planned {planned:.0f}% "
-           + (f"within {arguments.start_tolerance} points" if frozen else "(outline not frozen)"))
-    check.expect(not frozen or abs(start - planned) <= arguments.start_tolerance, f"start utilization {start:.1f}% "
-                 f"is more than {arguments.start_tolerance} points from the planned {planned:.0f}%")
+           + (f"and at most {arguments.start_tolerance} points over it" if frozen else "(outline not frozen)"))
+    # The plan's utilization sized the outline at RTL freeze. Later RTL may come out smaller inside the frozen
+    # outline, never larger, since the outline does not grow.
+    check.expect(not frozen or start - planned <= arguments.start_tolerance, f"start utilization {start:.1f}% "
+                 f"is more than {arguments.start_tolerance} points above the planned {planned:.0f}%")
 
     # Utilization as placed
     memories = collections.Counter({master: top_blocks[master] + lanes * lane_blocks[master]
