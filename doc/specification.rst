@@ -976,8 +976,11 @@ chains     clock     flip-flops                                      per chain
 Chain 2l + 1 + k enters lane l's chain k straight from its scan_in pin, and
 after the lane it runs on through spine flip-flops. The spine's share is set
 from the lane's chain length, so all 15 core_clk chains come out within 0.4% of
-each other. Chains are stitched by location after global placement in each level,
-and no chain ends on the first stage of a synchronizer. The RTL ties scan_out
+each other. Chains are stitched after global placement in each level. Within a
+chain, the flip-flops of one clock gate follow each other in serpentine order by
+location, and the gates follow in the order of their first flip-flop, because a
+step between two gates' branches crosses the skew between them and needs hold
+buffers in shift. No chain ends on the first stage of a synchronizer. The RTL ties scan_out
 to 0 at both levels, and the layout flow stitches the chains.
 
 Clock gates are ASAP7 ICG cells behind a wrapper, with scan_en on the test
