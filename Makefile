@@ -1,6 +1,8 @@
 # Angle-of-arrival estimator: model, bench, layout of both levels and sign-off, run from the project's root
 
 SIGNOFF_JOBS ?= 4
+# extra options of the full sign-off runs, such as --record
+SIGNOFF_FLAGS ?=
 LEVEL_FLOW = $(MAKE) -f flow/flow.mk
 
 include tools/tools.mk
@@ -89,10 +91,10 @@ ci: model-test proofs bench check-floorplan check-targets check-route early equi
 
 # Every check of both levels, the lane first
 signoff-lane: lane
-	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/lane
+	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/lane $(SIGNOFF_FLAGS)
 
 signoff-top: top signoff-lane
-	signoff run signoff/aoa_estimator.toml -j $(SIGNOFF_JOBS) --out build/signoff/aoa_estimator
+	signoff run signoff/aoa_estimator.toml -j $(SIGNOFF_JOBS) --out build/signoff/aoa_estimator $(SIGNOFF_FLAGS)
 
 # Idle power: the workload's idle end, with clocks running, against its full load
 IDLE_WINDOW = -D power_from=idle_start_ns -D power_to=idle_end_ns
@@ -148,14 +150,15 @@ equiv-eco: eco
 	$(ECO_FLOW) ECO=eco2 ECO_LEVEL=lane eco-equiv
 	$(ECO_FLOW) ECO=eco2 eco-equiv
 
-signoff-eco1: eco1
-	signoff run signoff/eco1.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco1
+# The levels check of a top reads the lane's own run, so that run must have ended first
+signoff-eco1: eco1 signoff-lane
+	signoff run signoff/eco1.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco1 $(SIGNOFF_FLAGS)
 
 signoff-eco2-lane: eco2-lane
-	signoff run signoff/eco2_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco2_lane
+	signoff run signoff/eco2_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco2_lane $(SIGNOFF_FLAGS)
 
 signoff-eco2: eco2 signoff-eco2-lane
-	signoff run signoff/eco2.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco2
+	signoff run signoff/eco2.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco2 $(SIGNOFF_FLAGS)
 
 check-targets-eco: eco
 	python3 flow/check_targets.py build/eco1/final.def build/lane/final.def

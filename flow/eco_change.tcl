@@ -89,6 +89,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# The netlist change mends a few signals with gates of its own choice, so the dont-use list holds from here on
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(ECO_NETLIST_SCRIPT)
 
 # Every port keeps its buffer: a dropped one comes back under its own name, master and place, and new
@@ -634,6 +636,21 @@ proc held_cells {} {
 # because each buffer it adds counts against the change's bound.
 # Tie cells stay as shared: the repair would else give each tied pin a tie of its own, and a constant
 # net has no timing to gain.
+# Whether the slew sizing may take a master: none on the dont-use list, except a scan flop whose plain twin
+# synthesis may use (the scan swap's own rule), since the sizing must not place what the target check rejects.
+proc sizing_allowed {master} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $master]} {
+            if {[regexp {^SDFH(x\d+)(_ASAP7_75t_\w+)$} $master -> size suffix]} {
+                set twin DFFHQN$size$suffix
+                return [expr {[[ord::get_db] findMaster $twin] ne "NULL" && [sizing_allowed $twin]}]
+            }
+            return 0
+        }
+    }
+    return 1
+}
+
 proc tie_cells {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -683,7 +700,8 @@ if {$::env(ECO_REPAIR)} {
                     continue
                 }
                 foreach larger {2 3 4 5 6 8 10 11 12 13 16} {
-                    if {$larger > $size && [[ord::get_db] findMaster ${kind}x$larger$fast$suffix] ne "NULL"} {
+                    if {$larger > $size && [[ord::get_db] findMaster ${kind}x$larger$fast$suffix] ne "NULL"
+                            && [sizing_allowed ${kind}x$larger$fast$suffix]} {
                         replace_cell $driver ${kind}x$larger$fast$suffix
                         incr grown
                         break
