@@ -140,6 +140,5 @@ except = [
     "_4335_", "hold6651", "load_slew12636", "load_slew12638", "rebuffer2743", "rebuffer3073", "rebuffer4650",
     "u_angle_update._3310_", "u_angle_update._3318_", "u_angle_update._3329_", "u_angle_update._3334_",
     "u_angle_update._4516_", "u_solver._11325_", "u_solver._12260_", "u_solver._12327_", "u_solver._12329_",
-    "u_solver._12469_", "u_solver._12474_", "u_solver._12480_", "u_solver.context_id$_DFFE_PP_",
-    "u_solver.u_clock_gate._03_",
+    "u_solver._12469_", "u_solver._12474_", "u_solver._12480_", "u_solver.u_clock_gate._03_",
 ]

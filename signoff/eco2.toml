@@ -119,8 +119,7 @@ except = [
     "u_sequencer.u_config.decode_excluded*",
     # base cells removed (this layout's, from the frozen check's own start and final records)
     "u_sequencer.u_config._0474_", "u_sequencer.u_config._0476_", "u_sequencer.u_config._0478_",
-    "u_sequencer.u_config._0498_", "u_sequencer.u_config._0506_", "u_sequencer.u_config._0510_",
-    "u_sequencer.u_config._0713_",
+    "u_sequencer.u_config._0498_", "u_sequencer.u_config._0510_",
     # base cells moved: sized up beside the new cells, or buffers on rerouted nets
-    "max_length5287", "u_sequencer.u_config._0500_", "u_sequencer.u_config._0508_",
+    "max_length5287", "rebuffer470", "u_sequencer._1212_", "u_sequencer.u_config._0500_",
 ]

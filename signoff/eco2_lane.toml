@@ -93,8 +93,6 @@ except = [
     "spare_*",
     # new registers
     "exclude_channel*", "exclude_enable*", "exclude_written*", "last_excluded*", "late_acc_valid*",
-    # base cells removed (this layout's, from the frozen check's own start and final records)
-    "_8400_",
-    # base cells moved: sized up beside the new cells, or buffers on rerouted nets
-    "input1574", "rebuffer184", "rebuffer185", "rebuffer5",
+    # base cells moved: sized up beside the new cells, or buffers on rerouted nets (the change removes none)
+    "input1574", "output1748", "rebuffer184", "rebuffer185", "rebuffer5",
 ]
