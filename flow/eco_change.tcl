@@ -869,10 +869,28 @@ if {$::env(ECO_VT_MARGIN) > 0} {
     foreach inst $ties {
         $inst setDoNotTouch 1
     }
+    set masters_before {}
+    foreach inst [$block getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
     repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_VT_MARGIN)
     foreach inst $ties {
         $inst setDoNotTouch 0
     }
+
+    # The repair's flavour classes also hold other cells of the same footprint (BUFx5 beside BUFx4f), whose pins
+    # lie elsewhere, and a swap keeps the wires. Such a cell goes back to its own cell in the flavour chosen.
+    set own_cell 0
+    foreach inst [$block getInsts] {
+        set before [dict get $masters_before [$inst getName]]
+        set after [[$inst getMaster] getName]
+        if {$before ne $after && [regexp {^(\w+)_ASAP7_75t_\w+$} $before -> cell_before]
+                && [regexp {^(\w+)_ASAP7_75t_(\w+)$} $after -> cell_after flavour] && $cell_before ne $cell_after} {
+            replace_cell $inst ${cell_before}_ASAP7_75t_$flavour
+            incr own_cell
+        }
+    }
+    puts "Swaps of flavour: $own_cell cells back to their own cell"
     report_worst_slack -max -digits 1
 }
 
