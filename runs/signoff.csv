@@ -22,45 +22,45 @@ eco1,bench_idle_end_ns,87091
 eco1,bench_idle_start_ns,85092
 eco1,bench_load_end_ns,84919
 eco1,bench_load_start_ns,19393
-eco1,cell_area_um2,6669.07
+eco1,cell_area_um2,6669.27
 eco1,core_area_um2,11101.5
 eco1,die_area_um2,84452.6
 eco1,eco_cells_added_or_moved,369
 eco1,excepted_endpoints,1036
 eco1,exceptions,8
-eco1,hold_slack_ns,0.009512
+eco1,hold_slack_ns,0.009524
 eco1,max_delays_ns,0.833
 eco1,period_ns,0.833
 eco1,power_mw,330.255
-eco1,setup_slack_ns,0.039104
+eco1,setup_slack_ns,0.038561
 eco1,synth_cells,35210
 eco1,timed_endpoints,33460
-eco1,wire_length_um,380845
+eco1,wire_length_um,380980
 eco2,bench_cycles_per_detection,7866
 eco2,bench_idle_end_ns,87091
 eco2,bench_idle_start_ns,85092
 eco2,bench_load_end_ns,84919
 eco2,bench_load_start_ns,19393
-eco2,cell_area_um2,6678
+eco2,cell_area_um2,6678.15
 eco2,core_area_um2,11101.5
 eco2,die_area_um2,84452.6
-eco2,eco_cells_added_or_moved,90
+eco2,eco_cells_added_or_moved,87
 eco2,excepted_endpoints,1036
 eco2,exceptions,8
-eco2,hold_slack_ns,0.009512
+eco2,hold_slack_ns,0.009524
 eco2,max_delays_ns,0.833
 eco2,period_ns,0.833
-eco2,power_mw,329.57
-eco2,setup_slack_ns,0.035902
-eco2,synth_cells,35541
+eco2,power_mw,329.564
+eco2,setup_slack_ns,0.037418
+eco2,synth_cells,35277
 eco2,timed_endpoints,33462
-eco2,wire_length_um,382292
+eco2,wire_length_um,382429
 eco2_lane,bench_cycles_per_detection,7866
 eco2_lane,bench_idle_end_ns,87091
 eco2_lane,bench_idle_start_ns,85092
 eco2_lane,bench_load_end_ns,84919
 eco2_lane,bench_load_start_ns,19393
-eco2_lane,cell_area_um2,3661.74
+eco2_lane,cell_area_um2,3661.71
 eco2_lane,core_area_um2,11190.4
 eco2_lane,die_area_um2,11652.1
 eco2_lane,eco_cells_added_or_moved,44
@@ -68,11 +68,11 @@ eco2_lane,excepted_endpoints,0
 eco2_lane,exceptions,2
 eco2_lane,hold_slack_ns,0.012163
 eco2_lane,period_ns,0.833
-eco2_lane,power_mw,52.1677
-eco2_lane,setup_slack_ns,0.024989
+eco2_lane,power_mw,52.1667
+eco2_lane,setup_slack_ns,0.024986
 eco2_lane,synth_cells,23005
 eco2_lane,timed_endpoints,14168
-eco2_lane,wire_length_um,133223
+eco2_lane,wire_length_um,133222
 lane,bench_cycles_per_detection,6718
 lane,bench_idle_end_ns,75662
 lane,bench_idle_start_ns,73663
