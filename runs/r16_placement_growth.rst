@@ -1,4 +1,4 @@
-r15: cells that the layout adds after synthesis
+r16: cells that the layout adds after synthesis
 ===============================================
 
 The released layout (r08) grows a lot after synthesis: a lane from 22,887 to
