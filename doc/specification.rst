@@ -1506,7 +1506,9 @@ one of its flags is set. ECO 1's angle update and order test are proved from a
 copy with the patch applied. A copy of the CORDIC whose busy term drops
 result_valid, a gate that closes a cycle early, must fail. The four-state reset
 run passes on this RTL, and the equivalence checker proves each level's
-synthesized netlist equal to the RTL.
+synthesized netlist equal to the RTL. Sign-off's mutant draws pass their bars
+at both levels. Its prover cannot model arrays whose elements are written under
+several gates, so it proved no survivor equivalent this time (run r16).
 
 
 Sizes and margins

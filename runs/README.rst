@@ -27,3 +27,4 @@ Overflow is the global router's, DRC the detailed router's violations.
    r12, 3b89406, "hand-off views of the r08 and r10 layouts against sign-off's timing", "+23.4 ps (hand-off views timed flat, base); +24.5 ps (revision)", 0, in the setup figure, "+9.3 ps; +9.5 ps (hand-off views, FF)", in r08 and r10, in r08 and r10, "81,939", in r08 and r10, "hand-off SPEF is sign-off's extraction (the old one 9.6% heavier at the top, 10.4% in a lane); every model arc within its tolerance at SS, TT and FF in both revisions"
    r13, ec91472, "bench, coverage and mutants of release 1.0 at all five levels, before and after the bench's clock-gating checks", in r08 and r10, in r08 and r10, in r08 and r10, in r08 and r10, in r08 and r10, in r08 and r10, "81,939", in r08 and r10, "survivors 5, 1, 1, 4, 1 before and 1 at each level after (lane, top, ECO 1 top, ECO 2 lane, ECO 2 top), each left one proved equivalent by make proofs; a gate closing up to six cycles late still passes"
    r14, 7acec4f, "release 1.0.1: make signoff, handoff and handoff-eco from a clean clone", "+23.9 ps; +41.6 ps (base); +25.0 ps; +39.1 ps; +35.9 ps (revision)", "0", in the setup figure, "+12.2 ps; +9.3 ps; +12.2 ps; +9.5 ps; +9.5 ps", in r08 and r10, "0; 0", "81,939", in r08 and r10, "five levels SIGNOFF PASS (ECO 1 top on a rerun alone), GDS byte-identical to release 1.0; revision target check fails on dont-use cells (pending)"
+   r16, 8fce5f2, "synthesis of both levels, bench, proofs and four-state run on the recovered RTL", not laid out, not laid out, not laid out, not laid out, not laid out, not laid out, "81,939", "21,268 a lane; 26,218 top (synthesis)", "bank gates on the spine and the lane's parameters, complements where the inverted output serves; 172,304 to 153,826 cells, idle power estimated at 3.0 mW of the top's 10.64"
