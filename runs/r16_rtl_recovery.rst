@@ -111,7 +111,7 @@ Checks
   (``EQUIV_BUDGET_S``). The default of 1,800 s is too short for the lane at four
   threads: a first run was stopped by hand at about 1,100 s once that was clear::
 
-    equiv synthesis: exit 0, Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+    equiv: PASS, both steps equivalent
 
 Mutants
 -------
