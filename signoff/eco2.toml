@@ -105,18 +105,15 @@ figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 400
 
-# The change on the routed top of the first change. Spare cells are there for it: its register takes a
-# spare flop in its unit's clock leaf (renamed, so removed and added by name), and its gates may take spare
-# gates. Every name must match a change, so the base cells that the layout removes or moves are added
+# The change on the routed top of the first change. It adds no register at this level, and its gates may
+# take spare gates. Every name must match a change, so the base cells that the layout removes or moves are added
 # here, as the check prints them, once the change's top is built.
 [frozen]
 start = "build/eco1/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the change's own register and gates, on spare cells and in place of the base gates that it replaced"
+reason = "the change's own gates, on spare cells and in place of the base gates that it replaced"
 except = [
     "spare_*",
-    # new registers
-    "u_sequencer.u_config.decode_excluded*",
     # base cells removed (this layout's, from the frozen check's own start and final records)
     "u_sequencer.u_config._0474_", "u_sequencer.u_config._0476_", "u_sequencer.u_config._0478_",
     "u_sequencer.u_config._0498_", "u_sequencer.u_config._0506_", "u_sequencer.u_config._0510_",
