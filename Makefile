@@ -19,18 +19,25 @@ cases:
 	python3 -m model.gen_solver_program
 
 # Formal proofs of the project's own: mutants that no port can see, and the clock gates of the banks. Each proof
-# has a variant that must fail; the gate proof's is a copy of the CORDIC whose busy term drops its last stage.
+# has a variant that must fail. The gate proof has two: a copy of the CORDIC whose busy term drops its last
+# stage (a gate that closes early), and a copy of the order test whose low candidate gates ignore the context
+# (a gate that is too wide where the hold multiplexer was removed).
 .PHONY: proofs
 proofs:
-	rm -rf build/formal/eco1_tree build/formal/early
+	rm -rf build/formal/eco1_tree build/formal/eco2_tree build/formal/early build/formal/wide
 	python3 tests/formal/patched_sources.py eco/eco1.patch build/formal/eco1_tree rtl/aoa_pkg.sv rtl/sequencer_issue.sv \
-	  rtl/angle_update.sv rtl/order_test.sv
+	  rtl/sequencer_context.sv rtl/angle_update.sv rtl/order_test.sv rtl/solver.sv rtl/solver_program.sv
+	python3 tests/formal/patched_sources.py eco/eco1.patch,eco/eco2.patch build/formal/eco2_tree rtl/aoa_pkg.sv \
+	  rtl/sequencer_config.sv rtl/sequencer_context.sv rtl/sequencer_issue.sv
 	sby -f --prefix build/formal/lane_busy tests/formal/lane_busy.sby > build/formal/lane_busy.log 2>&1 \
 	  || { grep DONE build/formal/lane_busy.log; exit 1; }
 	grep DONE build/formal/lane_busy.log
 	mkdir -p build/formal/early
 	sed 's/ | result_valid;/;/' rtl/angle_theta_cordic.sv > build/formal/early/angle_theta_cordic.sv
 	! cmp -s rtl/angle_theta_cordic.sv build/formal/early/angle_theta_cordic.sv
+	mkdir -p build/formal/wide
+	sed "/u_low_gate (/,/gated_clk/ s/ & (amp_out_ctx == 1'(c))//" rtl/order_test.sv > build/formal/wide/order_test.sv
+	! cmp -s rtl/order_test.sv build/formal/wide/order_test.sv
 	sby -f --prefix build/formal/spine_gates tests/formal/spine_gates.sby > build/formal/spine_gates.log 2>&1 \
 	  || { grep DONE build/formal/spine_gates.log; exit 1; }
 	grep DONE build/formal/spine_gates.log

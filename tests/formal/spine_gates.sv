@@ -1,7 +1,31 @@
-// Proof that each clock gate of the spine and of the lane's banks is open on every edge on which a register
-// of its bank changes in the RTL without the gate. The conditions below are the bank's load conditions and the
-// flags that move its pipeline, as the RTL without the gates has them. Each harness drives one unit from free
-// inputs, and the unit's own interface assertions are taken as assumptions.
+// Clock gates of the spine and of the lane's banks against the load conditions of the RTL without the gates,
+// and closed in idle. Each unit's own interface assertions are taken as assumptions.
+
+// Settled once a reset has been seen and LIMIT cycles have passed without an arrival
+module quiet_cycles #(
+  parameter int LIMIT = 63
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic arrival,
+  output logic settled
+);
+  logic [8:0] count = '0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst || arrival) begin
+      count <= '0;
+    end else if (count != 9'(LIMIT)) begin
+      count <= count + 9'd1;
+    end
+  end
+
+  assign settled = reset_seen && count == 9'(LIMIT) && !rst && !arrival;
+endmodule
 
 module angle_gates
 (
@@ -97,28 +121,29 @@ module angle_gates
 `endif
   end
 
-  // banks behind the unit gate
+  // banks behind the unit gate, each open exactly on its old load condition
   for (genvar c = 0; c < 2; c++) begin : g_context
     for (genvar t = 0; t < 3; t++) begin : g_target
       always_comb begin
-        if (rst || (u.convert_valid && u.convert_tag.write && u.convert_tag.ctx == 1'(c)
-                    && u.convert_tag.target == 2'(t)))
-          assert (unit_open && u.g_context[c].g_target[t].u_angle_gate.enable);
+        assert ((unit_open && u.g_context[c].g_target[t].u_angle_gate.enable)
+                == (rst || (u.convert_valid && u.convert_tag.write && u.convert_tag.ctx == 1'(c)
+                            && u.convert_tag.target == 2'(t))));
       end
     end
 
     always_comb begin
-      if (u.convert_valid && !u.convert_tag.step && u.convert_tag.target == 2'd0 && u.convert_tag.ctx == 1'(c))
-        assert (unit_open && u.g_context[c].u_first_gate.enable);
-      if (ctx_start && ctx_start_ctx == 1'(c)) assert (unit_open && u.g_bins[c].u_bins_gate.enable);
+      assert ((unit_open && u.g_context[c].u_first_gate.enable)
+              == (u.convert_valid && !u.convert_tag.step && u.convert_tag.target == 2'd0
+                  && u.convert_tag.ctx == 1'(c)));
+      assert ((unit_open && u.g_bins[c].u_bins_gate.enable) == (ctx_start && ctx_start_ctx == 1'(c)));
     end
   end
 
   always_comb begin
-    if (step_valid) assert (unit_open && u.u_step_arrival_gate.enable);
-    if (step_valid || (u.launch_valid && u.launch_step)) assert (unit_open && u.u_step_move_gate.enable);
-    if (amp_out_valid) assert (unit_open && u.u_amp_arrival_gate.enable);
-    if (amp_out_valid || u.amp_launch_valid) assert (unit_open && u.u_amp_move_gate.enable);
+    assert ((unit_open && u.u_step_arrival_gate.enable) == step_valid);
+    assert ((unit_open && u.u_step_move_gate.enable) == (step_valid || (u.launch_valid && u.launch_step)));
+    assert ((unit_open && u.u_amp_arrival_gate.enable) == amp_out_valid);
+    assert ((unit_open && u.u_amp_move_gate.enable) == (amp_out_valid || u.amp_launch_valid));
   end
 endmodule
 
@@ -186,29 +211,67 @@ module order_gates
 
   order_test u (.*);
 
+  // Every bank is open exactly on its old load condition. The high bits of the candidates hold through a
+  // half-step write, and the low bits of one target take the half step of that target alone.
+  logic [1:0] amplitude_here;
+
   for (genvar c = 0; c < 2; c++) begin : g_context
+    assign amplitude_here[c] = amp_out_valid && !amp_out_flagged && amp_out_ctx == 1'(c);
+
     always_comb begin
-      if (amp_out_valid && !amp_out_flagged && amp_out_ctx == 1'(c)) assert (u.g_candidate[c].u_high_gate.enable);
-      if (u.test_valid && u.accept && u.test_ctx == 1'(c)) assert (u.g_kept[c].u_kept_gate.enable);
-      if (u.sum_valid && u.sum_accept && u.sum_ctx == 1'(c)) assert (u.g_limit[c].u_limit_gate.enable);
-      if (detect_done && detect_done_ctx == 1'(c)) assert (u.g_detection[c].u_detection_gate.enable);
+      assert (u.g_candidate[c].u_high_gate.enable == amplitude_here[c]);
+      assert (u.g_kept[c].u_kept_gate.enable == (u.test_valid && u.accept && u.test_ctx == 1'(c)));
+      assert (u.g_limit[c].u_limit_gate.enable == (u.sum_valid && u.sum_accept && u.sum_ctx == 1'(c)));
+      assert (u.g_detection[c].u_detection_gate.enable == (detect_done && detect_done_ctx == 1'(c)));
     end
 
     for (genvar t = 0; t < 3; t++) begin : g_target
       always_comb begin
-        if (amp_out_valid && !amp_out_flagged && amp_out_ctx == 1'(c))
-          assert (u.g_candidate[c].g_target[t].u_low_gate.enable);
 `ifdef ECO1
-        if (backoff_write && backoff_write_ctx == 1'(c) && backoff_write_target == 2'(t))
-          assert (u.g_candidate[c].g_target[t].u_low_gate.enable);
+        assert (u.g_candidate[c].g_target[t].u_low_gate.enable
+                == (amplitude_here[c]
+                    || (backoff_write && backoff_write_ctx == 1'(c) && backoff_write_target == 2'(t))));
+`else
+        assert (u.g_candidate[c].g_target[t].u_low_gate.enable == amplitude_here[c]);
 `endif
       end
     end
   end
 
-  // each stage of the limit product loads behind a valid entry
+  // Each stage of the limit product loads behind a valid entry. Its registers loaded on every edge before,
+  // so a wider gate would not change what is read.
   always_comb begin
     if (resid_valid || u.test_valid || u.product_valid || u.low_valid) assert (u.u_pipeline_gate.enable);
+  end
+
+  // idle
+  logic arrival;
+  logic settled;
+
+`ifdef ECO1
+  assign arrival = resid_valid || amp_out_valid || detect_done || backoff_write;
+`else
+  assign arrival = resid_valid || amp_out_valid || detect_done;
+`endif
+
+  quiet_cycles #(.LIMIT(4)) u_quiet (.clk(clk), .rst(rst), .arrival(arrival), .settled(settled));
+
+  for (genvar c = 0; c < 2; c++) begin : g_idle
+    always_comb begin
+      if (settled) begin
+        assert (!u.g_candidate[c].u_high_gate.enable);
+        assert (!u.g_candidate[c].g_target[0].u_low_gate.enable);
+        assert (!u.g_candidate[c].g_target[1].u_low_gate.enable);
+        assert (!u.g_candidate[c].g_target[2].u_low_gate.enable);
+        assert (!u.g_kept[c].u_kept_gate.enable);
+        assert (!u.g_limit[c].u_limit_gate.enable);
+        assert (!u.g_detection[c].u_detection_gate.enable);
+      end
+    end
+  end
+
+  always_comb begin
+    if (settled) assert (!u.u_pipeline_gate.enable);
   end
 endmodule
 
@@ -238,9 +301,15 @@ module formatter_gates
   formatter u (.*);
 
   always_comb begin
-    if (res_valid && res_ready) assert (u.u_buffer_gate.enable);
-    if (!u.output_free && u.send_valid && u.send_ready) assert (u.u_skid_gate.enable);
-    if (rst || (u.output_free && (u.skid_valid || u.send_valid))) assert (u.u_output_gate.enable);
+    assert (u.u_buffer_gate.enable == (res_valid && res_ready));
+    assert (u.u_skid_gate.enable == (!u.output_free && u.send_valid && u.send_ready));
+    assert (u.u_output_gate.enable == (rst || (u.output_free && (u.skid_valid || u.send_valid))));
+  end
+
+  // idle: no result offered, and the last beat of the last one has left
+  always_comb begin
+    if (!rst && !res_valid && !u.buffer_full && !u.skid_valid)
+      assert (!u.u_buffer_gate.enable && !u.u_skid_gate.enable && !u.u_output_gate.enable);
   end
 endmodule
 
@@ -307,14 +376,37 @@ module sequencer_gates
   sequencer u (.*);
 
   always_comb begin
-    if (u.apply_write) assert (u.u_write_gate.enable);
-    if (u.start_grant != 2'b00) assert (u.u_start_gate.enable);
-    if (u.report_grant != 2'b00) assert (u.u_report_gate.enable);
-    if (u.u_context0.take) assert (u.u_context0.u_descriptor_gate.enable);
-    if (u.u_context1.take) assert (u.u_context1.u_descriptor_gate.enable);
-    if (u.u_issue.run) assert (u.u_issue.u_command_gate.enable);
-    if (u.u_config.write_valid && u.u_config.is_calibration) assert (u.u_config.u_decode_gate.enable);
-    if (u.u_config.decode_valid) assert (u.u_config.u_cal_gate.enable);
+    assert (u.u_write_gate.enable == u.apply_write);
+    assert (u.u_start_gate.enable == (u.start_grant != 2'b00));
+    assert (u.u_report_gate.enable == (u.report_grant != 2'b00));
+    assert (u.u_context0.u_descriptor_gate.enable == u.u_context0.take);
+    assert (u.u_context1.u_descriptor_gate.enable == u.u_context1.take);
+    assert (u.u_issue.u_command_gate.enable == u.u_issue.run);
+    assert (u.u_config.u_cal_gate.enable == u.u_config.decode_valid);
+`ifdef ECO2
+    // ECO 2's excluded-channel write takes both stages, with the decode stage's valid bit
+    assert (u.u_config.u_decode_gate.enable
+            == (u.u_config.write_valid && (u.u_config.is_calibration || u.u_config.is_excluded)));
+`else
+    assert (u.u_config.u_decode_gate.enable == (u.u_config.write_valid && u.u_config.is_calibration));
+`endif
+  end
+
+  // Idle: both contexts free, no entry in the FIFO and the pass walker stopped for a few cycles. The walker
+  // stops at the end of the phase that it runs, since a phase is a fixed list of passes. Every gate is then
+  // closed, and no command, start, report or write leaves.
+  logic settled;
+
+  quiet_cycles #(.LIMIT(4)) u_quiet (.clk(clk), .rst(rst), .arrival(fifo_valid || u.u_issue.run), .settled(settled));
+
+  always_comb begin
+    if (settled && !u.u_context0.active && !u.u_context1.active) begin
+      assert (!u.u_write_gate.enable && !u.u_start_gate.enable && !u.u_report_gate.enable);
+      assert (!u.u_context0.u_descriptor_gate.enable && !u.u_context1.u_descriptor_gate.enable);
+      assert (!u.u_issue.u_command_gate.enable);
+      assert (!u.u_config.u_decode_gate.enable && !u.u_config.u_cal_gate.enable);
+      assert (!cmd_valid && !tag_valid && !cal_valid && !ctx_start && !order_start && !detect_done);
+    end
   end
 endmodule
 
@@ -338,9 +430,11 @@ module fifo_gates
 
   crossing_gray_fifo #(.WIDTH(81)) u (.*);
 
+  // An entry's gate is open exactly when a write is accepted into it, and never without a write.
   for (genvar e = 0; e < 8; e++) begin : g_entry
     always_comb begin
-      if (u.wr_accept && u.wr_binary[2:0] == 3'(e)) assert (u.g_entry[e].u_entry_gate.enable);
+      assert (u.g_entry[e].u_entry_gate.enable == (u.wr_accept && u.wr_binary[2:0] == 3'(e)));
+      if (!wr_valid) assert (!u.g_entry[e].u_entry_gate.enable);
     end
   end
 endmodule
@@ -381,9 +475,19 @@ module reduction_gates
   assign unit_open = u.u_clock_gate.enable;
 
   always_comb begin
-    if (unit_open && acc_valid[0]) assert (u.u_capture_gate.enable);
-    if (unit_open && u.stage_valid[0]) assert (u.u_partial_gate.enable);
-    if (unit_open && u.stage_valid[1]) assert (u.u_total_gate.enable);
+    assert ((unit_open && u.u_capture_gate.enable) == (unit_open && acc_valid[0]));
+    assert ((unit_open && u.u_partial_gate.enable) == (unit_open && u.stage_valid[0]));
+    assert ((unit_open && u.u_total_gate.enable) == (unit_open && u.stage_valid[1]));
+  end
+
+  // idle: no pass started and no lane sum for a few cycles
+  logic settled;
+
+  quiet_cycles #(.LIMIT(8)) u_quiet (.clk(clk), .rst(rst), .arrival(tag_valid || acc_valid != 6'd0),
+                                     .settled(settled));
+
+  always_comb begin
+    if (settled) assert (!unit_open && !prod_valid);
   end
 endmodule
 
@@ -415,6 +519,13 @@ module solver_gates
   logic resid_valid;
   logic resid_ctx;
   logic [20:0] resid_value;
+`ifdef ECO1
+  logic amp_iteration_valid;
+  logic amp_send_ctx;
+  logic check_valid;
+  logic check_ctx;
+  logic check_rise;
+`endif
 
   assign scan_en = 1'b0;
 
@@ -426,10 +537,11 @@ module solver_gates
 
   for (genvar r = 0; r < 64; r++) begin : g_register
     always_comb begin
-      if (unit_open && u.write_enable && !u.write_address[6] && u.write_address[5:0] == 6'(r))
-        assert (u.g_register[r].u_register_gate.enable);
+      assert ((unit_open && u.g_register[r].u_register_gate.enable)
+              == (unit_open && u.write_enable && !u.write_address[6] && u.write_address[5:0] == 6'(r)));
     end
   end
+
 endmodule
 
 module params_gates
@@ -475,10 +587,10 @@ module params_gates
   for (genvar c = 0; c < 2; c++) begin : g_context
     for (genvar t = 0; t < 3; t++) begin : g_target
       always_comb begin
-        if (prm_valid && prm_ctx == 1'(c) && prm_target == 2'(t))
-          assert (u.g_context[c].g_target[t].u_parameter_gate.enable);
-        if (amp_valid && amp_ctx == 1'(c) && amp_target == 2'(t))
-          assert (u.g_context[c].g_target[t].u_amplitude_gate.enable);
+        assert (u.g_context[c].g_target[t].u_parameter_gate.enable
+                == (prm_valid && prm_ctx == 1'(c) && prm_target == 2'(t)));
+        assert (u.g_context[c].g_target[t].u_amplitude_gate.enable
+                == (amp_valid && amp_ctx == 1'(c) && amp_target == 2'(t)));
       end
     end
   end
@@ -516,7 +628,7 @@ module mac_gates
   lane_mac u (.*);
 
   always_comb begin
-    if (u.valid_p && u.accumulate_p && u.last_p) assert (u.u_sum_gate.enable);
+    assert (u.u_sum_gate.enable == (u.valid_p && u.accumulate_p && u.last_p));
   end
 endmodule
 
@@ -560,7 +672,12 @@ module ingress_gates
   assign unit_open = u.u_clock_gate.enable;
 
   always_comb begin
-    if (unit_open && u.consume && (u.push_write || u.push_descriptor)) assert (u.u_entry_gate.enable);
-    if (unit_open && u.consume && u.state == 2'd1) assert (u.u_write_gate.enable);
+    assert ((unit_open && u.u_entry_gate.enable) == (unit_open && u.consume && (u.push_write || u.push_descriptor)));
+    assert ((unit_open && u.u_write_gate.enable) == (unit_open && u.consume && u.state == 2'd1));
+  end
+
+  // idle: no beat held
+  always_comb begin
+    if (!rst && !u.head_valid) assert (!unit_open && !u.u_entry_gate.enable && !u.u_write_gate.enable);
   end
 endmodule
