@@ -519,3 +519,157 @@ cause or a reason for none.
        the RTL, and the specification lists them (Power and area recovery).
      - ``make proofs`` (spine gates), run r16
      - fixed
+
+
+Review of the recovery plan
+===========================
+
+The plan for the release after 1.0.1 (specification, Power and area recovery)
+was reviewed against the requirements and the plan alone, before its RTL was
+checked. Each case below was then worked through the RTL and the late
+changes' patches. Figures of placed cells, full-load power and timing after the
+clock tree come only from a layout, and rows that rest on one say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 12 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - RR-1
+     - With ECO 1, an order 2 holds the half step of its first update in the
+       low candidate bits, and the second iteration's amplitude solve sends
+       its amplitudes on amp_out_valid, which would open the low gates and
+       turn the half step into amplitude bits before a retry reads it.
+     - high
+     - None needed. The order test takes the solver's amp_out_valid alone,
+       which is set only at the end of an evaluation program
+       (``amp_out_valid <= issue_end & (phase == PHASE_EVAL)``). The iteration
+       amplitudes travel on amp_iteration_valid, which the patch ORs into the
+       angle update's input only. An evaluation overwrites the half steps
+       after the order's last update, and the next order starts with a step.
+       With the iteration strobe wired to the order test in a copy of the
+       patched tree, 8 of the 16 runs fail, the retry run among them.
+     - ECO 1 bench (16 of 16, retry run), ``make proofs`` (order_eco1)
+     - no fault
+   * - RR-2
+     - Synthesis gives 153,826 cells, so 15% fewer placed cells than 201,832
+       (at most 171,557) leaves 17,731 cells of growth, where release 1.0.1
+       grew by 29,528. The plan gave no placed estimate.
+     - high
+     - The plan now gives one: run r15's flow growth gives 171,532, with 25
+       cells to spare. The first layout of this release with that flow placed
+       175,611 cells (13.0% fewer), so the target is missed by 4,054 cells,
+       mostly the lanes' hold and setup repair. The target is recorded as
+       missed until a change and its layout meet it.
+     - a later layout run only
+     - open
+   * - RR-3
+     - The gate proof asserted only that a gate is open when its bank loads. A
+       gate that is too wide where the hold multiplexer went, such as the low
+       candidate gates opening on the other context's amplitudes, passed. It
+       was also run only against release 1.0.1, not the revision with the
+       late changes.
+     - medium
+     - For every bank without a hold path the proof asserts that the gate,
+       with the unit gate in front of it, is open exactly on the bank's load
+       condition of release 1.0.1. A copy of the order test whose low gates
+       ignore the context must fail. The angle update, order test, solver and
+       sequencer are proved again with ECO 1's patch, and the sequencer with
+       both patches. The high candidate gate loads each target from its own
+       amplitudes, as release 1.0.1 did.
+     - ``make proofs`` (spine gates, 18 tasks)
+     - fixed
+   * - RR-4
+     - The angle update's unit gate ORs some 20 terms, and nothing showed that
+       each of them clears between detections. One that stays high would keep
+       the top above 5.32 mW in idle.
+     - medium
+     - The specification lists each term as a pulse or as a flag with what
+       clears it. The proof shows that every gate of the order test, the
+       sequencer and the reduction closes a few cycles after the unit's last
+       arrival, and the formatter's, the ingress's and the FIFO's once they
+       hold nothing. The angle update's drain (128 cycles after its last
+       arrival, nine angles through the CORDIC) was not decided by the prover
+       in 45 minutes, so it rests on the RTL.
+     - ``make proofs`` (spine gates), the idle window of a later layout's
+       power run
+     - open for the angle update
+   * - RR-5
+     - With channel 186 or 191 excluded, local channel 31 becomes a bubble. A
+       sums gate decoded from channel 31's command would never load, and the
+       lane would send the previous pass's sum.
+     - medium
+     - None needed. The sums gate's enable is the MAC's last-accumulate
+       strobe, and ECO 2 marks channel 30 as the last channel at the MAC's
+       input, so the gate loads on channel 30 and the sum holds until the
+       delayed valid.
+     - ECO 2 benches (16 of 16 and 15 of 15), whose calibration run excludes
+       channels 186 and 191
+     - no fault
+   * - RR-6
+     - ECO 2 writes its field into ``cal_data``, now held inverted, and bubbles
+       a command from a pipeline stage that may be held inverted. A write of
+       0x04D could reach the lanes as a set enable with a complemented index.
+     - medium
+     - None needed. The patch writes ``cal_data_n[8:0]`` with the complement
+       of its field and reads the command from the stage's true value
+       (``channel[16]``). Both patches apply with no offset on the new RTL.
+       The cell counts of both changes were taken on release 1.0.1, and the
+       change's own layout counts them again against 400.
+     - ECO 1 and ECO 2 benches, the changes' own layout and equivalence runs
+     - no fault
+   * - RR-7
+     - A spare flip-flop hangs on the clock net that most of its unit's
+       flip-flops use, which is now a gated net. ECO 2's valid flip-flop in
+       the configuration's decode stage needs the ungated clock, but the
+       configuration's spares hang on a calibration stage gate (77 flip-flops
+       each, against 42 on core_clk), where the flip-flop either misses the
+       write or stays set.
+     - medium
+     - ECO 2 now carries the write on the decode stage's own valid bit and
+       marks it with lane code 7, so it adds no flip-flop at the top. Every
+       other new flip-flop of both changes needs the net that its unit's
+       spares take (the lane's gated clock, the solver's and the angle
+       update's unit clocks), counted on the synthesized netlists.
+     - ECO 2 benches, ``make proofs`` (sequencer_eco2), the changes' own
+       layout runs
+     - fixed
+   * - RR-8
+     - The target of 10% less full-load cell power (12.64 mW of 126.4 mW) was
+       not shown. The top's touched units draw 10.61 mW in all, and the
+       lanes must give the rest.
+     - medium
+     - The plan now estimates 6.6 mW from the lanes and 6.5 to 7.3 mW from
+       the top, 13.1 to 13.9 mW in all, a margin of 0.5 to 1.3 mW that only a
+       measurement can confirm.
+     - a later layout's power run only
+     - open
+   * - RR-9
+     - The timing targets (+15 ps of setup at SS, +5 ps of hold at FF) were
+       not shown. The gate enables lose a subtree's latency once the tree is
+       built, and the lane met the synthesis estimate by 1 ps.
+     - medium
+     - The plan names the longest enables and the register stage that any of
+       them can take. The first layout of this release met both targets at
+       both levels, the top's hold by 0.1 ps.
+     - a later layout run and sign-off only
+     - open
+   * - RR-10
+     - The plan's figures disagreed: 626 − 288 = 338 control flip-flops against
+       the 332 of the estimate, the gates on the root clocks, the chains and
+       the Sizes table of release 1.0.1, a lane area of 6,420 µm² against the
+       floorplan's 3,400 µm², and no bank for the per-order residuals.
+     - low
+     - The 6 flip-flops between 338 and 332 are the reset synchronizers, and
+       the plan now tabulates the root-clock flip-flops by unit. The top has
+       38 gates on the root clocks (29 on core_clk, 9 on in_clk). The chains
+       are those of this release (1,569 a lane chain, 1,678 and 1,679 at the
+       top). The lane's area includes its six macros and counts flip-flops
+       before the scan swap. The residuals stay on core_clk.
+     - synthesized netlists, run r16
+     - fixed

@@ -672,7 +672,9 @@ We split the design because of its size. Synthesis at six lanes gives 172,220
 cells, 35,084 in the top and 22,856 in each lane, which is above the roughly
 110,000 cells that one sign-off run fits. The equivalence check of the flat
 netlist also did not finish in its time budget. Each level is now well below
-that cell count and is proved on its own. LANES stays at 6.
+that cell count and is proved on its own. LANES stays at 6. The release after
+1.0.1 synthesizes to 26,218 cells in the top and 21,268 in each lane (Power and
+area recovery).
 
 One hardened lane serves all six places, so nothing in it may depend on its
 place. The lane takes its index as an input (lane_index[2:0], tied to 0 to 5 at
@@ -958,17 +960,18 @@ Test and clock gating
 =====================
 
 All functional flip-flops and the spare flip-flops are scanned. Each lane has two
-chains of 1,649 flip-flops (six spares in each), and the top has 16 chains. No
-chain mixes clocks. These are the chains of release 1.0.1. The lane of the next
-release has 160 fewer flip-flops, so each of its chains holds 1,569, and the
-spine's share of chains 1 to 12 is set again from that length.
+chains of 1,569 flip-flops (six spares in each), and the top has 16 chains. No
+chain mixes clocks. The lane of release 1.0.1 had 160 more flip-flops and
+chains of 1,649, followed by 93 spine flip-flops in chains 1 to 12 (1,742 a
+chain). The spine keeps its 7,629 flip-flops and 42 spares, 6,345 of them on
+core_clk.
 
 =========  ========  ==============================================  ==============
 chains     clock     flip-flops                                      per chain
 =========  ========  ==============================================  ==============
 0          in_clk    all in_clk flip-flops                           1,326
-1 to 12    core_clk  one lane chain of 1,649, then 93 in the spine   1,742
-13 to 15   core_clk  spine flip-flops alone                          1,742 to 1,745
+1 to 12    core_clk  one lane chain of 1,569, then 109 in the spine  1,678
+13 to 15   core_clk  spine flip-flops alone                          1,679
 =========  ========  ==============================================  ==============
 
 Chain 2l + 1 + k enters lane l's chain k straight from its scan_in pin, and
@@ -983,7 +986,8 @@ enable, so scan shift opens every gate. Each lane, the solver, the reduction,
 the angle update and the ingress datapath have a unit gate. Every register bank
 that holds its value between loads has a gate of its own, whose enable is the
 bank's load condition (see Power and area recovery), which makes 14 gates in a
-lane and 121 at the top. Synthesis infers no gates of its own.
+lane and 121 at the top, 38 of them on a root clock. Synthesis infers no gates
+of its own.
 Standard-cell power with clocks running and no detections must be 15% of full
 load or less, so the clock trunk above the gates is kept short. Measured on the
 workload's idle and load windows with the gates of release 1.0.1, the whole
@@ -1085,11 +1089,16 @@ ECO 1   top    order test                          about 140  0
 ECO 1   top    angle update                        43         6
 ECO 1   top    sequencer                           17         0
 ECO 2   lane   lane control and MAC operand gates  37 a lane  6 a lane
-ECO 2   top    sequencer's register decode         38         1
+ECO 2   top    sequencer's register decode         about 40   0
 ======  =====  ==================================  =========  ==========
 
-ECO 1 is about 310 cells and ECO 2 is 6 · 37 + 38 = 260 cells, each inside the
-bound of 400. A whole new synthesis of either patch changes thousands of cells,
+ECO 1 is about 310 cells and ECO 2 is 6 · 37 + 40 = about 260 cells, each inside
+the bound of 400. These counts were taken on release 1.0.1. On the gated RTL the
+order test's half-step writes select between two sources where they selected
+between three (the hold path went), and ECO 2's decode stage trades its
+flip-flop for a compare of the lane code, so neither should grow. The change's
+own layout counts its cells against the bound (sign-off's goal of cells added
+or moved). A whole new synthesis of either patch changes thousands of cells,
 because synthesis maps the flat level anew, so a change must go in as an edit of
 the routed database that keeps every cell that still serves. ECO 1 keeps its half
 steps in the order test's candidate words, which are free while a context
@@ -1113,7 +1122,7 @@ lane, multiply-accumulate unit   6        ECO 2's six flip-flops and compares
 top, solver                      8        ECO 1's eleven flip-flops
 top, angle update                4        ECO 1's six flip-flops
 top, order test                  6        ECO 1's gates
-top, sequencer's configuration   3        both changes' decode, ECO 2's flip-flop
+top, sequencer's configuration   3        both changes' decode
 ===============================  =======  =================================
 
 The spare flip-flops hang on the clock that most of their unit's flip-flops use
@@ -1281,6 +1290,12 @@ unattributed logic         1.03         1.70
 solver, reduction          about 0      (gated)           3,284
 =========================  ===========  ================  ==============
 
+The release has these targets: the top's own idle cell power at most half of
+10.64 mW (5.32 mW), the block's idle share at most 5% of full load, at least
+15% fewer placed cells than release 1.0.1 (201,832, so at most 171,557), at
+least 10% less full-load cell power than its 126.4 mW (at most 113.8 mW), and
+timing margins of at least +15 ps of setup at SS and +5 ps of hold at FF.
+
 The angle update's logic burns its share because the theta CORDIC's ring turns
 over on every edge whether it holds angles or not. The second report is the
 synthesized netlist. About 37,500 of the block's 172,000 cells are inverters,
@@ -1344,8 +1359,26 @@ lane             sums (1)                the accumulate of a pass's last channel
 ===============  ======================  ==========================================================  =========
 
 The control flip-flops of the order test, the formatter, the sequencer and the
-crossing stay on the ungated clock (626 flip-flops of the top's 7,629, of which
-288 are the ingress's own, which keeps its gate).
+crossing stay on the ungated clocks. The order test's per-order residuals
+(``residual[c][k]``, 126 of its 143 such flip-flops) are among them, because
+they reset and clear at ctx_start as well as load on a test. In the synthesized
+top, 626 of the 7,629 flip-flops sit on a root clock:
+
+===================  ========  ======  ===============================================
+unit                 core_clk  in_clk  flip-flops
+===================  ========  ======  ===============================================
+order test           143               residuals, order and kept fields, valid bits
+sequencer            130               contexts, pass walker, settings, valid bits
+crossing             22        28      pointers and their synchronizers
+formatter            9                 output valid, skid and buffer control
+ingress                        288     control ahead of its datapath gate
+reset synchronizers  3         3
+total                307       319
+===================  ========  ======  ===============================================
+
+The top has 121 gates, 38 of them on a root clock (29 on core_clk and 9 on
+in_clk: the ingress datapath and the eight FIFO entries) and 83 behind a unit
+gate.
 
 Registers that are loaded on every edge and read only with a valid bit (the
 angle update's launch, conversion and CORDIC stages, the order test's product
@@ -1354,6 +1387,39 @@ Their value differs from release 1.0.1 only while no valid entry holds them,
 where nothing reads them. The CORDIC's ring stops with its gate. The order
 test's copy of ORDER_RATIO is loaded in the cycle that a residual enters, and
 ORDER_RATIO only changes while no detection is in flight.
+
+Every term of the angle update's unit gate is either a one-cycle pulse or a
+flag that the unit's own work clears, so the gate closes once no arrival has
+come for a while:
+
+=====================================  ======  ==============================================
+term                                   kind    cleared by
+=====================================  ======  ==============================================
+rst, ctx_start, order_start,           pulse   (inputs, one cycle each)
+step_valid, amp_out_valid
+step_pending                           flag    the job that takes the step
+load_pending (per context)             flag    the job that takes the load
+job_active                             flag    the launch of the job's last target
+launch_valid, convert_valid,           pulse   (one cycle per launched target)
+cordic_start
+CORDIC slot valid, result_valid        flag    the sixth lap of the slot's angle
+prm_valid, params_ready, step_done     pulse   (one cycle after a result)
+amp_pending                            flag    the launch of the held amplitudes
+amp_launch_valid                       flag    the launch of the order's last target
+amp_valid, eval_done                   pulse   (one cycle after a launch)
+check_valid (ECO 1)                    pulse   (input)
+check_pending (ECO 1)                  flag    the job that applies the checked step
+=====================================  ======  ==============================================
+
+Every flag is cleared by the unit's own progress, which needs no further
+input: a job waits only for a CORDIC slot, and every slot empties after its
+sixth lap. With ECO 1 a step also waits for its check, which the solver sends
+after the step in every iteration phase. The longest drain is a step and both
+contexts' start angles queued together, nine angles through the three CORDIC
+slots, which a bound of 48 cycles does not cover. A proof that the unit gate is
+closed 128 cycles after the last arrival did not finish in 45 minutes, so the
+drain rests on the RTL and the bench's idle window, and it is not part of
+``make proofs``.
 
 The cases that a gate must survive:
 
@@ -1378,20 +1444,64 @@ The cases that a gate must survive:
   check_held_rise, retry_allowed and the retry bits of the job and launch
   stages) sit on the unit's gated clock, and the patch adds check_valid and
   check_pending to the unit gate's enable. The iteration amplitudes reach the
-  angle update through amp_out_valid, so the amplitude gates cover them. In the
-  order test the patch adds the half-step write of target t to the enable of
-  that target's low candidate gate, and the low bits take the half step unless
-  amplitudes arrive in the same cycle. The high bits keep their gate, so they
-  hold through a half-step write. The solver's own registers 62 and 63 are
+  angle update on the OR of the solver's amp_out_valid and its new
+  amp_iteration_valid, so the amplitude gates cover them. The order test keeps
+  the solver's amp_out_valid alone, which is set only at the end of an
+  evaluation program, so an iteration's amplitudes never open its candidate
+  gates, and the half steps that the low bits hold while the context iterates
+  stay until the next update reads them. The evaluation of an order overwrites
+  them only after its last update, and the first update of the next order is
+  always a step, so no retry reads them after that. The patch adds the
+  half-step write of target t to the enable of that target's low candidate
+  gate, and the low bits take the half step unless amplitudes arrive in the
+  same cycle. The high bits keep their gate, so they hold through a half-step
+  write. The solver's own registers 62 and 63 are
   written through the register file's write port and have their own gates.
   The walker's check tag is formed in the command stage, whose gate is the run
   bit.
-* ECO 2 (excluded channel). The patch adds the write of 0x2003 to the enables
-  of the decode stage and lane stage gates. The lane field and the low data bits
-  take the excluded channel as the patch has them. The stages' other bits then
-  take the values of the decode, which no lane reads, because lane code 7
-  matches no lane's table. In the lane the patch adds its terms to the lane gate
-  as before, and the excluded-channel register sits on the lane's gated clock.
+* ECO 2 (excluded channel). The patch sets the decode stage's valid bit for a
+  write of 0x2003 too and adds that write to the decode stage gate's enable, so
+  the lane stage gate (decode_valid) opens for it as for a table write. The
+  decode stage marks the write with lane code 7, which no table write has, and
+  the lane stage then puts {enable, lane, local channel} into the low bits of
+  ``cal_data_n``, inverted like the rest of that register. The stages' other
+  bits take the values of the decode, which no lane reads, because lane code 7
+  matches no lane's table. The patch adds no flip-flop at the top. In the lane
+  the patch adds its terms to the lane gate as before, the excluded-channel
+  register sits on the lane's gated clock, and the command that it turns into a
+  bubble is read from the true value of the stage (``channel[16]``), whichever
+  polarity the stage holds. When local channel 31 is excluded (channel 186 in
+  lane 0, 191 in lane 5), the patch marks channel 30 as the pass's last channel
+  at the MAC's input, so the sums gate, whose enable is the MAC's own
+  last-accumulate strobe, loads on channel 30, and the sum holds until the
+  delayed valid a cycle later.
+
+Each new flip-flop of a late change takes a spare flip-flop, which the layout
+hangs on the clock net that most of its unit's flip-flops use. With the gates,
+that net is a gated one, so each change's flip-flops must sit on exactly that
+net to behave as in the RTL. Counted on the synthesized top and lane:
+
+======================  ==============================  ================================  =========================
+unit of the spares      net most flip-flops use         new flip-flops                    clock they need
+======================  ==============================  ================================  =========================
+lane, MAC               lane's gated clock (573 of      ECO 2's nine (excluded channel,   lane's gated clock
+                        653)                            write mark, last-channel flag,
+                                                        delayed valid)
+top, solver             solver's unit clock (921 of     ECO 1's eleven                    solver's unit clock
+                        2,265)
+top, angle update       unit clock (545 of 914)         ECO 1's six                       unit clock
+top, order test         limit product stages (200)      none                              (spare gates only)
+top, configuration      decode or lane stage gate (77   none                              (spare gates only)
+                        each)
+======================  ==============================  ================================  =========================
+
+Each of these gates also opens on the edges that the change's own flip-flops
+change on, because the patches add their terms to the gates' enables (the
+lane gate, the solver's outputs_pulsing and the angle update's unit gate). A
+first form of ECO 2 added a valid flip-flop to the configuration's decode
+stage on the ungated clock. Its spare would have hung on a stage gate and
+missed the edge after an excluded write, so the write now travels on the
+decode stage's own valid bit instead.
 
 Register polarity
 -----------------
@@ -1464,10 +1574,17 @@ inverters right behind a flip-flop    2,416 / 1,507    5,194 / 1,620
 buffers                               3 / 3            16 / 16
 clock gates                           1 / 14           3 / 121
 flip-flops on an ungated clock        0 / 0            3,986 / 626
-area without macros and lanes (µm²)   6,420 / 6,253    4,987 / 4,244
+area of cells and macros (µm²)        6,420 / 6,253    4,987 / 4,244
 synthesis estimate of the clock       met by 1 ps /    missed by 38 ps /
                                       met by 1 ps      missed by 31 ps
 ====================================  ===============  ===============
+
+The area row is synthesis's own, with every flip-flop at its size before the
+scan swap. The lane's figure holds its six macros (3,256 µm² in their timing
+models), so its cells alone take about 3,163 and 2,996 µm². The top holds no
+macro and counts the lanes as nothing. The floorplan's 3,400 µm² a lane and
+5,549 µm² at the top (Floorplan) count every flip-flop at the scan flip-flop's
+size instead.
 
 The block goes from 172,304 to 153,826 cells at synthesis (10.7% fewer), and
 its inverters from 37,518 to 29,088. The lane loses 160 flip-flops, the
@@ -1482,14 +1599,72 @@ timing from the same estimate.
 
 Idle power is an estimate until a layout and sign-off's power run measure it.
 The flip-flops of the five ungated units drew 1.53 µW each in the idle window
-(5.64 mW over 3,692 flip-flops). Of them 332 stay on the ungated clock (0.51 mW),
-with 38 clock gates on the root clocks. The ingress stays at 0.35 mW. The clock
+(5.64 mW over 3,692 flip-flops). Of them 332 stay on a root clock (0.51 mW):
+the 626 of the table above less the ingress's 288, which had its gate before,
+and the 6 of the reset synchronizers, which were never in those units. The 38
+clock gates on the root clocks load the root instead of them. The ingress stays at 0.35 mW. The clock
 tree drives about 670 sinks at idle instead of 4,000, which we take as at most
 1.0 mW of its 2.56 mW. The CORDIC's logic stops with its clock. Leaving the
 unattributed 1.03 mW as it is, the top's cells come to about 3.0 mW idle
 against 5.32 mW (half of 10.64 mW), and the block to about 3.1% of full load
-against 5% (six lanes at 0.155 mW). Full load falls as well, since the banks now
-clock only when they load.
+against 5% (six lanes at 0.155 mW).
+
+Full load falls as well, since the banks now clock only when they load. We
+estimate it from the same 1.53 µW a clocked flip-flop. Each lane drops 160
+flip-flops and clocks its 480 parameter flip-flops once a phase and its 80 sum
+flip-flops once a pass, which is about 720 flip-flops or 1.1 mW a lane and
+6.6 mW for six. At the top the gated banks of the five units hold 3,360
+flip-flops, which at full load load for well under a fifth of the cycles
+(about 4.1 mW), the CORDIC's logic stops between jobs (about 0.7 mW of its
+0.94 mW), and the solver's register file now clocks a register only when it is
+written (0.7 to 1.5 mW, as the solver's unit gate is open for a quarter to a
+half of the workload). With about 1 mW less in the clock tree the top gives
+6.5 to 7.3 mW. The block then saves 13.1 to 13.9 mW, against the 12.64 mW that
+the target needs, which is a margin of 0.5 to 1.3 mW and too thin to rest on an
+estimate.
+Only the layout's power run on the workload settles it.
+
+Placed cells and timing can only be estimated from synthesis. Run r15's flow
+changes (on the flow's own branch) cut the growth from synthesis to placement
+on release 1.0.1's RTL to 2,267 cells a lane and 4,104 at the top. The same
+growth on this release's synthesis gives 6 · (21,268 + 2,267) + 26,218 + 4,104
+= 171,532 placed cells against at most 171,557, a margin of 25 cells. A first
+full layout of both levels of this release with those flow changes (the flow's
+own figures, not sign-off's) grew more than that:
+
+==========================  =================  =================
+figure                      lane               top
+==========================  =================  =================
+synthesized cells           21,262             26,314
+placed cells                24,066             31,215
+hold buffers                1,221
+setup repair buffers        1,138
+clock leaf buffers          140
+setup at SS                 +19.8 ps           +20.5 ps
+hold at FF                  +9.5 ps            +5.1 ps
+global route overflow       4 tracks           2 tracks
+==========================  =================  =================
+
+The block came to 175,611 placed cells, 13.0% below 201,832, so the target of
+15% (171,557) is missed by 4,054 cells, most of them in the lanes' hold and
+setup repair. This release does not close that gap. The remaining candidates
+are the inverters still right behind a flip-flop (1,507 a lane and 1,620 at
+the top) and the lanes' hold buffers, which need a layout to judge. The target
+stays missed until a change and its layout show otherwise.
+
+The timing margins were met on that layout, by 4.8 ps of setup and 4.5 ps of
+hold in the lane and 5.5 ps and 0.1 ps at the top, against +15 ps and +5 ps.
+Synthesis cannot show them, because its estimate has no clock tree. The gate
+enables are the paths that the tree changes most, since a gate's enable must
+arrive before the clock at a gate that sits a subtree's latency closer to the
+root than the flip-flops it feeds. The longest are the angle update's unit
+enable (an OR of 20 terms, all from the unit's own flip-flops or the solver's
+and sequencer's output registers), the candidate enables from the solver's
+amp_out_valid, and the lanes' parameter and amplitude enables, which come
+from the lane's pins within the lane's input budget of 508 ps. Any of them
+that misses can take one more register stage, since the iteration loop has 12
+cycles to spare (84 of 96). The top's hold margin of 0.1 ps is the one that
+sign-off's own timing must confirm.
 
 Verification
 ------------
@@ -1498,13 +1673,32 @@ The locked testbench passes on this RTL at both levels, with its lane gating
 checks, and on the revision with both late changes at the top, the changed
 lane and the ECO 1 top. ``make proofs`` checks every new gate
 (``tests/formal/spine_gates.sby``). A harness per unit drives the unit from
-free inputs, takes the unit's own interface assertions as assumptions, and
-asserts that each gate is open on every edge on which, in the RTL of release
-1.0.1, a register of its bank would change: for a hold bank, on its load
-condition, and for the angle update's unit gate, on every arrival and whenever
-one of its flags is set. ECO 1's angle update and order test are proved from a
-copy with the patch applied. A copy of the CORDIC whose busy term drops
-result_valid, a gate that closes a cycle early, must fail. The four-state reset
+free inputs and takes the unit's own interface assertions as assumptions. For
+every bank whose hold multiplexer went, it asserts that the gate, with the unit
+gate in front of it, is open exactly on the bank's load condition in the RTL
+of release 1.0.1, so a gate that opens too late and one that opens too wide
+both fail. The angle update's unit gate and the stages that loaded on every
+edge before must be open on every arrival and whenever one of their flags is
+set, and may open more. The angle update, the order test, the solver and the
+sequencer are proved again from copies with ECO 1's patch applied, and the
+sequencer from a copy with both patches, where the load conditions are those
+of release 1.0.1 with the same patches. Two copies must fail: a CORDIC whose
+busy term drops result_valid (a gate that closes a cycle early) and an order
+test whose low candidate gates ignore the context (a gate that is too wide
+where the hold multiplexer was removed, so a context's low bits take the other
+context's amplitudes).
+
+The same harnesses show that the gates close in idle. Once the unit's inputs
+have been quiet for a few cycles after a reset, every gate of the order test
+(after 4 cycles), the sequencer (4 cycles, with both contexts free and the pass
+walker stopped) and the reduction (8 cycles) is closed. The angle update's unit
+gate is the exception, as its drain was not proved (see above). The formatter's gates are closed while no result
+is offered and its buffer and skid are empty, the ingress's while it holds no
+beat, and each FIFO entry's while nothing is written. The solver's register
+gates sit behind its unit gate, which is release 1.0.1's and drew about 0 in
+the idle window. At the top the chain runs from the sequencer: with both
+contexts free, no FIFO entry and the walker stopped, no command, start, report
+or write leaves, so after each unit's drain no unit downstream has an arrival. The four-state reset
 run passes on this RTL, and the equivalence checker proves each level's
 synthesized netlist equal to the RTL. Sign-off's mutant draws pass their bars
 at both levels. Its prover cannot model arrays whose elements are written under
