@@ -582,7 +582,7 @@ clock tree come only from a layout, and rows that rest on one say so.
        sequencer are proved again with ECO 1's patch, and the sequencer with
        both patches. The high candidate gate loads each target from its own
        amplitudes, as release 1.0.1 did.
-     - ``make proofs`` (spine gates, 18 tasks)
+     - ``make proofs`` (spine gates, 17 tasks)
      - fixed
    * - RR-4
      - The angle update's unit gate ORs some 20 terms, and nothing showed that

@@ -1581,8 +1581,8 @@ synthesis estimate of the clock       met by 1 ps /    missed by 38 ps /
 
 The area row is synthesis's own, with every flip-flop at its size before the
 scan swap. The lane's figure holds its six macros (3,256 µm² in their timing
-models), so its cells alone take about 3,163 and 2,996 µm². The top holds no
-macro and counts the lanes as nothing. The floorplan's 3,400 µm² a lane and
+models), so its cells alone take about 3,163 and 2,996 µm². The top's figure
+leaves out the six lanes, whose views synthesis counts at their own area. The floorplan's 3,400 µm² a lane and
 5,549 µm² at the top (Floorplan) count every flip-flop at the scan flip-flop's
 size instead.
 

@@ -174,3 +174,59 @@ No layout was built, so idle and full-load power are estimates (about 3.0 mW of
 the top's cells idle against 10.64 mW, specification, Power and area recovery),
 and timing, scan chains and the late changes' cell counts on a routed database
 wait for the next layout.
+
+After the review
+----------------
+
+The review of the plan (design review, Review of the recovery plan) led to one
+change of the late changes' patches and a stronger gate proof. The base RTL is
+unchanged, and both levels' synthesis gives the same netlists byte for byte.
+
+ECO 2's configuration stage had a valid flip-flop of its own on the ungated
+clock. The layout hangs a spare flip-flop on the clock net that most of its
+unit's flip-flops use, which in the configuration is a calibration stage gate
+(77 flip-flops on each stage gate, 42 on core_clk), where that flip-flop would
+miss the write or stay set. The excluded-channel write now travels on the
+decode stage's own valid bit, marked by lane code 7, so the change adds no
+flip-flop at the top. Counted the same way, every other new flip-flop of both
+changes needs the net that its unit's spares take.
+
+The gate proof now holds every bank without a hold path to exactly its load
+condition of release 1.0.1, proves the solver and sequencer again with the
+patches, and shows the gates closed in idle. A copy of the order test whose
+low candidate gates ignore the context fails, as it must::
+
+    SBY [build/formal/spine_gates_order_wide] DONE (FAIL, rc=0)
+    Assert failed in order_gates: spine_gates.sv:235.9-235.86
+
+For the review's first finding, the iteration amplitudes were wired into the
+order test's amp_out_valid in a scratch copy of the ECO 1 tree. The ECO 1
+bench then failed 8 of its 16 runs, the retry run among them, and passes 16 of
+16 as the patch has it.
+
+=====================================================  ==========================
+check                                                  result
+=====================================================  ==========================
+bench, top and lane (``--only lock,design,bench``)     15 of 15 each, 6,718
+                                                       cycles per detection
+bench, ``eco1``, ``eco2``, ``eco2_lane`` (patched      16 of 16, 16 of 16 and
+trees, ``--only design,bench``)                        15 of 15, 7,866 cycles
+ECO 1 bench with the iteration strobe at the order     8 of 16 pass (fails, as
+test (scratch copy)                                    it must)
+``make proofs``                                        lane busy 3 tasks, gate
+                                                       proof 17 tasks, both
+                                                       failing variants fail
+``make four-state``                                    both runs pass
+synthesis, lane and top                                21,268 and 26,218 cells,
+                                                       netlists unchanged
+``patch -p1``, ECO 1 then ECO 2, on a clean export     no offset or fuzz
+=====================================================  ==========================
+
+Not run or not decided: the lock check reads N/A at both levels because this
+checkout has no lock folder beside it. A proof that the angle update's unit
+gate closes 128 cycles after its last arrival did not finish in 45 minutes
+(a bound of 48 cycles fails on a step and both contexts' loads queued
+together). No layout, power or timing run was made here, so the placed cells,
+full-load power and timing margins rest on the estimates and the first layout's
+figures in the specification. The late changes' cell counts and their
+netlists' equivalence wait for their own layout.
