@@ -1395,8 +1395,9 @@ come for a while:
 =====================================  ======  ==============================================
 term                                   kind    cleared by
 =====================================  ======  ==============================================
-rst, ctx_start, order_start,           pulse   (inputs, one cycle each)
-step_valid, amp_out_valid
+rst                                    input   (low outside a reset)
+ctx_start, order_start, step_valid,    pulse   (inputs, one cycle each)
+amp_out_valid
 step_pending                           flag    the job that takes the step
 load_pending (per context)             flag    the job that takes the load
 job_active                             flag    the launch of the job's last target
@@ -1418,8 +1419,8 @@ after the step in every iteration phase. The longest drain is a step and both
 contexts' start angles queued together, nine angles through the three CORDIC
 slots, which a bound of 48 cycles does not cover. A proof that the unit gate is
 closed 128 cycles after the last arrival did not finish in 45 minutes, so the
-drain rests on the RTL and the bench's idle window, and it is not part of
-``make proofs``.
+drain rests on the RTL until a layout's idle power run measures it, and it is
+not part of ``make proofs``.
 
 The cases that a gate must survive:
 
@@ -1574,7 +1575,7 @@ inverters right behind a flip-flop    2,416 / 1,507    5,194 / 1,620
 buffers                               3 / 3            16 / 16
 clock gates                           1 / 14           3 / 121
 flip-flops on an ungated clock        0 / 0            3,986 / 626
-area of cells and macros (µm²)        6,420 / 6,253    4,987 / 4,244
+area from synthesis (µm²)             6,420 / 6,253    4,987 / 4,244
 synthesis estimate of the clock       met by 1 ps /    missed by 38 ps /
                                       met by 1 ps      missed by 31 ps
 ====================================  ===============  ===============
@@ -1582,9 +1583,9 @@ synthesis estimate of the clock       met by 1 ps /    missed by 38 ps /
 The area row is synthesis's own, with every flip-flop at its size before the
 scan swap. The lane's figure holds its six macros (3,256 µm² in their timing
 models), so its cells alone take about 3,163 and 2,996 µm². The top's figure
-leaves out the six lanes, whose views synthesis counts at their own area. The floorplan's 3,400 µm² a lane and
-5,549 µm² at the top (Floorplan) count every flip-flop at the scan flip-flop's
-size instead.
+leaves out the six lanes, whose views synthesis counts at their own area. The
+floorplan's 3,400 µm² a lane and 5,549 µm² at the top (Floorplan) count every
+flip-flop at the scan flip-flop's size instead.
 
 The block goes from 172,304 to 153,826 cells at synthesis (10.7% fewer), and
 its inverters from 37,518 to 29,088. The lane loses 160 flip-flops, the
@@ -1599,15 +1600,15 @@ timing from the same estimate.
 
 Idle power is an estimate until a layout and sign-off's power run measure it.
 The flip-flops of the five ungated units drew 1.53 µW each in the idle window
-(5.64 mW over 3,692 flip-flops). Of them 332 stay on a root clock (0.51 mW):
-the 626 of the table above less the ingress's 288, which had its gate before,
-and the 6 of the reset synchronizers, which were never in those units. The 38
-clock gates on the root clocks load the root instead of them. The ingress stays at 0.35 mW. The clock
-tree drives about 670 sinks at idle instead of 4,000, which we take as at most
-1.0 mW of its 2.56 mW. The CORDIC's logic stops with its clock. Leaving the
-unattributed 1.03 mW as it is, the top's cells come to about 3.0 mW idle
-against 5.32 mW (half of 10.64 mW), and the block to about 3.1% of full load
-against 5% (six lanes at 0.155 mW).
+(5.64 mW over 3,692 flip-flops). Of them 332 stay on a root clock (0.51 mW): the
+626 of the table above less the ingress's 288, which had its gate before, and
+the 6 of the reset synchronizers, which were never in those units. The 38 clock
+gates on the root clocks load the root instead of them. The ingress stays at
+0.35 mW. The clock tree drives about 670 sinks at idle instead of 4,000, which
+we take as at most 1.0 mW of its 2.56 mW. The CORDIC's logic stops with its
+clock. Leaving the unattributed 1.03 mW as it is, the top's cells come to about
+3.0 mW idle against 5.32 mW (half of 10.64 mW), and the block to about 3.1% of
+full load against 5% (six lanes at 0.155 mW).
 
 Full load falls as well, since the banks now clock only when they load. We
 estimate it from the same 1.53 µW a clocked flip-flop. Each lane drops 160
