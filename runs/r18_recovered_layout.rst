@@ -59,6 +59,46 @@ top's hold margin of +5.5 ps is close to the +5 ps that the release asks for.
 A CI run on a clean clone of commit 34d2460 with an empty home passed in 23
 minutes and built both levels to the same figures.
 
-Not run: sign-off of either level on these layouts (the lane's was started
-after this record), the late changes on the new base, flat timing, the scan
-shift run, power and drop.
+Sign-off
+--------
+
+``signoff run signoff/lane.toml`` on the lane of the last column ended SIGNOFF
+FAIL, with 25 checks passed and two failed::
+
+    rtl     read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+    record  power_mw 50.756, recorded as 52.283 (within 1.05)
+
+Sign-off reads the RTL into gates for its rtl check, and the lane's parameter
+banks are now arrays whose entries are written under clock gates of their own,
+which that reading leaves as a memory it cannot map. Splitting each bank into
+one variable a gate is the next change to the RTL. The record check compares
+with release 1.0.2's figures, which this layout is meant to change (synthesized
+cells 21,262 against 22,881, power 50.8 mW against 52.3 mW at TT). Every other
+check passed, the bench, coverage, mutants (survivors 23, 104 and 105, listed in
+run r17), equivalence, DRC, LVS and drop among them, with +28.7 ps of setup at
+SS and +7.2 ps of hold at FF.
+
+``signoff run signoff/aoa_estimator.toml`` on the top ended SIGNOFF FAIL, with
+25 checks passed::
+
+    equiv   6 of 7641 registers' next states are undecided: spare_u_order_test_0_1,
+            spare_u_order_test_3_1, spare_u_order_test_5_1, spare_u_sequencer.u_config_0_1, ...
+    rtl     read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+    slack   hold/func/FF -0.001024 ns (at least 0), s_axis_tdata[20] to
+            u_ingress.skid_data[20]$_DFFE_PP_/D; 23 of 16685 endpoints miss
+    levels  lane build/signoff/lane/report.json says FAIL
+    record  power_mw 311.27, recorded as 331.01 (within 6.62)
+
+The rtl failure has the lane's cause, in the solver's, the angle update's and
+the order test's banks. The hold misses are on ingress data inputs, whose paths
+the flow read at +5.5 ps. Run r16 took the hold padding away at the top, and
+on these port paths the flow's margin was 6.5 ps more than sign-off's, so the
+padding comes back for paths from input ports in the next layout. The six
+spare flops whose next states stay undecided sit in units whose spares now
+hang on gated clock leaves; we have not yet looked at why the check cannot
+decide them. The block's power at TT on the workload is 311.3 mW against
+331.0 mW in release 1.0.2 (six lanes at 50.8 mW against 52.3 mW), +33.6 ps of
+setup at SS.
+
+Not run: the late changes on the new base, flat timing, the scan shift run,
+idle power and the hand-off views.
