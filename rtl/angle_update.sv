@@ -75,9 +75,9 @@ module angle_update (
   } target_tag_t;
 
   // context state
-  logic [15:0] angle [2][3];
-  logic [15:0] start_first [2];
-  logic [23:0] coarse_bins [2];
+  logic [1:0][2:0][15:0] angle;
+  logic [1:0][15:0] start_first;
+  logic [1:0][23:0] coarse_bins;
   logic [1:0] order [2];
   logic [1:0] load_pending;
   logic [1:0] load_keep;
@@ -143,12 +143,12 @@ module angle_update (
   logic step_pending;
   logic step_held_ctx;
   logic step_held_flagged;
-  logic [20:0] step_held_n [3];
+  logic [2:0][20:0] step_held_n;
   logic amp_pending;
   logic amp_held_ctx;
   logic amp_held_flagged;
-  logic [20:0] amp_held_re_n [3];
-  logic [20:0] amp_held_im_n [3];
+  logic [2:0][20:0] amp_held_re_n;
+  logic [2:0][20:0] amp_held_im_n;
 
   logic launch_valid;
   logic launch_step;

@@ -28,7 +28,7 @@ module crossing_gray_fifo #(
 
   localparam int DEPTH = 8;
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
   logic [3:0]       wr_binary;
   logic [3:0]       wr_gray;
   logic [3:0]       rd_binary;

@@ -42,12 +42,12 @@ module lane_params (
 
   // Every bank holds the complement of its entries, so that the lookups take the flip-flops' inverted outputs
   // as they are.
-  logic [15:0] angle_n [2][3];
-  logic [16:0] sine_bank_n [2][3];
-  logic [12:0] cosine_bank_n [2][3];
-  logic [13:0] re_bank_n [2][3];
-  logic [13:0] im_bank_n [2][3];
-  logic [5:0]  shift_bank_n [2][3];
+  logic [1:0][2:0][15:0] angle_n;
+  logic [1:0][2:0][16:0] sine_bank_n;
+  logic [1:0][2:0][12:0] cosine_bank_n;
+  logic [1:0][2:0][13:0] re_bank_n;
+  logic [1:0][2:0][13:0] im_bank_n;
+  logic [1:0][2:0][5:0]  shift_bank_n;
 
   // one gate for each entry's parameters and one for its amplitude
   for (genvar c = 0; c < 2; c++) begin : g_context

@@ -66,8 +66,8 @@ module order_test (
   logic [20:0] residual [2][3];
   logic [1:0] kept [2];
   logic [1:0] decide_order;
-  amplitude_t candidate [2][3];
-  target_t kept_target_n [2][3];
+  amplitude_t [1:0][2:0] candidate;
+  target_t [1:0][2:0] kept_target_n;
 
   // order bookkeeping
   always_ff @(posedge clk) begin
@@ -161,7 +161,7 @@ module order_test (
   logic test_valid;
   logic test_ctx;
   logic [20:0] test_residual;
-  logic [20:0] limit [2];
+  logic [1:0][20:0] limit;
   logic accept;
 
   // The stages of the limit product load only behind a valid entry.
@@ -425,12 +425,12 @@ module order_test (
   end
 
   // detection fields at detect_done
-  logic malformed [2];
-  logic [11:0] range_bin [2];
-  logic [11:0] doppler_bin [2];
-  logic [1:0] bin_count [2];
-  logic [8:0] iterations [2];
-  logic [2:0] flags [2];
+  logic [1:0] malformed;
+  logic [1:0][11:0] range_bin;
+  logic [1:0][11:0] doppler_bin;
+  logic [1:0][1:0] bin_count;
+  logic [1:0][8:0] iterations;
+  logic [1:0][2:0] flags;
 
   for (genvar c = 0; c < 2; c++) begin : g_detection
     logic detection_clk;

@@ -207,7 +207,7 @@ module solver
 
   // scoreboard and register file
   logic [REGISTERS-1:0] ready_bits;
-  logic [20:0]          registers_n [REGISTERS];
+  logic [REGISTERS-1:0][20:0] registers_n;
   logic [20:0]          outputs [OUTPUTS];
 
   logic [20:0] add_result;
