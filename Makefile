@@ -21,12 +21,15 @@ cases:
 	python3 -m model.gen_solver_program
 
 # Formal proofs of the project's own: mutants that no port can see, and the clock gates of the banks. Each proof
-# has a variant that must fail. The gate proof has two: a copy of the CORDIC whose busy term drops its last
-# stage (a gate that closes early), and a copy of the order test whose low candidate gates ignore the context
-# (a gate that is too wide where the hold multiplexer was removed).
+# has a variant that must fail. The gate proof has four: a copy of the CORDIC whose busy term drops its last
+# stage (a gate that closes early), a copy of the order test whose low candidate gates ignore the context (a
+# gate that is too wide where the hold multiplexer was removed), and the two mutants that survived the bench in
+# sign-off's draw: a copy of the lane whose activity gate misses the first stage, and a copy of the parameter
+# banks whose amplitude gate at context 1, target 2 has its enable inverted.
 .PHONY: proofs
 proofs:
-	rm -rf build/formal/eco1_tree build/formal/eco2_tree build/formal/early build/formal/wide
+	rm -rf build/formal/eco1_tree build/formal/eco2_tree build/formal/early build/formal/wide \
+	  build/formal/dropped build/formal/inverted
 	python3 tests/formal/patched_sources.py eco/eco1.patch build/formal/eco1_tree rtl/aoa_pkg.sv rtl/sequencer_issue.sv \
 	  rtl/sequencer_context.sv rtl/angle_update.sv rtl/order_test.sv rtl/solver.sv rtl/solver_program.sv
 	python3 tests/formal/patched_sources.py eco/eco1.patch,eco/eco2.patch build/formal/eco2_tree rtl/aoa_pkg.sv \
@@ -40,6 +43,15 @@ proofs:
 	mkdir -p build/formal/wide
 	sed "/u_low_gate (/,/gated_clk/ s/ & (amp_out_ctx == 1'(c))//" rtl/order_test.sv > build/formal/wide/order_test.sv
 	! cmp -s rtl/order_test.sv build/formal/wide/order_test.sv
+	mkdir -p build/formal/dropped
+	sed 's/busy = busy || channel\[n\].valid;/busy = busy || (n > 1 \&\& channel[n].valid);/' rtl/lane.sv \
+	  > build/formal/dropped/lane.sv
+	! cmp -s rtl/lane.sv build/formal/dropped/lane.sv
+	mkdir -p build/formal/inverted
+	sed "s/.enable     (amp_valid & (amp_ctx == 1'(c)) & (amp_target == 2'(t))),/.enable     \
+	  ((c == 1 \&\& t == 2 ? ~(amp_valid \& (amp_ctx == 1'(c))) : (amp_valid \& (amp_ctx == 1'(c)))) \
+	  \& (amp_target == 2'(t))),/" rtl/lane_params.sv > build/formal/inverted/lane_params.sv
+	! cmp -s rtl/lane_params.sv build/formal/inverted/lane_params.sv
 	sby -f --prefix build/formal/spine_gates tests/formal/spine_gates.sby > build/formal/spine_gates.log 2>&1 \
 	  || { grep DONE build/formal/spine_gates.log; exit 1; }
 	grep DONE build/formal/spine_gates.log

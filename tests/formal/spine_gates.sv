@@ -681,3 +681,62 @@ module ingress_gates
     if (!rst && !u.head_valid) assert (!unit_open && !u.u_entry_gate.enable && !u.u_write_gate.enable);
   end
 endmodule
+
+// The lane's activity gate: open whenever a stage of the channel pipeline holds a command, so that no command
+// stops in the pipeline once the commands behind it end. The pipeline's stages are read through the lane's
+// channel view, which gives each stage as a true value whichever way it is held.
+module lane_activity_gate
+  import aoa_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               in_clk,
+  input  logic [2:0]         lane_index,
+  input  logic [1:0]         scan_in,
+  input  logic               cmd_valid,
+  input  logic               cmd_ctx,
+  input  logic [2:0]         cmd_type,
+  input  logic [1:0]         cmd_j,
+  input  logic [1:0]         cmd_k,
+  input  logic [4:0]         cmd_m,
+  input  logic               cmd_slot,
+  input  logic               prm_valid,
+  input  logic               prm_ctx,
+  input  logic [1:0]         prm_target,
+  input  logic [15:0]        prm_u,
+  input  logic [16:0]        prm_sin,
+  input  logic [12:0]        prm_cos,
+  input  logic               amp_valid,
+  input  logic               amp_ctx,
+  input  logic [1:0]         amp_target,
+  input  logic [13:0]        amp_re,
+  input  logic [13:0]        amp_im,
+  input  logic [5:0]         amp_shift,
+  input  logic               cal_valid,
+  input  logic [2:0]         cal_lane,
+  input  logic [1:0]         cal_macro,
+  input  logic [7:0]         cal_addr,
+  input  logic [63:0]        cal_data,
+  input  logic               snap_we,
+  input  logic [5:0]         snap_addr,
+  input  logic [31:0]        snap_data
+);
+  logic               scan_en;
+  logic [1:0]         scan_out;
+  logic               acc_valid;
+  logic signed [39:0] acc_re;
+  logic signed [39:0] acc_im;
+  logic               table_first;
+  logic               mac_last;
+
+  assign scan_en = 1'b0;
+
+  lane u (.*);
+
+  // Every stage counts, in every state, so the proof needs no reset.
+  always_comb begin
+    for (int n = 1; n <= 21; n++) begin
+      assert (!u.channel[n].valid || u.clock_enable);
+    end
+  end
+endmodule
