@@ -115,3 +115,43 @@ proc report_clock_slack {stage {with_hold 0}} {
     }
     close $table
 }
+
+# The clock of a unit's spare flops: of the clock nets that reach the unit's flops and clock gates, the most used
+# one that is free (it comes from a port) or behind an activity gate (u_clock_gate, open whenever its unit
+# works). A bank gate opens only for its own write: a spare flop behind it would hold an unknown state between
+# writes, which the equivalence check leaves undecided (run r18), and a change's new flop there would take the
+# wrong clock. The spare cells and a change's scan stage both ask this, so that a change's new register takes a
+# spare flop only where the two share the clock.
+proc spare_clock {unit} {
+    set clock_users {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match "$unit\[./\]*" [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {![string match SDF* $master] && ![string match DFFHQN* $master] && ![string match ICG* $master]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        set free [expr {[llength [$net getBTerms]] > 0}]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match "*u_clock_gate.u_cell" [[$iterm getInst] getName]]} {
+                set free 1
+            }
+        }
+        if {$free} {
+            dict incr clock_users $net
+        }
+    }
+    set chosen NULL
+    set most 0
+    dict for {net users} $clock_users {
+        if {$users > $most} {
+            set chosen $net
+            set most $users
+        }
+    }
+    if {$chosen eq "NULL"} {
+        error "no free or activity-gated clock among the flops and gates of $unit"
+    }
+    return $chosen
+}

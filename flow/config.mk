@@ -109,9 +109,10 @@ export LANE_SCAN_CHAINS = 2
 # Placement
 export PLACE_DENSITY = 0.70
 # The top's solver microprogram gets a region of its own at the east end of the spine, its cells padded by a
-# site each side, and the spine's cells are kept sparse along the lanes' edges during global placement.
+# site each side, and the spine's cells are kept sparse along the lanes' edges during global placement. At 0.60
+# the region's vertical layers overflowed by 10 tracks (run r19), so it is filled to 0.55.
 export MICROPROGRAM_PADDING = 1
-export MICROPROGRAM_UTILIZATION = 0.60
+export MICROPROGRAM_UTILIZATION = 0.55
 export LANE_EDGE_WIDTH = 6.48
 export LANE_EDGE_DENSITY = 40
 # Longest wire that placement's repair leaves unbuffered, in um. No limit asks for one. At the top the cut at
@@ -134,6 +135,9 @@ endif
 # below, placed at the middle of each unit's cells (unit and groups). The specification's Late changes section
 # derives the counts from the two changes' own cells.
 export TIE_LOW_CELL = TIELOx1_ASAP7_75t_L
+# Loads of a shared tie cell, at most, and their reach from the first of them in um (flow/tie_share.tcl)
+export TIE_SHARE_LOADS = 8
+export TIE_SHARE_DISTANCE = 20
 export SPARE_GROUP = SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L \
   NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L AO22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L \
   XNOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L
@@ -156,17 +160,18 @@ export CTS_CLUSTER_SIZE = 20
 endif
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 30
-# Hold is repaired to 5 ps beyond the constraints' 8 ps of uncertainty, because the flow's hold read within
-# 1 ps of sign-off's (run r08).
-export HOLD_MARGIN = 5
-# Hold repair pads ends that already meet the margin, against coupling and variation that sign-off's timing
-# does not count. The top goes without: some 840 fewer hold buffers, and 5.2 ps of hold after the routed repair.
-# In the lane, leaving it out saved about 200 cells but cost 8.6 ps of setup at global route.
+# Hold is repaired to a margin beyond the constraints' 8 ps of uncertainty: 5 ps at the top, because the flow's
+# hold read within 1 ps of sign-off's (run r08), and 8 ps in the lane, whose hold reads a few ps worse in the
+# flat timing of the whole block than alone.
 ifeq ($(LEVEL),lane)
-export HOLD_PADDING = 1
+export HOLD_MARGIN = 8
 else
-export HOLD_PADDING = 0
+export HOLD_MARGIN = 5
 endif
+# Hold repair can also pad ends that already meet the margin, against coupling and variation that sign-off's
+# timing does not count. Neither level does: at the top that saved some 840 hold buffers (run r16); in the lane
+# the margin of 8 ps in its place gave 153 fewer cells and 0.2 ps more hold than padding to 5 (run r19).
+export HOLD_PADDING = 0
 
 # Routing: capacity held back on each layer for the router's detours. The top holds back the platform's 25% on
 # M2 and M4 and 20% on the other layers: its detailed router routed the spine clean where the global router

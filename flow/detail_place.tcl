@@ -8,6 +8,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # A buffer at every port, so that the outside load or driver meets one known cell
 buffer_ports -inputs -outputs
 
+source flow/tie_share.tcl
+share_ties
+
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 detailed_placement

@@ -36,7 +36,7 @@ if {$scan_enable eq "NULL"} {
     $scan_port connect $scan_enable
 }
 
-# New registers by unit, and the clock net that most flops of each unit use
+# New registers by unit, and the clock of each unit's spare flops
 proc unit_flops {unit} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -50,25 +50,15 @@ proc unit_flops {unit} {
 set new_registers {}
 set unit_clocks {}
 foreach {unit groups} $::env(SPARE_UNITS) {
-    set clock_users {}
     foreach inst [unit_flops $unit] {
-        dict incr clock_users [[$inst findITerm CLK] getNet]
         if {![dict exists $base_flops [$inst getName]]} {
             dict lappend new_registers $unit [$inst getName]
         }
     }
-    set unit_clock NULL
-    set most 0
-    dict for {net users} $clock_users {
-        if {$users > $most} {
-            set unit_clock $net
-            set most $users
-        }
-    }
-    dict set unit_clocks $unit $unit_clock
+    dict set unit_clocks $unit [spare_clock $unit]
 }
 
-# New registers on their unit's main clock take the unit's spare flops, which sit on that clock. Each such
+# New registers on their unit's spare clock take the unit's spare flops, which sit on that clock. Each such
 # register gets the spare's master, so that the pair differs only in name.
 set spare_file [open [stage_file eco_spares txt] w]
 set spare_masters {}

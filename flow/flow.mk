@@ -64,6 +64,9 @@ $(eval $(call STAGE_RULE,15_final,$(BUILD_DIR)/14_eco.odb,finish))
 # Pin places frozen with the outline
 $(BUILD_DIR)/3_pins.odb: flow/$(LEVEL)_pin_places.tcl
 
+# Tie cells shared ahead of the placement's repair
+$(BUILD_DIR)/10_place.odb: flow/tie_share.tcl
+
 # Stages that source commands kept in the tool layer
 $(BUILD_DIR)/11_cts.odb $(BUILD_DIR)/12_groute.odb: $(HOLD_REPAIR_SCRIPT)
 $(BUILD_DIR)/13_route.odb: $(WIRING_CHECK_SCRIPT)

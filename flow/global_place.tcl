@@ -132,4 +132,36 @@ foreach blockage $bands {
     odb::dbBlockage_destroy $blockage
 }
 
+# Each clock gate goes to the middle of the registers and gates that it clocks, where its tree starts. The placer
+# puts a gate by its enable logic as much as by its clock: the solver's 64 register gates stood together some
+# 24 um east of their registers, and their clock nets crossed the register file, where the global route
+# overflowed (run r19). The enable, which has the whole cycle, takes the longer wire instead. The lane routes
+# without overflow and keeps the placer's places.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {$::env(LEVEL) ne "top" || ![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set x_sum 0.0
+    set y_sum 0.0
+    set sinks 0
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set x_sum [expr {$x_sum + $x}]
+            set y_sum [expr {$y_sum + $y}]
+            incr sinks
+        }
+    }
+    if {$sinks > 0} {
+        $inst setLocation [expr {round($x_sum / $sinks)}] [expr {round($y_sum / $sinks)}]
+        incr moved
+    }
+}
+puts "Clock gates moved to the middle of their registers: $moved"
+
 save_stage 7_global

@@ -9,43 +9,35 @@ set tie_master [$db findMaster $::env(TIE_LOW_CELL)]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 foreach {unit groups} $::env(SPARE_UNITS) {
-    # Middle of the unit's placed cells
-    set count 0
-    set x_sum 0.0
-    set y_sum 0.0
+    # The unit's placed cells from west to east. Each group goes to the middle of its own share of them, so that
+    # the groups spread over the unit and a change finds one near; at one point, the solver's 104 spare cells
+    # had crowded its register bank, where the global route overflowed (run r19).
+    set places {}
     foreach inst [$block getInsts] {
         if {[string match "$unit\[./\]*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
-            lassign [$inst getLocation] x y
-            set x_sum [expr {$x_sum + $x}]
-            set y_sum [expr {$y_sum + $y}]
-            incr count
+            lappend places [$inst getLocation]
         }
     }
+    set count [llength $places]
     if {$count == 0} {
         error "no cells of $unit for its spare cells"
     }
-    set x [expr {round($x_sum / $count)}]
-    set y [expr {round($y_sum / $count)}]
+    set places [lsort -integer -index 0 $places]
+    set group_places {}
+    for {set group 0} {$group < $groups} {incr group} {
+        set share [lrange $places [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+        set x_sum 0.0
+        set y_sum 0.0
+        foreach place $share {
+            set x_sum [expr {$x_sum + [lindex $place 0]}]
+            set y_sum [expr {$y_sum + [lindex $place 1]}]
+        }
+        lappend group_places [list [expr {round($x_sum / [llength $share])}] [expr {round($y_sum / [llength $share])}]]
+    }
 
-    # The clock net that most of the unit's flops use. Spare flops hang on it, so that the tree keeps
-    # room for them at its leaves and a later change only moves their data pins.
-    set clock_users {}
-    foreach inst [$block getInsts] {
-        if {[string match "$unit\[./\]*" [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
-            dict incr clock_users [[$inst findITerm CLK] getNet]
-        }
-    }
-    set unit_clock NULL
-    set most 0
-    dict for {net users} $clock_users {
-        if {$users > $most} {
-            set unit_clock $net
-            set most $users
-        }
-    }
-    if {$unit_clock eq "NULL"} {
-        error "no clock net among the flops of $unit"
-    }
+    # Spare flops hang on the unit's spare clock (flow/common.tcl), so that the tree keeps room for them at its
+    # leaves and a later change only moves their data pins.
+    set unit_clock [spare_clock $unit]
 
     # Each group has its own tie cell. Every data input is tied low and no output is connected, except that
     # the flops shift with scan_en and the stitch puts them into the chains.
@@ -76,13 +68,13 @@ foreach {unit groups} $::env(SPARE_UNITS) {
             incr index
         }
         $tie setDoNotTouch 1
-        set offset [microns [expr {2.0 * $group}]]
+        lassign [lindex $group_places $group] x y
         foreach cell $cells {
-            $cell setLocation [expr {$x + $offset}] [expr {$y + $offset}]
+            $cell setLocation $x $y
             $cell setPlacementStatus PLACED
         }
     }
-    puts "Spare cells: $groups groups at the middle of $unit, flops on [$unit_clock getName]"
+    puts "Spare cells: $groups groups spread over $unit, flops on [$unit_clock getName]"
 }
 global_connect
 
