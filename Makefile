@@ -171,6 +171,14 @@ eco2: eco1 eco2-lane
 
 eco: eco2
 
+# The except lists of the changes' frozen checks, written from each change's layout and its base's
+# (flow/eco_except.py); run after a base or a change is laid out anew, and commit the lists
+.PHONY: eco-except
+eco-except: eco
+	python3 flow/eco_except.py signoff/eco1.toml build/top/final.def build/eco1/final.def
+	python3 flow/eco_except.py signoff/eco2_lane.toml build/lane/final.def build/eco2_lane/final.def
+	python3 flow/eco_except.py signoff/eco2.toml build/eco1/final.def build/eco2/final.def
+
 # Each changed level's netlist against its patched RTL
 equiv-eco: eco
 	$(ECO_FLOW) ECO=eco1 eco-equiv

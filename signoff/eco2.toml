@@ -106,8 +106,9 @@ value = "cells_added + cells_moved"
 max = 400
 
 # The change on the routed top of the first change. It adds no register at this level, and its gates may
-# take spare gates. Every name must match a change, so the base cells that the layout removes or moves are added
-# here, as the check prints them, once the change's top is built.
+# take spare gates. Every name must match a change, so the list follows the layout: `make eco-except` writes
+# the base cells that the layout removes or moves from the two layouts (flow/eco_except.py), and the list below
+# is generated so.
 [frozen]
 start = "build/eco1/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

@@ -82,9 +82,10 @@ max = 400
 
 # The change on the base's routed lane. Spare cells are there for it: its registers take spare flops in
 # their units' clock leaves (renamed, so removed and added by name), and its gates may take spare gates.
-# The base cells listed are those that this layout of the change removed or moved, as the check printed
-# them: gates whose logic the change replaced, cells sized up and legalized beside the new cells, and
-# buffers on the nets that it rerouted. Every name must match a change, so the list follows the layout.
+# The base cells listed are those that this layout of the change removed or moved: gates whose logic the
+# change replaced, cells sized up and legalized beside the new cells, and buffers on the nets that it
+# rerouted. Every name must match a change, so the list follows the layout: `make eco-except` writes it from
+# the two layouts (flow/eco_except.py), and the list below is generated so.
 [frozen]
 start = "build/lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
