@@ -90,6 +90,15 @@ check-floorplan: top
 check-targets: top
 	python3 flow/check_targets.py build/top/final.def build/lane/final.def
 
+# The block's LEF pins and outline against a reference LEF of the block, such as release 1.0.1's, built from its
+# commit: git worktree add DIR 7acec4f, then in DIR make top and make -f flow/flow.mk LEVEL=top
+# build/handoff/base/aoa_estimator.lef (flow/compare_lef_pins.py; a moved pin fails)
+.PHONY: check-pins
+check-pins: top
+	test -n "$(REFERENCE_LEF)" || { echo "check-pins: give REFERENCE_LEF"; exit 1; }
+	$(LEVEL_FLOW) LEVEL=top build/handoff/base/aoa_estimator.lef
+	python3 flow/compare_lef_pins.py $(REFERENCE_LEF) build/handoff/base/aoa_estimator.lef
+
 # Router violations and slack of the routed levels, against the pending list
 check-route: top
 	python3 flow/check_route.py build/lane lane build/top aoa_estimator

@@ -825,8 +825,11 @@ and 2 µm clear of each. The scan stitch then moves each scan pin toward the end
 its chain, but never out of that window, and the top's pins stay 5 µm from the
 corners in the same way. The floorplan check fails a pin outside its window. The
 pin placer works from the netlist, so a new synthesis would move the pins. Both
-levels therefore place them from a table of run r08's pin stage, and only the
-scan pins still move with their chains. The lane's supply pins are its M6 straps.
+levels therefore place them from tables. The lane's table is run r08's pin stage,
+and its scan pins still move with their chains. The top's table is release
+1.0.1's final top, scan pins included, and its scan pins no longer move, because
+the block's LEF stays release 1.0.1's (run r19). The lane's supply pins are its
+M6 straps.
 
 ====================  ====================================  ======  =====
 lane pins             place                                 layer   count

@@ -1,4 +1,6 @@
-"""Writes the pin table of a level from a DEF of its pin stage: name, layer, centre and size of each signal pin, in um."""
+"""Writes the pin table of a level from a DEF: name, layer, centre and size of each signal pin, in um.
+
+Usage: freeze_pins.py DEF SOURCE, where SOURCE says which layout the DEF is (it heads the table)."""
 
 import re
 import sys
@@ -33,13 +35,13 @@ def pins_of(path):
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit("usage: freeze_pins.py PIN_STAGE_DEF RUN")
-    path, run = sys.argv[1:]
+        sys.exit("usage: freeze_pins.py DEF SOURCE")
+    path, source = sys.argv[1:]
     try:
         pins = pins_of(path)
     except (OSError, ValueError) as error:
         sys.exit(f"freeze_pins: {error}")
-    print(f"# Pin places of the pin stage of run {run}, frozen with the outline; written by flow/freeze_pins.py from that stage's DEF")
+    print(f"# Pin places of {source}, frozen with the outline; written by flow/freeze_pins.py from its DEF")
     print("set frozen_pins {")
     for name, layer, x, y, width, height in pins:
         print(f"    {{{name} {layer} {x:.3f} {y:.3f} {width:.3f} {height:.3f}}}")

@@ -146,8 +146,8 @@ proc free_output {name} {
     }
 }
 
-# Each scan port moves along the south edge to below the flop it serves, so that the port paths stay short,
-# but never out of the level's pin window: the lane keeps its pins 2 um clear of the two stores beside its
+# Each of the lane's scan ports moves along the south edge to below the flop it serves, so that the port paths
+# stay short, but never out of the level's pin window: the lane keeps its pins 2 um clear of the two stores beside its
 # pin edge, and the top keeps them 5 um from the corners.
 if {$::env(LEVEL) eq "lane"} {
     foreach inst [$block getInsts] {
@@ -162,6 +162,11 @@ if {$::env(LEVEL) eq "lane"} {
 }
 set used_tracks {}
 proc move_pin {name flop} {
+    # The top's scan pins stay where release 1.0.1 has them (flow/top_pin_places.tcl), since the block's LEF is
+    # frozen with them: only the lane's still move with their chains.
+    if {$::env(LEVEL) ne "lane"} {
+        return
+    }
     set block [ord::get_db_block]
     set pin [lindex [[$block findBTerm $name] getBPins] 0]
     set box [lindex [$pin getBoxes] 0]
