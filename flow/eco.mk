@@ -11,13 +11,12 @@ export LEVEL = $(ECO_LEVEL)
 include flow/config.mk
 include tools/tools.mk
 
-# Synthesis maps to the base's flavours, so that its netlist follows the base's. The change stage of a top
-# then reads the SLVT cells as well, for its swaps of flavour on setup-critical paths, and fills beside them
-# with SLVT fillers, since a filler takes its neighbours' implant.
+# Synthesis maps to the base's flavours, so that its netlist follows the base's. The change stage then reads
+# the SLVT cells as well, for its swaps of flavour on setup-critical paths, and fills beside them with SLVT
+# fillers, since a filler takes its neighbours' implant. The lane takes them too since its clock gate's enable
+# is a path that ECO 2 changes: with two flavours it ended 4 ps short at SS (run r19).
 SYNTH_VT_FLAVOURS := $(VT_FLAVOURS)
-ifeq ($(ECO_LEVEL),top)
 VT_FLAVOURS = $(ECO_VT_FLAVOURS)
-endif
 
 # ECO 2 goes on the ECO 1 revision, so its copy takes both patches in turn
 ifeq ($(ECO),eco2)

@@ -882,6 +882,10 @@ if {$::env(ECO_VT_MARGIN) > 0} {
     # lie elsewhere, and a swap keeps the wires. Such a cell goes back to its own cell in the flavour chosen.
     set own_cell 0
     foreach inst [$block getInsts] {
+        # a cell that this repair added (a hold buffer beside a swap) had no master before it
+        if {![dict exists $masters_before [$inst getName]]} {
+            continue
+        }
         set before [dict get $masters_before [$inst getName]]
         set after [[$inst getMaster] getName]
         if {$before ne $after && [regexp {^(\w+)_ASAP7_75t_\w+$} $before -> cell_before]
