@@ -26,6 +26,10 @@ cases:
 # gate that is too wide where the hold multiplexer was removed), and the two mutants that survived the bench in
 # sign-off's draw: a copy of the lane whose activity gate misses the first stage, and a copy of the parameter
 # banks whose amplitude gate at context 1, target 2 has its enable inverted.
+# The prover runs its tasks one after another, outside make's job server. Under the server of the parallel CI
+# run one task waited 25 minutes with nothing running, and in a pool of four of its own five tasks waited 34
+# minutes, each until stopped; in sequence all 27 tasks take under a minute.
+SBY = env -u MAKEFLAGS -u MFLAGS sby --sequential
 .PHONY: proofs
 proofs:
 	rm -rf build/formal/eco1_tree build/formal/eco2_tree build/formal/early build/formal/wide \
@@ -34,7 +38,7 @@ proofs:
 	  rtl/sequencer_context.sv rtl/angle_update.sv rtl/order_test.sv rtl/solver.sv rtl/solver_program.sv
 	python3 tests/formal/patched_sources.py eco/eco1.patch,eco/eco2.patch build/formal/eco2_tree rtl/aoa_pkg.sv \
 	  rtl/sequencer_config.sv rtl/sequencer_context.sv rtl/sequencer_issue.sv
-	sby -f --prefix build/formal/lane_busy tests/formal/lane_busy.sby > build/formal/lane_busy.log 2>&1 \
+	$(SBY) -f --prefix build/formal/lane_busy tests/formal/lane_busy.sby > build/formal/lane_busy.log 2>&1 \
 	  || { grep DONE build/formal/lane_busy.log; exit 1; }
 	grep DONE build/formal/lane_busy.log
 	mkdir -p build/formal/early
@@ -52,7 +56,7 @@ proofs:
 	  ((c == 1 \&\& t == 2 ? ~(amp_valid \& (amp_ctx == 1'(c))) : (amp_valid \& (amp_ctx == 1'(c)))) \
 	  \& (amp_target == 2'(t))),/" rtl/lane_params.sv > build/formal/inverted/lane_params.sv
 	! cmp -s rtl/lane_params.sv build/formal/inverted/lane_params.sv
-	sby -f --prefix build/formal/spine_gates tests/formal/spine_gates.sby > build/formal/spine_gates.log 2>&1 \
+	$(SBY) -f --prefix build/formal/spine_gates tests/formal/spine_gates.sby > build/formal/spine_gates.log 2>&1 \
 	  || { grep DONE build/formal/spine_gates.log; exit 1; }
 	grep DONE build/formal/spine_gates.log
 
