@@ -563,11 +563,12 @@ clock tree come only from a layout, and rows that rest on one say so.
      - high
      - The plan now gives one: run r16's flow growth gives 171,532, with 25
        cells to spare. The first layout of this release with that flow placed
-       175,611 cells (13.0% fewer), so the target is missed by 4,054 cells,
-       mostly the lanes' hold and setup repair. The target is recorded as
-       missed until a change and its layout meet it.
-     - a later layout run only
-     - open
+       175,611 cells (13.0% fewer). Run r19 removed the rest: the lane's hold
+       repaired to 8 ps without padding, shared tie cells, spare groups spread
+       over their units and clock gates at their registers' middle, for
+       170,270 placed cells (15.6% fewer).
+     - run r19, sign-off's placed count and the target check
+     - met
    * - RR-3
      - The gate proof asserted only that a gate is open when its bank loads. A
        gate that is too wide where the hold multiplexer went, such as the low
@@ -644,21 +645,25 @@ clock tree come only from a layout, and rows that rest on one say so.
        not shown. The top's touched units draw 10.61 mW in all, and the
        lanes must give the rest.
      - medium
-     - The plan now estimates 6.6 mW from the lanes and 6.5 to 7.3 mW from
-       the top, 13.1 to 13.9 mW in all, a margin of 0.5 to 1.3 mW that only a
-       measurement can confirm.
-     - a later layout's power run only
-     - open
+     - The plan estimated 6.6 mW from the lanes and 6.5 to 7.3 mW from the
+       top, 13.1 to 13.9 mW in all. Sign-off's power on the run r19 layouts
+       gives 105.3 mW of cells at full load (16.7% less: the top's own cells
+       6.35 mW against 17.32, each lane's 16.49 mW against 18.18), and 2.14%
+       of it when idle (the top's cells 1.95 mW).
+     - run r19, sign-off's power runs and the idle-power check
+     - met
    * - RR-9
      - The timing targets (+15 ps of setup at SS, +5 ps of hold at FF) were
        not shown. The gate enables lose a subtree's latency once the tree is
        built, and the lane met the synthesis estimate by 1 ps.
      - medium
      - The plan names the longest enables and the register stage that any of
-       them can take. The first layout of this release met both targets at
-       both levels, the top's hold by 0.1 ps.
-     - a later layout run and sign-off only
-     - open
+       them can take. Sign-off on the run r19 layouts: +31.6 / +6.8 ps in the
+       lane, +24.3 / +6.4 ps at the top, and +25.9 / +6.4 ps in flat timing.
+       The worst flat setup path is an enable, m_axis_tready to the
+       formatter's output gate.
+     - run r19 sign-off and flat timing
+     - met
    * - RR-10
      - The plan's figures disagreed: 626 − 288 = 338 control flip-flops against
        the 332 of the estimate, the gates on the root clocks, the chains and

@@ -4,19 +4,19 @@ aoa_estimator,bench_idle_end_ns,75662
 aoa_estimator,bench_idle_start_ns,73663
 aoa_estimator,bench_load_end_ns,73444
 aoa_estimator,bench_load_start_ns,17481
-aoa_estimator,cell_area_um2,6640.96
+aoa_estimator,cell_area_um2,5299.16
 aoa_estimator,core_area_um2,11101.5
 aoa_estimator,die_area_um2,84452.6
-aoa_estimator,excepted_endpoints,1036
+aoa_estimator,excepted_endpoints,1048
 aoa_estimator,exceptions,8
-aoa_estimator,hold_slack_ns,0.009323
+aoa_estimator,hold_slack_ns,0.006414
 aoa_estimator,max_delays_ns,0.833
 aoa_estimator,period_ns,0.833
-aoa_estimator,power_mw,331.011
-aoa_estimator,setup_slack_ns,0.041565
-aoa_estimator,synth_cells,34976
-aoa_estimator,timed_endpoints,33424
-aoa_estimator,wire_length_um,367668
+aoa_estimator,power_mw,309.952
+aoa_estimator,setup_slack_ns,0.024268
+aoa_estimator,synth_cells,26292
+aoa_estimator,timed_endpoints,33568
+aoa_estimator,wire_length_um,341287
 eco1,bench_cycles_per_detection,7866
 eco1,bench_idle_end_ns,87091
 eco1,bench_idle_start_ns,85092
@@ -78,15 +78,15 @@ lane,bench_idle_end_ns,75662
 lane,bench_idle_start_ns,73663
 lane,bench_load_end_ns,73444
 lane,bench_load_start_ns,17481
-lane,cell_area_um2,3657.99
+lane,cell_area_um2,3434.35
 lane,core_area_um2,11190.4
 lane,die_area_um2,11652.1
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.012162
+lane,hold_slack_ns,0.006835
 lane,period_ns,0.833
-lane,power_mw,52.2827
-lane,setup_slack_ns,0.023914
-lane,synth_cells,22881
-lane,timed_endpoints,14150
-lane,wire_length_um,131500
+lane,power_mw,50.601
+lane,setup_slack_ns,0.03157
+lane,synth_cells,20968
+lane,timed_endpoints,13536
+lane,wire_length_um,123018
