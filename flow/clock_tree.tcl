@@ -9,7 +9,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -max_skew $::env(CTS_MAX_SKEW)
+    -max_skew $::env(CTS_MAX_SKEW) -apply_ndr $::env(CTS_APPLY_NDR)
 
 # A clock with few sinks can be left without a tree; each gets one buffer at least.
 foreach clock [all_clocks] {

@@ -160,6 +160,15 @@ export CTS_CLUSTER_SIZE = 20
 endif
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 30
+# Clock nets with the tree's non-default rule (double width and spacing): the lane keeps the tool's default, half
+# of the levels. At the top only the roots keep it: the 121 gates' small trees took double spacing in the spine,
+# and the solver's 64 register trees crossed its register file, where the global route overflowed by 25 tracks
+# with the default and by 4 without it on those trees (run r19).
+ifeq ($(LEVEL),lane)
+export CTS_APPLY_NDR = half
+else
+export CTS_APPLY_NDR = root_only
+endif
 # Hold is repaired to a margin beyond the constraints' 8 ps of uncertainty: 5 ps at the top, because the flow's
 # hold read within 1 ps of sign-off's (run r08), and 8 ps in the lane, whose hold reads a few ps worse in the
 # flat timing of the whole block than alone.
