@@ -566,7 +566,7 @@ clock tree come only from a layout, and rows that rest on one say so.
        175,611 cells (13.0% fewer). Run r19 removed the rest: the lane's hold
        repaired to 8 ps without padding, shared tie cells, spare groups spread
        over their units and clock gates at their registers' middle, for
-       170,270 placed cells (15.6% fewer).
+       170,341 placed cells (15.6% fewer).
      - run r19, sign-off's placed count and the target check
      - met
    * - RR-3
@@ -648,8 +648,8 @@ clock tree come only from a layout, and rows that rest on one say so.
      - The plan estimated 6.6 mW from the lanes and 6.5 to 7.3 mW from the
        top, 13.1 to 13.9 mW in all. Sign-off's power on the run r19 layouts
        gives 105.3 mW of cells at full load (16.7% less: the top's own cells
-       6.35 mW against 17.32, each lane's 16.49 mW against 18.18), and 2.14%
-       of it when idle (the top's cells 1.95 mW).
+       6.35 mW against 17.32, each lane's 16.49 mW against 18.18), and 2.15%
+       of it when idle (the top's cells 1.96 mW).
      - run r19, sign-off's power runs and the idle-power check
      - met
    * - RR-9
@@ -659,9 +659,9 @@ clock tree come only from a layout, and rows that rest on one say so.
      - medium
      - The plan names the longest enables and the register stage that any of
        them can take. Sign-off on the run r19 layouts: +31.6 / +6.8 ps in the
-       lane, +24.3 / +6.4 ps at the top, and +25.9 / +6.4 ps in flat timing.
-       The worst flat setup path is an enable, m_axis_tready to the
-       formatter's output gate.
+       lane, +38.7 / +6.4 ps at the top, and +31.2 / +6.4 ps in flat timing.
+       On the run's first top the worst flat setup path was an enable,
+       m_axis_tready to the formatter's output gate, at +25.9 ps.
      - run r19 sign-off and flat timing
      - met
    * - RR-10

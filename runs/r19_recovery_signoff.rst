@@ -9,8 +9,11 @@ late changes do not fit their bound of 400 cells on the new base, so release
 (``signoff/pending``). Figures are sign-off's unless a row says the flow's.
 
 Commits: bb060a1 (RTL), 40a3597 (proofs), 60703d9 (flow), 05c6b9c (except
-lists), e18c1d2 (scan pins and LEF check), 3f6d28c (change stage). The layouts
-signed off are those of commit e18c1d2; 3f6d28c changes only the change stage.
+lists), e18c1d2 (scan pins and LEF check), 3f6d28c (change stage), 5da3115
+(proofs in CI), 3ae2c31 (the top's clock tree rule). The layouts signed off are
+those of commit 3ae2c31. A first sign-off of the top on the layouts of e18c1d2
+also ended SIGNOFF PASS (+24.3 ps of setup, +6.4 ps of hold, 25 tracks of
+overflow); the tables give the last one.
 
 RTL: banks in packed arrays
 ---------------------------
@@ -53,6 +56,7 @@ the block (six lanes and the top, the target check's count).
    padding of the register file's read multiplexers (taken back), "(tried for the overflow at x 260 to 280 um)", "23,280", "31,016", "170,696", 42
    clock gates moved to their registers' middle, "the solver's 64 register gates stood 24 um east of their registers, and their clock nets crossed the register file", "23,280", "30,656", "170,336", 21
    top's scan pins at release 1.0.1's places, "the stitch had moved 20 of the 32 scan pins, and the LEF is frozen", "23,280", "30,590", "170,270", 25
+   top's clock tree rule on the roots alone, "the gates' small trees took double width and spacing in the spine, and the 64 register trees crossed the solver's register file", "23,280", "30,661", "170,341", 4
 
 The lane's hold settings were judged on copies of the lane, each rebuilt from
 its clock tree stage: padding to 5 ps gave 23,508 cells and +8.4 ps of hold,
@@ -74,7 +78,16 @@ The clock gates: after global placement each of the top's 121 gates goes to the
 middle of what it clocks. Before, the solver's register gates stood at x 285 to
 296 um and their registers' middles at x 259 to 281 um. Setup at the flow's
 last report fell from +47.3 to +23.5 ps with it (a CORDIC path whose launch
-branch is now 56 ps later than its capture), and sign-off reads +24.3 ps.
+branch is now 56 ps later than its capture), and sign-off read +24.3 ps.
+
+The clock tree's non-default rule (double width and spacing): the congestion
+report still named the gated trees' root nets in most overflowed gcells over
+the register file. On copies of the top rebuilt from the clock tree stage, the
+rule on the roots alone took the global route from 25 to 4 tracks, and no rule
+at all to 2; the top keeps it on the roots, and the lane keeps the tool's
+default (its layout is rebuilt byte for byte). The four tracks left lie one
+each in four gcells: two at the microprogram's region, one at a lane edge and
+one by the ingress.
 
 Figures before and after
 ------------------------
@@ -109,15 +122,15 @@ Top (its own cells; the lanes are blocks there):
 figure                     release 1.0.2        r19
 =========================  ===================  ===================
 synthesized cells          34,976               26,292
-placed cells               47,590               30,590
+placed cells               47,590               30,661
 flip-flops                 7,671                7,671
-inverters                  7,697 (4,655)        4,203 (1,753)
-buffers                    12,286               3,651
+inverters                  7,697 (4,655)        4,214 (1,734)
+buffers                    12,286               3,706
 cells at full load         17.32 mW             6.35 mW
-cells idle                 10.64 mW             1.952 mW
-setup at SS                +41.6 ps             +24.3 ps
+cells idle                 10.64 mW             1.963 mW
+setup at SS                +41.6 ps             +38.7 ps
 hold at FF                 +9.3 ps              +6.4 ps
-global route overflow      7 tracks             25 tracks (flow)
+global route overflow      7 tracks             4 tracks (flow)
 IR drop, VDD / VSS         1.24% / 1.39%        1.20% / 1.34%
 =========================  ===================  ===================
 
@@ -126,13 +139,13 @@ Block:
 ==========================  ===================  ========================  ==========================
 figure                      release 1.0.2        r19                       target
 ==========================  ===================  ========================  ==========================
-placed cells                201,832              170,270 (-15.6%)          at most 171,557 (-15%)
+placed cells                201,832              170,341 (-15.6%)          at most 171,557 (-15%)
 power at TT, workload       331.0 mW             310.0 mW                  none
 cells at full load          126.4 mW             105.3 mW (-16.7%)         at most 113.8 mW (-10%)
-cells idle, share           9.16%                2.14% (2.257 mW)          at most 5%
-top's cells idle            10.64 mW             1.952 mW                  at most 5.32 mW
-flat timing, setup / hold   +23.4 / +9.3 ps      +25.9 / +6.4 ps           at least +15 / +5 ps
-top overflow                7 tracks             25 tracks                 0
+cells idle, share           9.16%                2.15% (2.269 mW)          at most 5%
+top's cells idle            10.64 mW             1.963 mW                  at most 5.32 mW
+flat timing, setup / hold   +23.4 / +9.3 ps      +31.2 / +6.4 ps           at least +15 / +5 ps
+top overflow                7 tracks             4 tracks                  0
 LEF pins and outline        release 1.0.1's      equal (237 pins)          equal
 ==========================  ===================  ========================  ==========================
 
@@ -141,35 +154,42 @@ Sign-off
 
 ``signoff run signoff/lane.toml --record`` ended SIGNOFF PASS, 27 checks
 passed, in 11 minutes at -j 6; ``signoff run signoff/aoa_estimator.toml
---record`` ended SIGNOFF PASS, 30 checks passed, in 22 minutes at -j 8. The
+--record`` ended SIGNOFF PASS, 30 checks passed, in 22 minutes at -j 8
+(+38.7 ps of setup at SS, +6.4 ps of hold at FF, 309.95 mW at TT). The
 record check had nothing to judge under ``--record``, which wrote the new
 figures into ``runs/signoff.csv``. The rtl check now reads both levels, with
 the note that 387 of the lane's 10,080 compare points rest on 20,000 random
 cycles rather than a proof (the lane's kappa registers among them); the check
 passes with that note. The top's equivalence decides every register.
 
-Project scripts on these layouts: the target check (0 failures, 170,270
+Project scripts on these layouts: the target check (0 failures, 170,341
 cells, SLVT 0%), the four-state reset run (PASS), the scan shift run through
-all 16 chains (PASS), the idle-power check (PASS: 2.14% against the locked 15%,
+all 16 chains (PASS), the idle-power check (PASS: 2.15% against the locked 15%,
 on sign-off's power runs over the workload's idle window) and flat timing
-(PASS in both modes at SS and FF: +25.9 ps of setup at SS, from m_axis_tready
-to the formatter's output gate, and +6.4 ps of hold at FF, from a spare flop's
-scan output to the next flop's scan input).
+(PASS in both modes at SS and FF: +31.2 ps of setup at SS, inside a lane's
+formation stage, and +6.4 ps of hold at FF, from a spare flop's scan output to
+the next flop's scan input). On the layouts of e18c1d2 they had given 2.14%
+and +25.9 / +6.4 ps.
 
 The base's hand-off views (the recipe of ``make handoff``, run on these
 sign-off results) pass their own checks: 0 faults in the views, and each of the
 slow, typical and fast timing models within its tolerances on all 950 arcs.
 
-The block's LEF (``make check-pins``) against release 1.0.1's LEF, built by
-the clean-checkout release run of commit 7acec4f: before the scan pins were
-frozen it failed with 20 differences, all of them scan pins that the stitch had
-moved; after, all 237 pins and the outline are equal.
+The block's LEF (``make check-pins``) against release 1.0.1's LEF, built from
+commit 7acec4f in a worktree of its own (``make top``, then the LEF target of
+``flow/flow.mk``; byte-identical to the LEF of that release's clean-checkout
+run): before the scan pins were frozen it failed with 20 differences, all of
+them scan pins that the stitch had moved; after, all 237 pins and the outline
+are equal. A copy of the new LEF with one pin moved by one track fails with
+that pin named (exit 1), and a missing LEF fails too.
 
 Late changes on the new base
 ----------------------------
 
-``make eco`` re-applied both patches on these layouts with the change stage of
-commit 3f6d28c. The frozen except lists are now written from the two layouts
+``make eco`` re-applied both patches on the layouts of commit e18c1d2 (the lane
+as signed off, the top before its clock tree rule changed) with the change
+stage of commit 3f6d28c; they were not re-applied on the last top, which has 71
+cells more than that one, from its new clock routing and the repair after it. The frozen except lists are now written from the two layouts
 by ``flow/eco_except.py`` (``make eco-except``), which gives release 1.0.2's
 ECO 1 list exactly (107 names) from that release's layouts.
 
@@ -224,4 +244,4 @@ Not done
 The sign-off runs of the changed levels, ``make equiv-eco``, the hand-off of
 the revision, and the release run from a clean checkout: the late changes
 break their bound, so release 1.1 is not made. The top's global route still
-overflows (25 tracks; 21 in the best run), after three changes aimed at it.
+overflows by 4 tracks, after four changes aimed at it.

@@ -4,19 +4,19 @@ aoa_estimator,bench_idle_end_ns,75662
 aoa_estimator,bench_idle_start_ns,73663
 aoa_estimator,bench_load_end_ns,73444
 aoa_estimator,bench_load_start_ns,17481
-aoa_estimator,cell_area_um2,5299.16
+aoa_estimator,cell_area_um2,5277.35
 aoa_estimator,core_area_um2,11101.5
 aoa_estimator,die_area_um2,84452.6
 aoa_estimator,excepted_endpoints,1048
 aoa_estimator,exceptions,8
-aoa_estimator,hold_slack_ns,0.006414
+aoa_estimator,hold_slack_ns,0.006429
 aoa_estimator,max_delays_ns,0.833
 aoa_estimator,period_ns,0.833
 aoa_estimator,power_mw,309.952
-aoa_estimator,setup_slack_ns,0.024268
+aoa_estimator,setup_slack_ns,0.038682
 aoa_estimator,synth_cells,26292
 aoa_estimator,timed_endpoints,33568
-aoa_estimator,wire_length_um,341287
+aoa_estimator,wire_length_um,340629
 eco1,bench_cycles_per_detection,7866
 eco1,bench_idle_end_ns,87091
 eco1,bench_idle_start_ns,85092
