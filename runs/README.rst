@@ -31,4 +31,4 @@ Overflow is the global router's, DRC the detailed router's violations.
    r16, 1773138, "global route and routed repair, both levels (flow's figures, no sign-off)", "+16.9 ps; +55.2 ps (global route)", "0; 0", "+58.0 ps; +210.4 ps", "+7.2 ps; +5.5 ps (global route), +8.6 ps; +5.2 ps (routed)", "1; 5", "0; 0", "81,939", "25,148 a lane; 39,188 top (placed, target check)", "crosstalk cures and hold padding off at the top, hold margin 5 ps, lane clock leaves of 30, no wire cut at the top, pins frozen: 190,076 placed cells against 201,832"
    r17, 8fce5f2, "synthesis of both levels, bench, proofs and four-state run on the recovered RTL", not laid out, not laid out, not laid out, not laid out, not laid out, not laid out, "81,939", "21,268 a lane; 26,218 top (synthesis)", "bank gates on the spine and the lane's parameters, complements where the inverted output serves; 172,304 to 153,826 cells, idle power estimated at 3.0 mW of the top's 10.64"
    r18, 34d2460, "first layout of the recovered RTL with the flow of r16 and chains stitched gate by gate, both levels to the final stage (flow's figures); sign-off of the lane", "+23.5 ps; +29.1 ps (flow); +28.7 ps (lane sign-off)", 0, in the setup figure, "+7.2 ps; +5.5 ps (flow); +7.2 ps (lane sign-off)", "1; 10", "0; 0", "81,939", "23,867 a lane; 30,760 top (placed); 173,962 in all", "13.8% fewer placed cells than release 1.0.2, short of 15%; the lane's sign-off fails its rtl check on arrays written under several gates"
-   r19, 3ae2c31, "recovered base to sign-off at both levels, with the late changes re-applied on it (change stage only)", "+31.6 ps; +38.7 ps (+31.2 ps flat)", "0; 0", in the setup figure, "+6.8 ps; +6.4 ps (+6.4 ps flat)", "1; 4", "0; 0", "81,939", "23,280 a lane; 30,661 top (placed); 170,341 in all", "both base levels SIGNOFF PASS; 15.6% fewer placed cells, 16.7% less cell power, idle share 2.15%; late changes over their bound (648 and 777 cells), top overflow 4 tracks: release 1.1 not made"
+   r19, 3ae2c31, "recovered base to sign-off at both levels, with the late changes re-applied on it (change stage only)", "+31.6 ps; +38.7 ps (+31.2 ps flat)", "0; 0", in the setup figure, "+6.8 ps; +6.4 ps (+6.4 ps flat)", "1; 4", "0; 0", "81,939", "23,280 a lane; 30,661 top (placed); 170,341 in all", "both base levels SIGNOFF PASS; 15.6% fewer placed cells, 16.7% less cell power, idle share 2.15%; late changes over their bound (683 and 814 cells), top overflow 4 tracks: release 1.1 not made"

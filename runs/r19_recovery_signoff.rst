@@ -186,47 +186,48 @@ that pin named (exit 1), and a missing LEF fails too.
 Late changes on the new base
 ----------------------------
 
-``make eco`` re-applied both patches on the layouts of commit e18c1d2 (the lane
-as signed off, the top before its clock tree rule changed) with the change
-stage of commit 3f6d28c; they were not re-applied on the last top, which has 71
-cells more than that one, from its new clock routing and the repair after it. The frozen except lists are now written from the two layouts
-by ``flow/eco_except.py`` (``make eco-except``), which gives release 1.0.2's
-ECO 1 list exactly (107 names) from that release's layouts.
+``make eco`` re-applied both patches on the last layouts of both levels with the
+change stage of commit 3f6d28c. The frozen except lists are now written from
+the two layouts by ``flow/eco_except.py`` (``make eco-except``), which gives
+release 1.0.2's ECO 1 list exactly (107 names) from that release's layouts.
 
 ===========  =========  ===============  ===============  ===============
 level        bound      cells            setup at SS      hold at FF
 ===========  =========  ===============  ===============  ===============
 ECO 2 lane   (block)    85 a lane        +30.0 ps         +7.5 ps
-ECO 1 top    400        648              +29.4 ps         +5.9 ps
-ECO 2 top    (block)    267              -9.2 ps          +5.9 ps
-ECO 2 block  400        6 x 85 + 267     ..               ..
+ECO 1 top    400        683              +30.1 ps         +4.8 ps
+ECO 2 top    (block)    304              -82.3 ps         +5.0 ps
+ECO 2 block  400        6 x 85 + 304     ..               ..
 ===========  =========  ===============  ===============  ===============
 
 (The slacks are the change stage's own report, not sign-off's; the sign-off
-runs of the three changed levels were not made, because the bound fails.)
+runs of the three changed levels were not made, because the bound fails.) On
+the top of commit e18c1d2 the same stage had given 648 cells for ECO 1 and 267
+for the ECO 2 top (-9.2 ps).
 
-ECO 1 adds 602 cells and moves 28 at the top, with 18 spare flops renamed, 648
-against 400; release 1.0.2 took 370. The netlist change brings 506 gates of
-the new netlist, about as many as in release 1.0.2 (494), but only 45 base
-cells fall out of use (250 then), so only 34 removed cells could take new gates
-in their place (185 then). 331 of the added cells feed the solver's fetch
-register: the change rewrites the microprogram, and its new decode shares
-less with the recovered base's decode than it did with release 1.0.1's.
-Two tries at the netlist change alone did not move it: the layout tool at high
-effort (655, on the top before its scan pins were frozen, which gave 654 as
-built), and the shared tie cells freed of dont_touch (647 against 648).
+ECO 1 adds 607 cells and moves 58 at the top, with 18 spare flops renamed, 683
+against 400; release 1.0.2 took 370. The netlist change brings 526 gates of the
+new netlist, about as many as in release 1.0.2 (494), but only 60 base cells
+fall out of use (250 then), so only 39 removed cells could take new gates in
+their place (185 then). 333 of the added cells are the solver's, and they feed
+its fetch register: the change rewrites the microprogram, and its new decode
+shares less with the recovered base's decode than it did with release 1.0.1's.
+Two tries at the netlist change alone, on the top of e18c1d2, did not move it:
+the layout tool at high effort (655 against 654 on an earlier layout), and the
+shared tie cells freed of dont_touch (647 against 648).
 
 ECO 2 adds 69 cells in each lane, against 30 in release 1.0.2. 13 are hold
 buffers that the change stage's repair on estimated wires adds on base paths,
 and about 25 copy a CORDIC adder stage (u_cordic.y4) that the netlist change
 could not prove equal to the base's and so rebuilt, although the patch does not
-touch the CORDIC; its solver gave up on that one net at normal and at top
+touch the CORDIC; its prover gave up on that one net at normal and at top
 effort. Without the estimated-wire repair the lane's count was 67, and the last
 flavour swaps then added a hold buffer after routing, which left two nets
 unrouted (a fault of that variant, not of the stage as committed). ECO 2 also
 needs SLVT cells in the lane now: it rewrites the lane's clock gate enable,
 which with two flavours ended 4 ps short at SS. At the ECO 2 top the change
-adds 258 cells and ends 9.2 ps short at SS in the stage's own report.
+adds 287 cells, 140 of them the solver's, which ECO 2 does not change, and ends
+82.3 ps short at SS in the stage's own report.
 
 CI
 --
@@ -236,7 +237,9 @@ A first CI run on a clean clone of commit 3f6d28c with an empty home stopped in
 waited 25 minutes with nothing running, and a run of the prover with a pool of
 four of its own left five tasks waiting for 34 minutes. The prover now runs its
 tasks one after another outside the job server, 27 tasks in under a minute
-(``make proofs`` and ``make -j4 proofs``).
+(``make proofs`` and ``make -j4 proofs``). CI on clean clones with an empty home
+then passed on commit 8231532 in 22.5 minutes and on commit 6499c63 in 22.4
+minutes, while other runs shared the machine.
 
 Not done
 --------
