@@ -26,13 +26,7 @@ set like {}
 if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
     set like [list -like $::env(SYNTH_LIKE)]
 }
-# ... and a later change keeps the times at the ports of kept modules that an earlier change's run wrote
-# (synthesize -borders), so that a module that the later change leaves alone is built as it was
-set borders {}
-if {[info exists ::env(SYNTH_BORDERS)] && $::env(SYNTH_BORDERS) ne ""} {
-    set borders [list -borders $::env(SYNTH_BORDERS)]
-}
-synthesize -stages $::env(SYNTH_STAGES) {*}$like {*}$borders
+synthesize -stages $::env(SYNTH_STAGES) {*}$like
 
 report_cell_usage -flat
 report_wns
@@ -42,8 +36,4 @@ write_netlist -flat -paths $::env(SYNTH_NETLIST)
 # How the operators were built, for a later change's run (report_choices)
 if {[info exists ::env(SYNTH_CHOICES)] && $::env(SYNTH_CHOICES) ne ""} {
     report_choices > $::env(SYNTH_CHOICES)
-}
-# The times at the ports of kept modules, for a later change's run (report_borders)
-if {[info exists ::env(SYNTH_BORDERS_REPORT)] && $::env(SYNTH_BORDERS_REPORT) ne ""} {
-    report_borders > $::env(SYNTH_BORDERS_REPORT)
 }
