@@ -59,6 +59,16 @@ export ECO_REUSE_FANOUT ?= 4
 export ECO_COPY_REGISTERS ?=
 # Repair of the change's own cells, before and after routing (1), or none (0)
 export ECO_REPAIR ?= 1
+# Parasitics of that repair: the base's extraction where the change left the nets alone (extracted), or
+# estimates from the placement on every net (placement). On the lane's change the estimates had put base
+# paths 107 ps short and brought 13 hold buffers onto them, and the extraction brought 1 with a clean
+# routed close. On ECO 1's top the extraction of the nets that the change rewired read 4.78 ns short before
+# the repair and left 368 ps after it, so the top keeps the estimates (run r20).
+ifeq ($(ECO_LEVEL),lane)
+export ECO_REPAIR_PARASITICS ?= extracted
+else
+export ECO_REPAIR_PARASITICS ?= placement
+endif
 # Slew and load repair on estimated wires ahead of the setup repair (1), or none (0). Its buffers only kept
 # a margin for the wires; a driver near its slew limit is sized up instead.
 export ECO_REPAIR_DESIGN ?= 0

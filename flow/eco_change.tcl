@@ -661,13 +661,24 @@ proc tie_cells {} {
     return $cells
 }
 
+# Parasitics for the repair on the unrouted change (ECO_REPAIR_PARASITICS): "extracted" keeps the base's
+# extraction on the nets that the change left alone, and the timer estimates the nets whose pins changed;
+# "placement" estimates every net from the placement.
+proc eco_parasitics {} {
+    if {$::env(ECO_REPAIR_PARASITICS) eq "placement"} {
+        estimate_parasitics -placement
+    } elseif {$::env(ECO_REPAIR_PARASITICS) ne "extracted"} {
+        error "ECO_REPAIR_PARASITICS is $::env(ECO_REPAIR_PARASITICS), not extracted or placement"
+    }
+}
+
 if {$::env(ECO_REPAIR)} {
     set held [concat [held_cells] [tie_cells]]
     foreach inst $held {
         $inst setDoNotTouch 1
     }
     set_dont_use $::env(DONT_USE_CELLS)
-    estimate_parasitics -placement
+    eco_parasitics
     report_worst_slack -max -digits 1
     if {$::env(ECO_REPAIR_DESIGN)} {
         repair_design
@@ -714,7 +725,7 @@ if {$::env(ECO_REPAIR)} {
         if {$grown == 0} {
             break
         }
-        estimate_parasitics -placement
+        eco_parasitics
     }
     set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 }
