@@ -24,5 +24,8 @@ EQUIV_COMMAND = tools/equiv.sh
 # Four-state simulation from reset
 FOUR_STATE_COMMAND = tools/four_state.sh
 
+# Directed tests on the RTL
+DIRECTED_COMMAND = tools/directed.sh
+
 # Scan shift simulation through every chain of the routed top
 SCAN_SHIFT_COMMAND = tools/scan_shift.sh
