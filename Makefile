@@ -19,6 +19,7 @@ cases:
 	python3 -m model.gen_cases
 	python3 -m model.gen_bin_table
 	python3 -m model.gen_solver_program
+	python3 tests/directed/gen_directed.py
 
 # Formal proofs of the project's own: mutants that no port can see, and the clock gates of the banks. Each proof
 # has a variant that must fail. The gate proof has four: a copy of the CORDIC whose busy term drops its last
@@ -76,6 +77,13 @@ FOUR_STATE_FILES ?= $(FOUR_STATE_RTL)
 four-state:
 	$(FOUR_STATE_COMMAND) $(FOUR_STATE_FILES)
 
+# Directed tests: core resets around beats held at the ingress port, and the solver loop after flagged orders
+DIRECTED_FILES ?= $(FOUR_STATE_RTL)
+
+.PHONY: directed
+directed:
+	$(DIRECTED_COMMAND) $(DIRECTED_FILES)
+
 # Layout: the lane first, since the top places six of it
 lane:
 	$(LEVEL_FLOW) LEVEL=lane final views
@@ -127,7 +135,7 @@ equiv-top: top
 	$(LEVEL_FLOW) LEVEL=top equiv
 
 # The README's test command; its parts are independent once the layout is built, so it runs with make -j
-ci: model-test proofs bench check-floorplan check-targets check-route early equiv
+ci: model-test proofs bench directed check-floorplan check-targets check-route early equiv
 
 # Every check of both levels, the lane first
 signoff-lane: lane
