@@ -172,12 +172,28 @@ module ingress
     end
   end
 
+  // Beats that were held in the port and skid registers when the core reset came. Each belongs to a packet
+  // that the reset cut off, so the parser drops them all, whatever their tlast, and then the rest of the packet
+  // of the last one.
+  logic [1:0] held_drops;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_drops <= 2'd0;
+    end else if (core_in_reset_sync) begin
+      held_drops <= {1'b0, head_valid} + {1'b0, skid_valid};
+    end else if (consume && held_drops != 2'd0) begin
+      held_drops <= held_drops - 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= PARSE_HEADER;
     end else if (core_in_reset_sync) begin
-      // Drop the rest of a packet that the core reset cut off.
-      if (state != PARSE_HEADER) begin
+      // Drop the rest of a packet that the core reset cut off, beats held in the port and skid registers
+      // included.
+      if (state != PARSE_HEADER || head_valid) begin
         state <= PARSE_DROP;
       end
     end else if (consume) begin
@@ -199,7 +215,7 @@ module ingress
           end
         end
         default: begin
-          if (head_last) begin
+          if (head_last && held_drops <= 2'd1) begin
             state <= PARSE_HEADER;
           end
         end
