@@ -32,6 +32,10 @@ scan_in          in         16                 scan chain inputs
 scan_out         out        16                 scan chain outputs
 ===============  =========  =====  ==========  ==================================================
 
+In functional use in_clk must run at least at a quarter of core_clk's frequency,
+because a slot's busy bit can last only 8 core_clk cycles and the ingress must
+see it through its synchronizer.
+
 Both resets are synchronized inside and must stay low for at least 16 cycles of
 their own clock, with that clock running. All beats of both streams are full, so
 there is no tkeep, and there is no tuser or tid. No output depends
@@ -95,7 +99,8 @@ bits       channel
 A detection packet is malformed when its bin count is 0, when tlast comes before
 body beat 48 (truncated, which includes tlast on the header), or when tlast is
 not on body beat 48 (too long). In the last case the beats after body beat 48 are
-dropped up to and including the next tlast. A malformed detection is not
+dropped up to and including the next tlast, and the result can leave before those
+beats arrive. A malformed detection is not
 fitted, but it still gives one result packet, flagged malformed, in its place in
 the order.
 
@@ -290,12 +295,14 @@ dropped                the ingress packet being received, and all    all detecti
 continues              detections already taken by the core, which   ingress state, and the calibration table
                        finish and are reported, the result port,     contents
                        the registers and the calibration table
-s_axis_tready          low from the fourth in_clk edge after         low from at most five in_clk cycles after
-                       in_rst_n is sampled low, and until the slot   core_rst_n falls until shortly after it
-                       status has crossed from the core after the    rises (beats taken before it falls belong
-                       reset                                         to a packet that is dropped)
-m_axis_tvalid          unchanged, a stalled beat stays valid         low from the fourth core_clk edge after
-                                                                     core_rst_n is sampled low until a new
+s_axis_tready          low from the third in_clk edge after the      low from at most five in_clk cycles after
+                       edge that samples in_rst_n low, and until     core_rst_n falls until shortly after it
+                       the slot status has crossed from the core     rises (a packet with a beat taken before
+                       after the reset                               core_rst_n falls, or whose header is taken
+                                                                     after that fall but before s_axis_tready
+                                                                     falls, is dropped)
+m_axis_tvalid          unchanged, a stalled beat stays valid         low from the third core_clk edge after the
+                                                                     edge that samples core_rst_n low until a new
                                                                      result is ready
 registers              kept                                          STEP_TOL, ITER_CAP and ORDER_RATIO return to
                                                                      their reset values
