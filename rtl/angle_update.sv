@@ -139,6 +139,10 @@ module angle_update (
     end
   end
 
+  // CORDIC results
+  logic result_valid;
+  target_tag_t result_tag;
+
   // held solver outputs
   logic step_pending;
   logic step_held_ctx;
@@ -252,6 +256,16 @@ module angle_update (
   assign job_issue = job_active && cordic_slot_free;
   assign job_load_ctx = !load_pending[0];
 
+  // A flagged step changes no angle, so it starts no job: it goes straight back as a flagged step_done, and
+  // the context can ask for the next order's start angles at once. A step_done of the CORDIC goes first.
+  logic step_job_start;
+  logic flag_done;
+  logic cordic_step_done;
+
+  assign step_job_start = !job_active && step_pending && !step_held_flagged;
+  assign cordic_step_done = result_valid && result_tag.last && result_tag.step;
+  assign flag_done = step_pending && step_held_flagged && !cordic_step_done;
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       job_active <= 1'b0;
@@ -260,7 +274,7 @@ module angle_update (
     end else begin
       if (job_issue && job_target + 2'd1 == job_count) begin
         job_active <= 1'b0;
-      end else if (!job_active && step_pending) begin
+      end else if (step_job_start) begin
         job_active <= 1'b1;
         step_pending <= 1'b0;
       end else if (!job_active && load_pending != 2'b00) begin
@@ -268,6 +282,9 @@ module angle_update (
         load_pending[job_load_ctx] <= 1'b0;
       end
 
+      if (flag_done) begin
+        step_pending <= 1'b0;
+      end
       if (step_valid) begin
         step_pending <= 1'b1;
       end
@@ -283,12 +300,12 @@ module angle_update (
   always_ff @(posedge gated_clk) begin
     if (job_issue) begin
       job_target <= job_target + 2'd1;
-    end else if (!job_active && step_pending) begin
+    end else if (step_job_start) begin
       job_step <= 1'b1;
       job_ctx <= step_held_ctx;
       job_target <= 2'd0;
-      job_count <= step_held_flagged ? 2'd1 : order[step_held_ctx];
-      job_write <= !step_held_flagged;
+      job_count <= order[step_held_ctx];
+      job_write <= 1'b1;
     end else if (!job_active) begin
       job_step <= 1'b0;
       job_ctx <= job_load_ctx;
@@ -480,8 +497,6 @@ module angle_update (
   end
 
   // sine and cosine
-  logic result_valid;
-  target_tag_t result_tag;
 
   angle_theta_cordic #(
     .TAG_BITS($bits(target_tag_t))
@@ -530,10 +545,10 @@ module angle_update (
       prm_target <= result_tag.target;
       params_ready <= result_valid && result_tag.last && !result_tag.step;
       params_ready_ctx <= result_tag.ctx;
-      step_done <= result_valid && result_tag.last && result_tag.step;
-      step_done_ctx <= result_tag.ctx;
-      step_done_converged <= result_tag.converged;
-      step_done_flagged <= !result_tag.write;
+      step_done <= cordic_step_done || flag_done;
+      step_done_ctx <= cordic_step_done ? result_tag.ctx : step_held_ctx;
+      step_done_converged <= cordic_step_done && result_tag.converged;
+      step_done_flagged <= !cordic_step_done;
     end
   end
 
