@@ -238,7 +238,12 @@ four-state-eco: eco
 scan-shift-eco: eco
 	SCAN_SHIFT_OUT=build/scan_eco $(SCAN_SHIFT_COMMAND) build/eco2 build/eco2_lane
 
-signoff-eco: signoff-eco1 signoff-eco2 check-targets-eco check-idle-power-eco flat-timing-eco four-state-eco \
+# ECO 2 over all its levels: six times the lane's cells added or moved plus the top's, against the bound
+.PHONY: check-eco-cells
+check-eco-cells: signoff-eco2
+	python3 flow/check_eco_cells.py
+
+signoff-eco: signoff-eco1 signoff-eco2 check-eco-cells check-targets-eco check-idle-power-eco flat-timing-eco four-state-eco \
   scan-shift-eco equiv-eco
 
 # Views of the revision with late changes, into build/handoff/eco, checked against the changed levels' sign-off

@@ -73,8 +73,8 @@ power_to = "load_end_ns"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
-# Cells added or moved by the change at this level, from the specification (Late changes). The top's
-# share of the same change is counted in its own configuration.
+# Cells added or moved by the change at this level, from the specification (Late changes). The whole
+# change, six lanes and the top, is held to the same bound by flow/check_eco_cells.py (make check-eco-cells).
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
