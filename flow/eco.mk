@@ -69,9 +69,15 @@ export ECO_REPAIR_PARASITICS ?= extracted
 else
 export ECO_REPAIR_PARASITICS ?= placement
 endif
-# Slew and load repair on estimated wires ahead of the setup repair (1), or none (0). Its buffers only kept
-# a margin for the wires; a driver near its slew limit is sized up instead.
+# Slew and load repair on estimated wires ahead of the setup repair (1), or none (0). In the lane its buffers
+# only kept a margin for the wires, and a driver near its slew limit is sized up instead. At the top, ECO 1's
+# netlist change drove 152 pins from one polarity inverter, which no size brings within the slew limit
+# (650 ps against 320 ps at SS), so the top repairs slew and load first (run r21).
+ifeq ($(ECO_LEVEL),lane)
 export ECO_REPAIR_DESIGN ?= 0
+else
+export ECO_REPAIR_DESIGN ?= 1
+endif
 # the library's slew limit in ps, and the share of it in percent that sizing keeps free on estimated wires
 export ECO_SLEW_LIMIT ?= 320
 export ECO_SLEW_MARGIN ?= 25
