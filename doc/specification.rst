@@ -477,8 +477,11 @@ As built, the reduction adds 6 cycles after the lanes' output registers, the
 solver's step at K = 3 takes the full 40, the angle update writes the last lane
 parameter 25 + K cycles after the step arrives (its broadcast registers
 included), and the first table read comes 8 cycles after the sequencer issues a
-command. That leaves about 12 cycles of margin instead of 16. The assertion held
-in every testbench run.
+command. That leaves about 12 cycles of margin instead of 16. A flagged step
+changes no angle, so the angle update sends it back to the sequencer on the
+next cycle, without a CORDIC pass, and the next order's start angles take that
+pass instead. Such a switch took at most 79 cycles in the directed tests. The
+assertion held in every testbench run.
 
 The solver is a small microcoded engine. It runs one program per phase type and
 order and issues one float operation per cycle, in program order, to the adder,
