@@ -33,3 +33,4 @@ Overflow is the global router's, DRC the detailed router's violations.
    r18, 34d2460, "first layout of the recovered RTL with the flow of r16 and chains stitched gate by gate, both levels to the final stage (flow's figures); sign-off of the lane", "+23.5 ps; +29.1 ps (flow); +28.7 ps (lane sign-off)", 0, in the setup figure, "+7.2 ps; +5.5 ps (flow); +7.2 ps (lane sign-off)", "1; 10", "0; 0", "81,939", "23,867 a lane; 30,760 top (placed); 173,962 in all", "13.8% fewer placed cells than release 1.0.2, short of 15%; the lane's sign-off fails its rtl check on arrays written under several gates"
    r19, 3ae2c31, "recovered base to sign-off at both levels, with the late changes re-applied on it (change stage only)", "+31.6 ps; +38.7 ps (+31.2 ps flat)", "0; 0", in the setup figure, "+6.8 ps; +6.4 ps (+6.4 ps flat)", "1; 4", "0; 0", "81,939", "23,280 a lane; 30,661 top (placed); 170,341 in all", "both base levels SIGNOFF PASS; 15.6% fewer placed cells, 16.7% less cell power, idle share 2.15%; late changes over their bound (683 and 814 cells), top overflow 4 tracks: release 1.1 not made"
    r20, 9fff02d, "late changes re-applied on the r19 layouts (change stage only)", "+30.0 ps (ECO 2 lane); +30.8 ps (ECO 1 top); -51.5 ps (ECO 2 top)", not judged, in the setup figure, "+7.6 ps; +4.8 ps; +5.0 ps", not judged (incremental), not judged, "81,939", "added or moved: 69 a lane, 476 (ECO 1), 265 (ECO 2 top)", "microprogram's late words as an overlay on a kept table, the lane's repair on the base's extraction: 683 to 476 and 814 to 679 cells, still over 400; release 1.1 not made"
+   r21, c0422af and f1b1283, "base laid out anew from the mended RTL, sign-off at both levels; late changes re-applied and signed off at each changed level", "+31.6 ps; +39.2 ps (+31.2 ps flat); +36.9 ps (ECO 2 lane); +39.2 ps (ECO 1 top); -81.2 ps (ECO 2 top)", "0; 0; 0; 0; -0.96 ns", in the setup figure, "+6.8 ps; +5.8 ps (+5.7 ps flat); +6.7 ps; +7.0 ps; +6.9 ps", "1; 20", "0; 0; ECO 2 top 12,075 (change stage)", "81,939", "23,280 a lane; 30,742 top (placed); 170,422 in all; added or moved: 69 a lane, 547 (ECO 1), 420 (ECO 2 top)", "both base levels SIGNOFF PASS with the core-reset and loop mends; ECO 2 lane PASS, ECO 1 top OPEN on its cell goal, ECO 2 top FAIL (routing, DRC, LVS, setup); ECO 2 over its levels 834 cells by make check-eco-cells"

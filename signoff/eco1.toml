@@ -120,26 +120,21 @@ except = [
     "u_solver.amplitude_op*", "u_solver.amplitude_part*", "u_solver.amplitude_second*",
     "u_solver.amplitude_target*", "u_solver.check_valid*", "u_solver.fetched_amplitude*",
     "u_solver.slot_amplitude*",
-    # base cells removed (this layout's, from the frozen check's own start and final records)
-    "load_slew10930", "load_slew11535", "load_slew11536", "load_slew11537", "load_slew11538",
-    "load_slew11919", "load_slew11920", "load_slew11921", "load_slew11979", "load_slew12175",
-    "load_slew12283", "load_slew12284", "load_slew12285", "load_slew12613", "load_slew12614",
-    "load_slew12615", "load_slew12885", "load_slew12886", "load_slew12934", "load_slew13432",
-    "load_slew8512", "load_slew8513", "load_slew8514", "rebuffer2094", "rebuffer2269", "rebuffer2270",
-    "rebuffer4126", "rebuffer4604", "remap5661", "u_angle_update._3066_", "u_angle_update._3068_",
-    "u_angle_update._3069_", "u_angle_update._3071_", "u_angle_update._3072_", "u_angle_update._3084_",
-    "u_angle_update._3085_", "u_angle_update._3087_", "u_angle_update._3088_", "u_angle_update._3090_",
-    "u_angle_update._3091_", "u_angle_update._3094_", "u_angle_update._3142_", "u_angle_update._3143_",
-    "u_angle_update._3148_", "u_angle_update._3170_", "u_angle_update._3205_", "u_angle_update._3206_",
-    "u_angle_update._3213_", "u_angle_update._3260_", "u_angle_update._3286_", "u_angle_update._4732_",
-    "u_order_test._5006_", "u_sequencer.u_context0._226_", "u_sequencer.u_context1._217_",
-    "u_sequencer.u_context1._303_", "u_solver._10921_", "u_solver._11027_", "u_solver._11619_",
-    "u_solver._12261_", "u_solver._12265_", "u_solver._12402_", "u_solver._12404_", "u_solver._12411_",
-    "u_solver._12453_", "u_solver._12473_", "u_solver._12519_", "u_solver._13635_", "u_solver._13657_",
-    "u_solver._19205_", "u_solver._19229_", "u_solver._19252_", "u_solver._19275_", "u_solver._19481_",
-    # base cells moved: sized up beside the new cells, or buffers on rerouted nets
-    "_4335_", "hold6651", "load_slew12636", "load_slew12638", "rebuffer2743", "rebuffer3073", "rebuffer4650",
-    "u_angle_update._3310_", "u_angle_update._3318_", "u_angle_update._3329_", "u_angle_update._3334_",
-    "u_angle_update._4516_", "u_solver._11325_", "u_solver._12260_", "u_solver._12327_", "u_solver._12329_",
-    "u_solver._12469_", "u_solver._12474_", "u_solver._12480_", "u_solver.u_clock_gate._03_",
+    # base cells removed (43)
+    "rebuffer3814", "rebuffer4313", "rebuffer4314", "rebuffer4315", "rebuffer4319", "rebuffer4320",
+    "u_angle_update._3521_", "u_order_test._1752_", "u_order_test._1753_", "u_order_test._1755_",
+    "u_sequencer.u_context0._134_", "u_sequencer.u_context1._114_", "u_sequencer.u_context1._156_",
+    "u_sequencer.u_issue._142_", "u_sequencer.u_issue._153_", "u_solver._08370_", "u_solver._08393_",
+    "u_solver._08423_", "u_solver._08450_", "u_solver._08480_", "u_solver._09231_", "u_solver._09277_",
+    "u_solver._09304_", "u_solver._09315_", "u_solver._09355_", "u_solver._09358_", "u_solver._09366_",
+    "u_solver._09371_", "u_solver._09389_", "u_solver._09392_", "u_solver._09468_", "u_solver._10127_",
+    "u_solver._10146_", "u_solver._10593_", "u_solver._10598_", "u_solver._10882_", "u_solver._10888_",
+    "u_solver._11019_", "u_solver._11104_", "u_solver._13940_", "u_solver._13942_", "u_solver._14137_",
+    "u_solver._14144_",
+    # base cells moved (26): sized up beside the new cells, or buffers on rerouted nets
+    "_3424_", "rebuffer1376", "rebuffer1658", "rebuffer2130", "rebuffer2172", "rebuffer2672", "remap4499",
+    "u_angle_update._2768_", "u_angle_update.step_held_ctx$_DFF_P_", "u_solver._08244_", "u_solver._08929_",
+    "u_solver._08943_", "u_solver._09075_", "u_solver._09208_", "u_solver._09234_", "u_solver._09377_",
+    "u_solver._09378_", "u_solver._09398_", "u_solver._09400_", "u_solver._09469_", "u_solver._09534_",
+    "u_solver._10090_", "u_solver._10592_", "u_solver._10919_", "u_solver._12680_", "u_solver._14152_",
 ]

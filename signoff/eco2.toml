@@ -115,9 +115,11 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the change's own gates, on spare cells and in place of the base gates that it replaced"
 except = [
     "spare_*",
-    # base cells removed (this layout's, from the frozen check's own start and final records)
-    "u_sequencer.u_config._0474_", "u_sequencer.u_config._0476_", "u_sequencer.u_config._0478_",
-    "u_sequencer.u_config._0498_", "u_sequencer.u_config._0510_",
-    # base cells moved: sized up beside the new cells, or buffers on rerouted nets
-    "max_length5287", "rebuffer470", "u_sequencer._1212_", "u_sequencer.u_config._0500_",
+    # new registers
+    # base cells removed (8)
+    "u_solver._09932_", "u_solver._09941_", "u_solver._10019_", "u_solver._10469_", "u_solver._10471_",
+    "u_solver._11151_", "u_solver._11162_", "u_solver._11347_",
+    # base cells moved (7): sized up beside the new cells, or buffers on rerouted nets
+    "rebuffer5202", "u_solver._09042_", "u_solver._09229_", "u_solver.u_program.u_base._3286_",
+    "u_solver.u_program.u_base._3331_", "u_solver.u_program.u_base._3332_", "u_solver.u_program.u_base._4695_",
 ]

@@ -94,6 +94,8 @@ except = [
     "spare_*",
     # new registers
     "exclude_channel*", "exclude_enable*", "exclude_written*", "last_excluded*", "late_acc_valid*",
-    # base cells moved: sized up beside the new cells, or buffers on rerouted nets (the change removes none)
-    "input1574", "output1748", "rebuffer184", "rebuffer185", "rebuffer5",
+    # base cells removed (2)
+    "remap2222", "remap2223",
+    # base cells moved (3): sized up beside the new cells, or buffers on rerouted nets
+    "input1634", "u_clock_gate._23_", "u_clock_gate._28_",
 ]
