@@ -11,9 +11,9 @@ include tools/tools.mk
   signoff signoff-lane signoff-top check-idle-power pictures early-lane early-top equiv-lane equiv-top flat-timing \
   handoff
 
-# Reference model and its vectors
+# Reference model and its vectors, and the flow's own scripts that have tests
 model-test:
-	python3 -m pytest -q model/tests
+	python3 -m pytest -q model/tests flow/tests
 
 cases:
 	python3 -m model.gen_cases

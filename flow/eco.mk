@@ -46,6 +46,15 @@ ECO_SYNTH_LIKE ?= $(ECO_BASE_DIR)/synth_choices.txt
 export SYNTH_NETLIST = $(BUILD_DIR)/synth.v
 export SYNTH_STAGES = $(BUILD_DIR)/synth_stages
 export ECO_NETLIST = $(BUILD_DIR)/eco_netlist.v
+# The changed netlist spliced onto the base's: the base's gates wherever they still compute what the change
+# needs, so that logic which synthesis only mapped anew is not copied into the layout (flow/eco_splice.py).
+# A base that is itself a change gives its own splice.
+export ECO_SPLICED_NETLIST = $(BUILD_DIR)/spliced.v
+ifeq ($(ECO_BASE_STAGE),15_final)
+ECO_BASE_NETLIST ?= $(ECO_BASE_DIR)/synth.v
+else
+ECO_BASE_NETLIST ?= $(ECO_BASE_DIR)/spliced.v
+endif
 # Cells that a change may add or move, from the specification's Late changes section
 export ECO_CELL_BOUND ?= 400
 # New tie cells within this many um of a tie of the same kind share it, up to this many pins a tie
@@ -107,8 +116,13 @@ $(SYNTH_NETLIST): $(ECO_PATCHES) $(RTL_FILES) tools/synth.tcl flow/config.mk $(B
 	  VT_FLAVOURS="$(SYNTH_VT_FLAVOURS)" \
 	  LANE_BUILD_DIR=$(abspath $(LANE_BUILD_DIR)) SYNTH_LIKE=$(abspath $(ECO_SYNTH_LIKE)) THREADS=$(THREADS) synth
 
+$(ECO_SPLICED_NETLIST): $(SYNTH_NETLIST) $(ECO_BASE_NETLIST) flow/eco_splice.py
+	python3 flow/eco_splice.py --base $(ECO_BASE_NETLIST) --new $(SYNTH_NETLIST) \
+	  $(addprefix --lib ,$(SLOW_LIB_FILES) $(MACRO_LIBS) $(BLOCK_LIBS_SLOW)) \
+	  --out $@ --report $(BUILD_DIR)/splice.txt > $(LOGS)/splice.log 2>&1 || (tail -20 $(LOGS)/splice.log; exit 1)
+
 # The change's netlist with the base's scan flops and chains
-$(ECO_NETLIST): $(SYNTH_NETLIST) $(ECO_BASE_DIR)/final.v $(ECO_BASE_DIR)/scan_chains.txt flow/eco_scan.tcl \
+$(ECO_NETLIST): $(ECO_SPLICED_NETLIST) $(ECO_BASE_DIR)/final.v $(ECO_BASE_DIR)/scan_chains.txt flow/eco_scan.tcl \
   flow/common.tcl
 	$(LAYOUT_COMMAND) flow/eco_scan.tcl > $(LOGS)/eco_scan.log 2>&1 || (tail -20 $(LOGS)/eco_scan.log; exit 1)
 

@@ -8,7 +8,7 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
     read_lef $lef
 }
 read_timing_views slow
-read_verilog $::env(SYNTH_NETLIST)
+read_verilog $::env(ECO_SPLICED_NETLIST)
 link_design $::env(DESIGN)
 
 set block [ord::get_db_block]
