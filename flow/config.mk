@@ -109,10 +109,12 @@ export LANE_SCAN_CHAINS = 2
 # Placement
 export PLACE_DENSITY = 0.70
 # The top's solver microprogram gets a region of its own at the east end of the spine, its cells padded by a
-# site each side, and the spine's cells are kept sparse along the lanes' edges during global placement. At 0.60
-# the region's vertical layers overflowed by 10 tracks (run r19), so it is filled to 0.55.
+# site each side, and the spine's cells are kept sparse along the lanes' edges during global placement. The
+# region's vertical layers are its tightest place: at 0.55 the global route overflowed there and in all by 20
+# tracks, at 0.50 by 4 (one in the region), and at 0.45 by 26, since the rest of the spine then packs tighter
+# (run r22).
 export MICROPROGRAM_PADDING = 1
-export MICROPROGRAM_UTILIZATION = 0.55
+export MICROPROGRAM_UTILIZATION = 0.50
 export LANE_EDGE_WIDTH = 6.48
 export LANE_EDGE_DENSITY = 40
 # Longest wire that placement's repair leaves unbuffered, in um. No limit asks for one. At the top the cut at
