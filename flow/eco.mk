@@ -87,6 +87,15 @@ export ECO_REPAIR_DESIGN ?= 0
 else
 export ECO_REPAIR_DESIGN ?= 1
 endif
+# A changed lane's outputs may arrive this many ps later than the base lane's, at most, since the top was
+# closed against the base lane's views; the top leaves it empty. ECO 2 put a choice between two registers
+# on the lane's acc_valid, on spare cells, which arrived 122 ps later, and the top's reduction clock gate, whose
+# enable it feeds, then missed setup by 31.6 ps (run r22).
+ifeq ($(ECO_LEVEL),lane)
+export ECO_OUTPUT_TOLERANCE ?= 10
+else
+export ECO_OUTPUT_TOLERANCE ?=
+endif
 # the library's slew limit in ps, and the share of it in percent that sizing keeps free on estimated wires
 export ECO_SLEW_LIMIT ?= 320
 export ECO_SLEW_MARGIN ?= 25

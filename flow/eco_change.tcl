@@ -43,6 +43,54 @@ source $::env(TIMING_EXTRACTION_SCRIPT)
 report_clock_slack ${eco}_base 1
 report_corner_slack ${eco}_base
 
+# A changed lane's outputs keep their base arrival, within ECO_OUTPUT_TOLERANCE: the top was closed against the
+# base lane's views, and its own paths from the lane's pins are no part of the lane's budget. The base's slack
+# of each output is kept, and after the netlist change and its repair an output that lost more than the
+# tolerance gets a larger output delay, by the slack lost, while the cells on its path are sized.
+set base_output_slack {}
+if {$::env(ECO_OUTPUT_TOLERANCE) ne ""} {
+    foreach port [get_ports -filter "direction == output"] {
+        set ends [find_timing_paths -to $port -path_delay max]
+        if {[llength $ends]} {
+            dict set base_output_slack [get_full_name $port] [get_property [lindex $ends 0] slack]
+        }
+    }
+}
+
+proc output_slack {port} {
+    set ends [find_timing_paths -to $port -path_delay max]
+    if {![llength $ends]} {
+        error "no timed path to output [get_full_name $port]"
+    }
+    return [get_property [lindex $ends 0] slack]
+}
+
+proc hold_output_arrivals {} {
+    set held 0
+    dict for {name base_slack} $::base_output_slack {
+        set port [get_ports $name]
+        set slack [output_slack $port]
+        set lost [expr {$base_slack - $::env(ECO_OUTPUT_TOLERANCE) - $slack}]
+        if {$lost <= 0} {
+            continue
+        }
+        # The output's delay, from the slack with a zero delay on the same clock and reference, which the new
+        # delay then replaces
+        set reference [at_mean_arrival core_clk]
+        set_output_delay {*}$reference -max 0 $port
+        set delay [expr {[output_slack $port] - $slack}]
+        set_output_delay {*}$reference -max [expr {$delay + $lost}] $port
+        set now [output_slack $port]
+        if {abs($now - ($slack - $lost)) > 0.5} {
+            error "output $name: slack $now after its delay grew by $lost, not [expr {$slack - $lost}]"
+        }
+        puts [format "Output %s: %.1f ps slack against %.1f in the base, delay %.1f + %.1f ps" $name $slack \
+            $base_slack $delay $lost]
+        incr held
+    }
+    puts "Outputs held to their base arrival: $held"
+}
+
 remove_fillers
 
 # Cells of the base and their places, to count and hold them
@@ -651,6 +699,85 @@ proc sizing_allowed {master} {
     return 1
 }
 
+# The repair sets apart ends that lie far behind the rest, as a changed lane's outputs can. Cells that drive the
+# worst path to such an output, but for the base's held cells, then take the next size or the fastest flavour,
+# one at a time, where that wins slack at the output, until the output is back within its tolerance or no
+# change wins. A grown cell counts as moved, as in the slew sizing.
+proc faster_masters {master} {
+    if {![regexp {^([A-Z0-9]+)x(\d+)(f?)(_ASAP7_75t_)(\w+)$} $master -> kind size fast prefix flavour]} {
+        return {}
+    }
+    set masters {}
+    foreach candidate [list ${kind}x$size$fast${prefix}SL] {
+        if {$candidate ne $master} {
+            lappend masters $candidate
+        }
+    }
+    foreach larger {2 3 4 5 6 8 10 11 12 13 16} {
+        if {$larger > $size} {
+            lappend masters ${kind}x$larger$fast$prefix$flavour ${kind}x$larger$fast${prefix}SL
+            break
+        }
+    }
+    set usable {}
+    foreach candidate $masters {
+        if {[[ord::get_db] findMaster $candidate] ne "NULL" && [sizing_allowed $candidate]} {
+            lappend usable $candidate
+        }
+    }
+    return $usable
+}
+
+proc speed_held_outputs {held_cells} {
+    set held [dict create]
+    foreach inst $held_cells {
+        dict set held [$inst getName] 1
+    }
+    set block [ord::get_db_block]
+    set changed 0
+    dict for {name base_slack} $::base_output_slack {
+        set port [get_ports $name]
+        for {set round 0} {$round < 20} {incr round} {
+            set slack [output_slack $port]
+            if {$slack >= $base_slack - $::env(ECO_OUTPUT_TOLERANCE)} {
+                break
+            }
+            set best {}
+            set best_slack $slack
+            foreach point [get_property [lindex [find_timing_paths -to $port -path_delay max] 0] points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+                    continue
+                }
+                set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+                if {$inst eq "NULL" || [dict exists $held [$inst getName]] || [$inst isDoNotTouch]} {
+                    continue
+                }
+                set master [[$inst getMaster] getName]
+                foreach candidate [faster_masters $master] {
+                    replace_cell $inst $candidate
+                    set trial [output_slack $port]
+                    replace_cell $inst $master
+                    if {$trial > $best_slack + 0.5} {
+                        set best [list $inst $candidate]
+                        set best_slack $trial
+                    }
+                }
+            }
+            if {![llength $best]} {
+                break
+            }
+            lassign $best inst candidate
+            puts [format "Output %s: %s from %s to %s, slack %.1f to %.1f ps" $name [$inst getName] \
+                [[$inst getMaster] getName] $candidate $slack $best_slack]
+            replace_cell $inst $candidate
+            incr changed
+        }
+        puts [format "Output %s: %.1f ps slack, %.1f in the base" $name [output_slack $port] $base_slack]
+    }
+    puts "Cells sized for held outputs: $changed"
+}
+
 proc tie_cells {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -684,6 +811,15 @@ if {$::env(ECO_REPAIR)} {
         repair_design
     }
     repair_timing -setup -sequence size,swap,vt_swap -skip_size_down -setup_margin $::env(ECO_SETUP_MARGIN)
+    # Outputs that lost more than their tolerance get larger output delays for the sizing of their paths alone,
+    # and every later repair times the level against its own constraints.
+    if {[dict size $base_output_slack]} {
+        hold_output_arrivals
+        speed_held_outputs $held
+        read_constraints
+        set_propagated_clock [all_clocks]
+        eco_parasitics
+    }
     report_worst_slack -max -digits 1
     foreach inst $held {
         $inst setDoNotTouch 0
