@@ -120,21 +120,16 @@ except = [
     "u_solver.amplitude_op*", "u_solver.amplitude_part*", "u_solver.amplitude_second*",
     "u_solver.amplitude_target*", "u_solver.check_valid*", "u_solver.fetched_amplitude*",
     "u_solver.slot_amplitude*",
-    # base cells removed (43)
-    "rebuffer3814", "rebuffer4313", "rebuffer4314", "rebuffer4315", "rebuffer4319", "rebuffer4320",
-    "u_angle_update._3521_", "u_order_test._1752_", "u_order_test._1753_", "u_order_test._1755_",
-    "u_sequencer.u_context0._134_", "u_sequencer.u_context1._114_", "u_sequencer.u_context1._156_",
-    "u_sequencer.u_issue._142_", "u_sequencer.u_issue._153_", "u_solver._08370_", "u_solver._08393_",
-    "u_solver._08423_", "u_solver._08450_", "u_solver._08480_", "u_solver._09231_", "u_solver._09277_",
-    "u_solver._09304_", "u_solver._09315_", "u_solver._09355_", "u_solver._09358_", "u_solver._09366_",
-    "u_solver._09371_", "u_solver._09389_", "u_solver._09392_", "u_solver._09468_", "u_solver._10127_",
-    "u_solver._10146_", "u_solver._10593_", "u_solver._10598_", "u_solver._10882_", "u_solver._10888_",
-    "u_solver._11019_", "u_solver._11104_", "u_solver._13940_", "u_solver._13942_", "u_solver._14137_",
-    "u_solver._14144_",
-    # base cells moved (26): sized up beside the new cells, or buffers on rerouted nets
-    "_3424_", "rebuffer1376", "rebuffer1658", "rebuffer2130", "rebuffer2172", "rebuffer2672", "remap4499",
-    "u_angle_update._2768_", "u_angle_update.step_held_ctx$_DFF_P_", "u_solver._08244_", "u_solver._08929_",
-    "u_solver._08943_", "u_solver._09075_", "u_solver._09208_", "u_solver._09234_", "u_solver._09377_",
-    "u_solver._09378_", "u_solver._09398_", "u_solver._09400_", "u_solver._09469_", "u_solver._09534_",
-    "u_solver._10090_", "u_solver._10592_", "u_solver._10919_", "u_solver._12680_", "u_solver._14152_",
+    # base cells removed (24)
+    "rebuffer3821", "u_angle_update.u_clock_gate._08_", "u_angle_update.u_clock_gate._09_",
+    "u_angle_update.u_clock_gate._12_", "u_angle_update.u_clock_gate._13_", "u_angle_update.u_clock_gate._14_",
+    "u_sequencer.u_context0._183_", "u_sequencer.u_context1._179_", "u_solver._08423_", "u_solver._10027_",
+    "u_solver._10127_", "u_solver._10212_", "u_solver._10242_", "u_solver._11106_", "u_solver._11184_",
+    "u_solver._11211_", "u_solver._11266_", "u_solver._11307_", "u_solver._11349_", "u_solver._11390_",
+    "u_solver._13940_", "u_solver._13942_", "u_solver._14137_", "u_solver._14144_",
+    # base cells moved (21): sized up beside the new cells, or buffers on rerouted nets
+    "_3424_", "rebuffer1256", "rebuffer1288", "rebuffer1717", "rebuffer2072", "rebuffer2078", "rebuffer2172",
+    "rebuffer2176", "rebuffer2745", "u_angle_update._2048_", "u_angle_update._2051_", "u_angle_update._2759_",
+    "u_angle_update._3521_", "u_order_test._1751_", "u_order_test._1754_", "u_solver._08115_", "u_solver._08535_",
+    "u_solver._08583_", "u_solver._08823_", "u_solver._08943_", "u_solver._09006_",
 ]

@@ -116,10 +116,8 @@ reason = "the change's own gates, on spare cells and in place of the base gates 
 except = [
     "spare_*",
     # new registers
-    # base cells removed (8)
-    "u_solver._09932_", "u_solver._09941_", "u_solver._10019_", "u_solver._10469_", "u_solver._10471_",
-    "u_solver._11151_", "u_solver._11162_", "u_solver._11347_",
-    # base cells moved (7): sized up beside the new cells, or buffers on rerouted nets
-    "rebuffer5202", "u_solver._09042_", "u_solver._09229_", "u_solver.u_program.u_base._3286_",
-    "u_solver.u_program.u_base._3331_", "u_solver.u_program.u_base._3332_", "u_solver.u_program.u_base._4695_",
+    # base cells removed (1)
+    "u_sequencer.u_config._343_",
+    # base cells moved (1): sized up beside the new cells, or buffers on rerouted nets
+    "u_sequencer.u_config._333_",
 ]
