@@ -21,6 +21,9 @@ export ECO_ROUTED_REPAIR_SCRIPT = tools/eco_repair.tcl
 # Equivalence of the last netlist against the RTL
 EQUIV_COMMAND = tools/equiv.sh
 
+# A late change's spliced netlist against the changed netlist, register by register
+SPLICE_CHECK_COMMAND = tools/splice_check.sh
+
 # Four-state simulation from reset
 FOUR_STATE_COMMAND = tools/four_state.sh
 
