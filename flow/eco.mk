@@ -125,10 +125,25 @@ $(SYNTH_NETLIST): $(ECO_PATCHES) $(RTL_FILES) tools/synth.tcl flow/config.mk $(B
 	  VT_FLAVOURS="$(SYNTH_VT_FLAVOURS)" \
 	  LANE_BUILD_DIR=$(abspath $(LANE_BUILD_DIR)) SYNTH_LIKE=$(abspath $(ECO_SYNTH_LIKE)) THREADS=$(THREADS) synth
 
-$(ECO_SPLICED_NETLIST): $(SYNTH_NETLIST) $(ECO_BASE_NETLIST) flow/eco_splice.py
-	python3 flow/eco_splice.py --base $(ECO_BASE_NETLIST) --new $(SYNTH_NETLIST) \
-	  $(addprefix --lib ,$(SLOW_LIB_FILES) $(MACRO_LIBS) $(BLOCK_LIBS_SLOW)) \
-	  --out $@ --report $(BUILD_DIR)/splice.txt > $(LOGS)/splice.log 2>&1 || (tail -20 $(LOGS)/splice.log; exit 1)
+# Pairs that stand on random values alone can be wrong where values are rare, so each splice is checked
+# against the changed netlist register by register, and the cones of the compare points that differ then pair
+# by function only where proved, until the splice is equal, in at most ECO_SPLICE_ROUNDS rounds.
+ECO_SPLICE_ROUNDS ?= 8
+$(ECO_SPLICED_NETLIST): $(SYNTH_NETLIST) $(ECO_BASE_NETLIST) flow/eco_splice.py $(SPLICE_CHECK_COMMAND)
+	mkdir -p $(LOGS)
+	rm -f $@ $(BUILD_DIR)/splice_strict.txt && touch $(BUILD_DIR)/splice_strict.txt
+	for round in $$(seq $(ECO_SPLICE_ROUNDS)); do \
+	  python3 flow/eco_splice.py --base $(ECO_BASE_NETLIST) --new $(SYNTH_NETLIST) \
+	    $(addprefix --lib ,$(SLOW_LIB_FILES) $(MACRO_LIBS) $(BLOCK_LIBS_SLOW)) --strict $(BUILD_DIR)/splice_strict.txt \
+	    --out $@.round --report $(BUILD_DIR)/splice.txt > $(LOGS)/splice.log 2>&1 || { tail -20 $(LOGS)/splice.log; exit 1; }; \
+	  $(SPLICE_CHECK_COMMAND) $(SYNTH_NETLIST) $@.round $(BUILD_DIR)/splice_differs.txt >> $(LOGS)/splice_check.log 2>&1; \
+	  status=$$?; \
+	  echo "splice round $$round: check exit $$status" >> $(LOGS)/splice_check.log; \
+	  if [ $$status -eq 0 ]; then mv $@.round $@; exit 0; fi; \
+	  if [ $$status -ne 1 ]; then tail -5 $(LOGS)/splice_check.log; exit 1; fi; \
+	  cat $(BUILD_DIR)/splice_differs.txt >> $(BUILD_DIR)/splice_strict.txt; \
+	done; \
+	echo "splice: still unlike the changed netlist after $(ECO_SPLICE_ROUNDS) rounds"; exit 1
 
 # The change's netlist with the base's scan flops and chains
 $(ECO_NETLIST): $(ECO_SPLICED_NETLIST) $(ECO_BASE_DIR)/final.v $(ECO_BASE_DIR)/scan_chains.txt flow/eco_scan.tcl \

@@ -388,10 +388,10 @@ def family(master):
     return re.sub(r'x\d+(p\d+)?(DC)?_ASAP7_75t_\w+$', '', master)
 
 
-def splice_files(base_path, new_path, libs, out, report, exhaustive_limit=20, proven_only=False):
+def splice_files(base_path, new_path, libs, out, report, exhaustive_limit=20, proven_only=False, strict=()):
     """Writes the splice of new_path onto base_path and checks it; returns the Splice"""
     args = argparse.Namespace(base=base_path, new=new_path, out=out, report=report,
-                              exhaustive_limit=exhaustive_limit, proven_only=proven_only)
+                              exhaustive_limit=exhaustive_limit, proven_only=proven_only, strict=list(strict))
     library = read_liberty(libs)
     read_box_pins(libs)
     functions = {}
@@ -418,9 +418,15 @@ def main():
     parser.add_argument('--report', required=True)
     parser.add_argument('--exhaustive-limit', type=int, default=20)
     parser.add_argument('--proven-only', action='store_true')
+    parser.add_argument('--strict', help='compare points (register:pin, block.pin or port), one a line, whose '
+                        'cones pair by function only where proved')
     args = parser.parse_args()
+    strict = []
+    if args.strict:
+        with open(args.strict) as handle:
+            strict = [line.strip() for line in handle if line.strip()]
     splice = splice_files(args.base, args.new, args.lib, args.out, args.report, args.exhaustive_limit,
-                          args.proven_only)
+                          args.proven_only, strict)
     print(splice.report(), end='')
 
 
@@ -528,10 +534,54 @@ class Splice:
             master, conns = base.netlist.instances[name]
             key = (family(master),) + tuple((pin, conns[pin][0]) for pin in sorted(library[master][2]))
             self.structure.setdefault(key, name)
+        self.strict = self.strict_cone(args.strict)
+        self.counts['compare points held to proved pairs'] = len(args.strict)
         # base nets by their random values
         self.by_values = defaultdict(list)
         for bit, values in base_values.items():
             self.by_values[values.tobytes()].append(bit)
+
+    def strict_cone(self, points):
+        """The changed netlist's bits in the cones of the named compare points"""
+        new = self.new
+        instances = new.netlist.instances
+        stack = []
+        for point in points:
+            name = point.split(':')[0]
+            found = False
+            for instance in (name, '\\' + name):
+                if instance in instances:
+                    master, conns = instances[instance]
+                    stack.extend(bit for pin, bits in conns.items() if pin not in box_outputs(master) for bit in bits)
+                    found = True
+            if name in new.netlist.ports:
+                stack.append(name)
+                found = True
+            if not found and '.' in name:
+                instance, pin = name.rsplit('.', 1)
+                index = None
+                if pin.endswith(']') and '[' in pin:
+                    pin, index = pin[:-1].split('[')
+                for candidate in (instance, '\\' + instance):
+                    if candidate in instances and pin in instances[candidate][1]:
+                        bits = instances[candidate][1][pin]
+                        stack.extend(bits if index is None else [bits[len(bits) - 1 - int(index)]])
+                        found = True
+            if not found:
+                raise SystemExit('eco_splice: compare point %s names nothing in %s' % (point, self.args.new))
+        cone = set()
+        while stack:
+            bit = stack.pop()
+            if bit is None or is_constant(bit) or bit in cone or bit not in new.driver:
+                continue
+            cone.add(bit)
+            owner = new.driver[bit][0]
+            if owner == '<port>':
+                continue
+            master, conns = new.netlist.instances[owner]
+            if self.library.get(master, ('box',))[0] == 'comb':
+                stack.extend(conns[pin][0] for pin in self.library[master][2])
+        return cone
 
     def run(self):
         base, new = self.base, self.new
@@ -599,7 +649,7 @@ class Splice:
             if verdict is True:
                 self.counts['pairs by function proved'] += 1
                 return candidate
-            if verdict is None and not degenerate and not self.args.proven_only:
+            if verdict is None and not degenerate and not self.args.proven_only and bit not in self.strict:
                 self.counts['pairs by function on random values only'] += 1
                 self.unproven.append((bit, candidate))
                 return candidate
