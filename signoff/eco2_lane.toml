@@ -94,8 +94,8 @@ except = [
     "spare_*",
     # new registers
     "exclude_channel*", "exclude_enable*", "exclude_written*", "last_excluded*", "late_acc_valid*",
-    # base cells removed (5)
-    "remap2222", "remap2223", "u_clock_gate._24_", "u_clock_gate._28_", "u_formation._12329_",
+    # base cells removed (4)
+    "remap2222", "remap2223", "u_clock_gate._24_", "u_clock_gate._28_",
     # base cells moved (1): sized up beside the new cells, or buffers on rerouted nets
     "_7704_",
 ]
