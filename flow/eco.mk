@@ -96,6 +96,17 @@ export ECO_OUTPUT_TOLERANCE ?= 10
 else
 export ECO_OUTPUT_TOLERANCE ?=
 endif
+# Buffers in the setup repairs (1), for ends that sizing leaves short of the clock, or none (0). At the top, ECO
+# 2's decode of its new register put a full adder's sum onto three loads 16 um away (188 ps of slew), and the
+# top missed setup by 19.1 ps with sizing alone (run r22); buffers with the setup margin took 156 cells there,
+# so they aim at the clock alone. The lane sizes only.
+ifeq ($(ECO_LEVEL),lane)
+export ECO_SETUP_BUFFERS ?= 0
+export ECO_ROUTED_MOVES = size,swap,vt_swap
+else
+export ECO_SETUP_BUFFERS ?= 1
+export ECO_ROUTED_MOVES = size,swap,vt_swap,buffer
+endif
 # the library's slew limit in ps, and the share of it in percent that sizing keeps free on estimated wires
 export ECO_SLEW_LIMIT ?= 320
 export ECO_SLEW_MARGIN ?= 25

@@ -680,8 +680,9 @@ proc held_cells {} {
 }
 
 # The change's logic comes unbuffered and at the smallest sizes. It is sized on estimated wires before it is
-# placed for good. Setup repair only sizes, swaps pins and changes threshold voltage, and never sizes down,
-# because each buffer it adds counts against the change's bound.
+# placed for good. Setup repair sizes, swaps pins and changes threshold voltage, and never sizes down; a
+# buffer counts against the change's bound, so buffers come only where ECO_SETUP_BUFFERS allows them, for
+# ends that still miss the clock.
 # Tie cells stay as shared: the repair would else give each tied pin a tie of its own, and a constant
 # net has no timing to gain.
 # Whether the slew sizing may take a master: none on the dont-use list, except a scan flop whose plain twin
@@ -811,6 +812,10 @@ if {$::env(ECO_REPAIR)} {
         repair_design
     }
     repair_timing -setup -sequence size,swap,vt_swap -skip_size_down -setup_margin $::env(ECO_SETUP_MARGIN)
+    # Where the level allows buffers, ends that sizing left short get them, and no margin beyond the clock
+    if {$::env(ECO_SETUP_BUFFERS)} {
+        repair_timing -setup -sequence size,swap,vt_swap,buffer -skip_size_down -setup_margin 0
+    }
     # Outputs that lost more than their tolerance get larger output delays for the sizing of their paths alone,
     # and every later repair times the level against its own constraints.
     if {[dict size $base_output_slack]} {

@@ -827,6 +827,19 @@ class Splice:
             copies[copy] = (original, master, pins)
         self.counts['copied gates in the place of a base gate'] = len(claims)
         final += instances + [copies[name] for name in self.copied if name in used_copies] + buffers
+        # Tie cells go, and the pins they fed take the constant: the base's layout has shared its ties out by
+        # place, and a named tie net would have the netlist change join those pins on one tie again.
+        constants = {}
+        for name, master, pins in final:
+            kind = self.library.get(master, ('box', None, None))
+            if kind[0] == 'comb' and not kind[2]:
+                for pin, function in kind[1].items():
+                    if pins.get(pin, [None])[0] is not None:
+                        constants[pins[pin][0]] = "1'b1" if function == '1' else "1'b0"
+        final = [(name, master, {pin: [constants.get(n, n) for n in nets] for pin, nets in pins.items()})
+                 for name, master, pins in final
+                 if not (self.library.get(master, ('box',))[0] == 'comb' and not self.library[master][2])]
+        self.counts['tie cells left to constants'] = len(set(constants))
         self.counts['base gates kept'] = len(kept)
         self.counts['base gates left out'] = len(base.comb) - len(kept)
         self.counts['gates copied and read'] = len(used_copies)
