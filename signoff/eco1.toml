@@ -120,17 +120,13 @@ except = [
     "u_solver.amplitude_op*", "u_solver.amplitude_part*", "u_solver.amplitude_second*",
     "u_solver.amplitude_target*", "u_solver.check_valid*", "u_solver.fetched_amplitude*",
     "u_solver.slot_amplitude*",
-    # base cells removed (26)
-    "rebuffer3821", "u_angle_update._3521_", "u_angle_update.u_clock_gate._08_", "u_angle_update.u_clock_gate._09_",
-    "u_angle_update.u_clock_gate._12_", "u_angle_update.u_clock_gate._13_", "u_angle_update.u_clock_gate._14_",
-    "u_sequencer.u_context0._134_", "u_sequencer.u_context1._114_", "u_sequencer.u_context1._156_",
-    "u_solver._08423_", "u_solver._10027_", "u_solver._10127_", "u_solver._10212_", "u_solver._10242_",
-    "u_solver._11106_", "u_solver._11184_", "u_solver._11211_", "u_solver._11266_", "u_solver._11307_",
-    "u_solver._11349_", "u_solver._11390_", "u_solver._13940_", "u_solver._13942_", "u_solver._14137_",
-    "u_solver._14144_",
-    # base cells moved (21): sized up beside the new cells, or buffers on rerouted nets
-    "_3419_", "_3424_", "rebuffer1256", "rebuffer1288", "rebuffer1416", "rebuffer1717", "rebuffer2072",
-    "rebuffer2078", "rebuffer2172", "u_angle_update._2048_", "u_angle_update._2051_", "u_angle_update._2759_",
-    "u_order_test._1751_", "u_order_test._1754_", "u_sequencer._1218_", "u_solver._08115_", "u_solver._08535_",
+    # base cells removed (22)
+    "rebuffer3821", "u_angle_update._3521_", "u_sequencer.u_context0._134_", "u_sequencer.u_context1._114_",
+    "u_sequencer.u_context1._156_", "u_solver._08423_", "u_solver._09880_", "u_solver._10027_", "u_solver._10127_",
+    "u_solver._10242_", "u_solver._11019_", "u_solver._11106_", "u_solver._11184_", "u_solver._11211_",
+    "u_solver._11266_", "u_solver._11307_", "u_solver._11349_", "u_solver._11390_", "u_solver._13940_",
+    "u_solver._13942_", "u_solver._14137_", "u_solver._14144_",
+    # base cells moved (10): sized up beside the new cells, or buffers on rerouted nets
+    "_3424_", "rebuffer1256", "rebuffer1288", "rebuffer1717", "u_angle_update._3548_", "u_solver._08115_",
     "u_solver._08583_", "u_solver._08823_", "u_solver._08943_", "u_solver._09006_",
 ]

@@ -118,6 +118,6 @@ except = [
     # new registers
     # base cells removed (1)
     "u_sequencer.u_config._343_",
-    # base cells moved (3): sized up beside the new cells, or buffers on rerouted nets
-    "remap4424", "u_sequencer.u_config._333_", "u_sequencer.u_config.decode_data[6]$_DFF_P_",
+    # base cells moved (2): sized up beside the new cells, or buffers on rerouted nets
+    "u_sequencer.u_config._333_", "u_sequencer.u_config._406_",
 ]

@@ -94,8 +94,7 @@ except = [
     "spare_*",
     # new registers
     "exclude_channel*", "exclude_enable*", "exclude_written*", "last_excluded*", "late_acc_valid*",
-    # base cells removed (4)
-    "remap2222", "remap2223", "u_clock_gate._24_", "u_clock_gate._28_",
+    # base cells removed (0)
     # base cells moved (1): sized up beside the new cells, or buffers on rerouted nets
     "_7704_",
 ]
