@@ -1111,7 +1111,12 @@ flip-flop for a compare of the lane code, so neither should grow. The change's
 own layout counts its cells against the bound (sign-off's goal of cells added
 or moved). A whole new synthesis of either patch changes thousands of cells,
 because synthesis maps the flat level anew, so a change must go in as an edit of
-the routed database that keeps every cell that still serves. ECO 1 keeps its half
+the routed database that keeps every cell that still serves. Before that edit the
+change's netlist is spliced onto the base's (``flow/eco_splice.py``): a base gate
+stays wherever it computes what the change needs, paired by structure or by a
+function that is proved, or that random values show and a register-by-register
+check of the splice against the change's netlist confirms, and only gates of new
+functions come from the change's netlist. ECO 1 keeps its half
 steps in the order test's candidate words, which are free while a context
 iterates. A first form with 72 new flip-flops for them came close to the bound.
 
