@@ -34,3 +34,4 @@ Overflow is the global router's, DRC the detailed router's violations.
    r19, 3ae2c31, "recovered base to sign-off at both levels, with the late changes re-applied on it (change stage only)", "+31.6 ps; +38.7 ps (+31.2 ps flat)", "0; 0", in the setup figure, "+6.8 ps; +6.4 ps (+6.4 ps flat)", "1; 4", "0; 0", "81,939", "23,280 a lane; 30,661 top (placed); 170,341 in all", "both base levels SIGNOFF PASS; 15.6% fewer placed cells, 16.7% less cell power, idle share 2.15%; late changes over their bound (683 and 814 cells), top overflow 4 tracks: release 1.1 not made"
    r20, 9fff02d, "late changes re-applied on the r19 layouts (change stage only)", "+30.0 ps (ECO 2 lane); +30.8 ps (ECO 1 top); -51.5 ps (ECO 2 top)", not judged, in the setup figure, "+7.6 ps; +4.8 ps; +5.0 ps", not judged (incremental), not judged, "81,939", "added or moved: 69 a lane, 476 (ECO 1), 265 (ECO 2 top)", "microprogram's late words as an overlay on a kept table, the lane's repair on the base's extraction: 683 to 476 and 814 to 679 cells, still over 400; release 1.1 not made"
    r21, c0422af and f1b1283, "base laid out anew from the mended RTL, sign-off at both levels; late changes re-applied and signed off at each changed level", "+31.6 ps; +39.2 ps (+31.2 ps flat); +36.9 ps (ECO 2 lane); +39.2 ps (ECO 1 top); -81.2 ps (ECO 2 top)", "0; 0; 0; 0; -0.96 ns", in the setup figure, "+6.8 ps; +5.8 ps (+5.7 ps flat); +6.7 ps; +7.0 ps; +6.9 ps", "1; 20", "0; 0; ECO 2 top 12,075 (change stage)", "81,939", "23,280 a lane; 30,742 top (placed); 170,422 in all; added or moved: 69 a lane, 547 (ECO 1), 420 (ECO 2 top)", "both base levels SIGNOFF PASS with the core-reset and loop mends; ECO 2 lane PASS, ECO 1 top OPEN on its cell goal, ECO 2 top FAIL (routing, DRC, LVS, setup); ECO 2 over its levels 834 cells by make check-eco-cells"
+   r22, b212ad7, "late changes spliced onto the base's netlist and checked register by register, the lane's outputs held to their base arrival, the microprogram region at 0.50; base top and every changed level to sign-off", "+31.6 ps; +30.7 ps (+29.4 ps flat); +36.5 ps (ECO 2 lane); +35.9 ps (ECO 1 top); +31.6 ps (ECO 2 top); +30.3 ps (revision flat)", "0", in the setup figure, "+6.8 ps; +5.4 ps (+5.4 ps flat); +6.7 ps; +5.4 ps; +5.5 ps (+5.5 ps flat)", "1; 4", "0 at every level", "81,939", "23,280 a lane; 30,775 top (placed); 170,455 in all; added or moved: 41 a lane, 311 (ECO 1), 117 (ECO 2 top)", "base top and all three changed levels SIGNOFF PASS (lane as in r21); ECO 2 over its levels 363 cells by make check-eco-cells; overflow 4 tracks; release run from a clean checkout not run"
