@@ -20,8 +20,8 @@ Causes, read from the netlists, the logs and the congestion map
 
 *Logic that the change leaves alone came back as new cells.* ECO 2's RTL
 touches only the sequencer's configuration decode and the lane, yet its top
-added 202 cells named ``u_solver.u_program.u_base``. The synthesis of ECO 2
-(``synthesize -like`` ECO 1's record) mapped the microprogram table anew: its
+added 202 cells named ``u_solver.u_program.u_base``. The synthesis of ECO 2,
+which builds its operators as ECO 1's run did, mapped the microprogram table anew: its
 estimate of the clock went from met by 1 ps to missed by 1 ps, and the table's
 gates came out different (cell ``_5165_`` of the table is an OA332 in ECO 1's
 netlist and an AO21 in ECO 2's). The layout tool's netlist change keeps the
